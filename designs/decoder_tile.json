@@ -1,0 +1,24 @@
+{
+  "top": "decoder_tile",
+  "files": [
+    "rtl/decoder_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/branch_metric_unit.sv",
+    "rtl/look_ahead.sv",
+    "rtl/add_compare_select.sv",
+    "rtl/survivor_store.sv",
+    "rtl/output_select.sv",
+    "rtl/decoder_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
+  "reset": {"port": "rst", "active": "high", "sync": true},
+  "bench": null,
+  "spec": "doc/specification.rst",
+  "model": null,
+  "macros": [],
+  "platform": "asap7",
+  "flow": {"config": "flow/decoder_tile/config.tcl", "sdc": ["constraints/decoder_tile.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

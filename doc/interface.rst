@@ -1,0 +1,252 @@
+Valbonne-VD interface
+=====================
+
+This is what ``decoder_top`` shows at its ports and registers. It is complete
+enough to build a testbench from. The code and the arithmetic behind the
+decoded values are in the specification's sections on the code and the
+metrics.
+
+Ports
+-----
+
+=================  =====  ========  =====  ====================================
+port               dir    clock     edge   function
+=================  =====  ========  =====  ====================================
+clk                in     --        north  core clock, 1.0 GHz
+rst_n              in     --        north  core reset, active low, asserts
+                                           asynchronously
+reg_clk            in     --        north  register port clock, 200 MHz,
+                                           asynchronous to clk
+reg_rst_n          in     --        north  register port reset, active low,
+                                           asserts asynchronously
+in_valid           in     clk       west   the word on in_symbols is valid
+in_symbols[767:0]  in     clk       west   128 soft symbols of 6 bits
+out_valid          out    clk       east   the decoded word is valid
+out_data[223:0]    out    clk       east   32 steps of 7 data bits
+out_reliability    out    clk       east   32 steps of 4 reliability bits
+[127:0]
+out_erasure[31:0]  out    clk       east   one erasure flag per step
+tx_in_valid        in     clk       east   transit valid from the host side
+tx_in_data[255:0]  in     clk       east   transit symbols from the host side
+tx_out_valid       out    clk       west   transit valid to the line driver
+tx_out_data[255:0] out    clk       west   transit symbols to the line driver
+csr_req            in     reg_clk   north  register request
+csr_write          in     reg_clk   north  1 for a write, 0 for a read
+csr_addr[7:0]      in     reg_clk   north  byte address
+csr_wdata[31:0]    in     reg_clk   north  write data
+csr_ack            out    reg_clk   north  register acknowledge
+csr_rdata[31:0]    out    reg_clk   north  read data, valid while csr_ack is
+                                           high
+scan_en            in     --        north  scan shift enable, 0 in function
+scan_in[35:0]      in     clk,      north  scan chain inputs
+                          reg_clk
+scan_out[35:0]     out    clk,      north  scan chain outputs
+                          reg_clk
+=================  =====  ========  =====  ====================================
+
+Port timing budgets, counted from the mean clock arrival at the port
+registers:
+
+==================  ====================  ==============================
+ports               budget                mode
+==================  ====================  ==============================
+in_*                400 ps input delay    func
+out_*               500 ps output delay   func
+tx_in_*, tx_out_*   450 ps                func
+csr_*               2.0 ns on reg_clk     func
+scan_*              2.0 ns                shift
+==================  ====================  ==============================
+
+Decoded data
+------------
+
+Symbol ``i`` of an input word is ``in_symbols[6i+5:6i]``. Step ``j``
+(0..31) spans symbols ``4j..4j+3`` and belongs to stream ``j mod 16``, so a
+stream takes steps ``s`` and ``s+16`` of each valid word in that order. The
+words with ``in_valid`` high form one sequence per stream, and the decoder
+follows each stream's trellis over them alone. Words with ``in_valid`` low
+(idle words) are ignored, except that they shorten the decision depth of the
+words before them.
+
+A valid word registered by the input port register at rising edge ``n`` of
+clk leaves as one valid output word at the output port register at edge
+``n + 18`` (at the planned survivor depth of 16 steps; each two steps more
+add one edge). An idle word leaves an idle output word at the same distance.
+So the output sequence is the input sequence delayed by exactly 18 cycles, and
+every valid word in gives exactly one valid word out, in order, including at
+the end of a burst and after a reset.
+
+Output step ``j`` of a valid word holds:
+
+=============================  ==================================================
+bits                           contents
+=============================  ==================================================
+``out_data[7j]``               the coded bit of the step
+``out_data[7j+2:7j+1]``        the product index inside the decoded subset
+``out_data[7j+6:7j+3]``        the point bits of symbols 0 to 3 of the step
+                               (bit ``7j+3`` for symbol 0)
+``out_reliability[4j+3:4j]``   the step's reliability, 0..15
+``out_erasure[j]``             reliability below THRESHOLD
+=============================  ==================================================
+
+All of ``out_data``, ``out_reliability`` and ``out_erasure`` are zero in every
+cycle in which ``out_valid`` is low.
+
+The decoded values follow the specification exactly. For a valid output word,
+the step data is column ``D-1`` of the best state's row of the survivor store,
+where the store and the best state are as they stand after the add-compare-
+select stage has taken every word up to and including the one registered by
+the input port register ``D - 1`` edges after it (``D = 8``). So the decision
+of a word rests on the valid words among the next seven.
+
+Transit
+-------
+
+``tx_out_valid`` and ``tx_out_data`` repeat ``tx_in_valid`` and
+``tx_in_data`` exactly two clk cycles later, in every cycle. The transit path
+has no reset, so neither reset touches it, and it is unknown for the first two
+cycles after power-up.
+
+Registers
+---------
+
+=======  =============  ===========  ===============================================
+address  register       access       contents
+=======  =============  ===========  ===============================================
+0x00     ID             read         ``0x5644_01NN``: "VD", version 1, and
+                                     ``NN`` = SURVIVOR_STEPS (0x10 at 16 steps)
+0x04     THRESHOLD      read, write  bits 3:0; a step is erased when its
+                                     reliability is below it; reads 0 above bit 3
+0x40+4s  ERASURES(s)    read clears, erasure flags of stream ``s`` (steps ``s`` and
+         s = 0..15      write loads  ``s+16``) on valid words, 32 bits, saturating
+                                     at 0xFFFF_FFFF
+=======  =============  ===========  ===============================================
+
+All other addresses, including those that are not a multiple of 4, read zero
+and ignore writes, and are acknowledged. A write to ID is ignored. A write
+acknowledges with ``csr_rdata`` zero. After a core reset THRESHOLD and every
+counter are 0.
+
+Counting
+~~~~~~~~
+
+At every rising edge of clk, each counter adds the flags of its stream that the
+output ports show in the cycle ending at that edge (0, 1 or 2), saturating.
+When a read of ERASURES(s) is served at an edge, it returns the count before
+that edge and the counter takes that edge's increment alone. When a write is
+served at an edge, the counter takes the written value plus that edge's
+increment, saturating. So every flag seen at the ports is counted exactly once,
+and the sum of all reads of a stream since reset equals the flags of that
+stream seen at ``out_erasure`` since then, once the last read follows the last
+flag.
+
+THRESHOLD
+~~~~~~~~~
+
+A write of THRESHOLD is served at one edge of clk, and the compare uses the
+new value from the next edge on. Seen at the ports, the change falls between
+two output words: every output word up to some word uses the old value and
+every later one the new. Every word at the output ports before ``csr_req``
+rises uses the old value, and every word after ``csr_ack`` rises uses the new
+one. Between the two the switching word is not specified.
+
+Handshake
+~~~~~~~~~
+
+The register port is a four-phase request and acknowledge on reg_clk. The host
+sets ``csr_write``, ``csr_addr`` and ``csr_wdata`` and raises ``csr_req``, and
+holds all four until it sees ``csr_ack`` high. The block then serves the
+request once, raises ``csr_ack`` with ``csr_rdata`` valid, and holds both. The
+host drops ``csr_req``, and the block drops ``csr_ack`` and keeps
+``csr_rdata`` until the next acknowledge. The host raises a new request only
+after ``csr_ack`` has fallen.
+
+========================  ===================================================
+event                     timing, in reg_clk cycles at 200 MHz
+========================  ===================================================
+csr_req to csr_ack        rises 3 to 5 edges after the edge that first
+                          samples ``csr_req`` high
+csr_req low to csr_ack    falls 3 to 5 edges after the edge that first
+low                       samples ``csr_req`` low
+csr_rdata                 changes only at the edge at which ``csr_ack``
+                          rises
+========================  ===================================================
+
+Inside, the request is registered on reg_clk, crosses into clk through a
+two-flop synchronizer, and the address and data cross qualified by it. The
+done level comes back the same way.
+
+Resets
+------
+
+Both reset pins assert asynchronously and release synchronously through
+two-flop synchronizers. Every register inside is reset synchronously.
+
+==========  ==============================  ===================================
+reset       minimum length                  clears
+==========  ==============================  ===================================
+rst_n       16 clk cycles                   the datapath's valid bits, path
+                                            metrics, output port registers,
+                                            THRESHOLD and every ERASURES counter
+reg_rst_n   4 reg_clk cycles                the register port on both sides of
+                                            the crossing: request, done level,
+                                            read data hold, csr_ack, csr_rdata
+==========  ==============================  ===================================
+
+The transit pipeline has no reset.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+Let ``rst_n`` fall between clk edges ``k-1`` and ``k``. The input port still
+registers the words at edges ``k``, ``k+1`` and ``k+2``. At edge ``k+3``
+every valid bit and the output port registers are cleared, so from that edge
+``out_valid`` and every output data bit are 0, and the words in flight are
+discarded. This holds while ``rst_n`` is low and after it rises until new
+words arrive.
+
+Let ``rst_n`` rise so that edge ``e0`` is the first edge of clk that samples
+it high. The input port accepts the word at edge ``e0 + 5`` and every edge
+after it, and ignores ``in_valid`` at all earlier edges. That first word
+leaves at edge ``e0 + 23``, decoded from path metrics of zero.
+
+A register request that the core side has not served when the core reset
+starts waits until the core reset has ended and is then served exactly once,
+at edge ``e0 + 5`` or later. An acknowledge given before the core reset stays
+high until the host drops ``csr_req``, and ``csr_rdata`` stays stable under
+it. The core reset starts no request and withdraws no acknowledge. A request
+served before edge ``k+3`` stands, except that the reset then clears the
+THRESHOLD or counter that it wrote.
+
+Register port reset alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While ``reg_rst_n`` is low, ``csr_ack`` and ``csr_rdata`` are 0 and no
+request is taken: a request raised during the reset and dropped before it ends
+has no effect. A request raised before ``reg_rst_n`` falls may or may not have
+been served, and is not acknowledged. The datapath, THRESHOLD and the counters
+are not touched.
+
+Let ``f0`` be the first edge of reg_clk that samples ``reg_rst_n`` high. The
+register port first samples ``csr_req`` at edge ``f0 + 2``. A request that
+is high at that edge is served once, provided the core reset has also ended.
+
+Both resets
+~~~~~~~~~~~
+
+Each reset acts as described for it alone, in either order and with any
+overlap. The transit pipeline runs on. In simulation the synchronizers take
+exactly two edges. In silicon they can take one edge more, so a sender should
+wait at least 8 clk edges after ``rst_n`` rises and 4 reg_clk edges after
+``reg_rst_n`` rises.
+
+Scan
+----
+
+In shift mode (``scan_en`` high) both clocks run at 10 ns and every chain
+shifts one bit per rising edge of its clock. Chains ``2s`` and ``2s+1`` are
+tile ``s``'s, chains 32 to 34 hold the top's core flip-flops, and chain 35
+holds the reg_clk flip-flops. The kit's scan flip-flop has only an inverting
+output, so a chain may invert. Each chain's length and polarity are given by
+the layout's scan chain report. ``scan_en`` also enables every clock gate.
+In function ``scan_en`` must be 0 and ``scan_in`` is ignored.

@@ -1,0 +1,439 @@
+Valbonne-VD specification
+=========================
+
+Valbonne-VD is the inner decoder of one 200G PAM4 receive lane. Every clock
+cycle the equalizer hands us a word of 128 soft symbols with a valid bit, and
+every cycle we hand the outer Reed-Solomon decoder 32 decoded trellis steps,
+each with 7 data bits, a 4-bit reliability and an erasure flag. The word
+carries sixteen interleaved streams of one 8-state trellis code. Each stream
+is decoded by its own tile (``decoder_tile``) at two trellis steps per cycle,
+with a branch-metric unit, a look-ahead stage that merges two steps, radix-4
+add-compare-select on 8-bit modulo path metrics and a register-exchange
+survivor store. The control top (``decoder_top``) holds the input and output
+pipelines, the erasure threshold and counters, the register port and a
+two-stage pass-through pipeline for the transmit direction.
+
+The block runs at 1.0 GHz, so it decodes 32 x 4 = 128 symbols per ns
+(128 GBd) against the lane's 121.4 GBd. The equalizer sends about 19 valid
+words in every 20 cycles, which leaves 121.6 GBd of valid words.
+
+The kit is ASAP7. The core clock is signed off at the SS corner (0.63 V,
+100 C), hold also at FF. What is seen at the ports and registers, including
+resets and the register handshake, is given in the interface specification.
+This document gives the code, the arithmetic, the pipeline, and the physical
+plan.
+
+Code
+----
+
+Symbols and subsets
+~~~~~~~~~~~~~~~~~~~
+
+A symbol is a 6-bit two's-complement soft value ``y`` in -32..31. The nominal
+PAM4 levels are -24, -8, +8 and +24. The levels are split into two 1D subsets,
+A = {-24, +8} and B = {-8, +24}. A point of the constellation is chosen by its
+subset label ``a`` (0 for A, 1 for B) and its point bit ``b``:
+
+.. math::
+
+   \text{level}(a, b) = -24 + 16a + 32b
+
+so A holds -24 (b = 0) and +8 (b = 1), and B holds -8 (b = 0) and +24
+(b = 1). In units where adjacent levels are 2 apart, points of A and B are at
+least 4 apart in squared distance, and the two points of one subset 16 apart.
+
+A trellis step spans four symbols ``y0..y3`` (one 4D point, 8 coded bits).
+Its label pattern is ``a = {a3, a2, a1, a0}``. The 16 patterns form four 4D
+subsets, numbered by ``z = {z1, z0}`` with
+
+.. math::
+
+   z_0 = a_0 \oplus a_1 \oplus a_2 \oplus a_3, \qquad z_1 = a_0 \oplus a_1
+
+Inside subset ``z`` the four patterns are numbered by the product index
+``p = {p1, p0}``:
+
+.. math::
+
+   a_0 = p_0,\quad a_1 = p_0 \oplus z_1,\quad a_2 = p_1,\quad
+   a_3 = p_1 \oplus z_1 \oplus z_0
+
+Subsets that differ in ``z0`` lie 4 apart in squared distance, subsets that
+share ``z0`` lie 8 apart, and the points of one subset lie 8 apart.
+
+Encoder
+~~~~~~~
+
+A step carries 7 data bits ``d[6:0]``. ``d[0]`` is the coded bit ``u``,
+``d[2:1]`` is the product index ``p`` and ``d[6:3]`` are the point bits
+``b3..b0`` of symbols 3..0.
+
+The coded bit enters an 8-state rate-1/2 feedforward convolutional encoder.
+Its state is the last three coded bits, ``s = {s2, s1, s0} = {u[n-1], u[n-2],
+u[n-3]}``, and the subset of step ``n`` is
+
+.. math::
+
+   z_0 = u[n] \oplus s_1 \oplus s_0, \qquad z_1 = s_2 \oplus s_1
+
+which are the generators 1 + D^2 + D^3 for ``z0`` and D + D^2 for ``z1``
+(octal 13 and 06 with the newest bit first). The next state is
+``{u[n], s2, s1}``. The encoder starts in state 0.
+
+The two branches that leave a state differ in ``z0``, and so do the two that
+enter one, so every error event gathers at least 4 + 4. The reference model
+searches the trellis and finds a free squared distance of 20 between distinct
+paths. The parallel transitions inside a subset are only 8 apart, so the
+code's free distance is 8, twice the uncoded 4D minimum of 4.
+
+Stream mapping
+~~~~~~~~~~~~~~
+
+Symbol ``i`` of a word is ``in_symbols[6i+5:6i]``. Step ``j`` (0..31) spans
+symbols ``4j..4j+3`` and belongs to stream ``j mod 16``. Stream ``s`` is
+carried by steps ``s`` and ``s+16`` of each valid word, in that order, so its
+trellis advances two steps per valid word. Output step ``j`` is
+``out_data[7j+6:7j]``, ``out_reliability[4j+3:4j]`` and ``out_erasure[j]``.
+
+Tile ``s`` decodes stream ``s``. Its ``in_symbols[23:0]`` hold step ``s``
+(symbol ``i`` of the step at ``[6i+5:6i]``) and ``in_symbols[47:24]`` step
+``s+16``. Its ``out_data[6:0]`` and ``out_reliability[3:0]`` are output step
+``s``, and ``out_data[13:7]`` and ``out_reliability[7:4]`` output step
+``s+16``.
+
+Metrics
+-------
+
+All metrics are distances, so smaller is better.
+
+1D metrics
+~~~~~~~~~~
+
+Each symbol is sliced against both 1D subsets:
+
+=======  =========================  ==========================================
+subset   point bit                  distance
+=======  =========================  ==========================================
+A        ``bA = (y >= -8)``         ``dA = bA ? abs(y - 8) : abs(y + 24)``
+B        ``bB = (y >= 8)``          ``dB = bB ? abs(y - 24) : abs(y + 8)``
+=======  =========================  ==========================================
+
+A value on the midpoint (-8 for A, +8 for B) takes the upper point. Over
+-32..31, ``dA`` is at most 23 and ``dB`` at most 24. The 1D metric is the
+distance divided by 4 and rounded down, ``mA = dA >> 2`` and ``mB = dB >> 2``,
+so it lies in 0..6 and takes 3 bits.
+
+Product and subset metrics
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each of the 16 patterns the product sum is
+``S[a] = m0(a0) + m1(a1) + m2(a2) + m3(a3)``, where ``mi(0) = mA`` and
+``mi(1) = mB`` of symbol ``i``. It lies in 0..24 (5 bits).
+
+For each subset ``z`` the four product sums are those of ``p = 0..3``:
+
+- the subset metric ``BM[z]`` is the smallest of the four;
+- the product index ``p*[z]`` is the lowest ``p`` whose sum equals it;
+- the point bits of the nearest point are ``b_i = a_i ? bB_i : bA_i`` over the
+  pattern of ``p*[z]``;
+- the product margin ``PG[z]`` is the second-smallest of the four sums less
+  the smallest (0 where two are equal), saturated to 15.
+
+So the nearest point of a subset comes from 1D slicing alone.
+
+Look-ahead
+~~~~~~~~~~
+
+The two steps of a word are merged before the recursion. For every pair of
+subsets ``(z', z'')`` the look-ahead sum is
+``LA[z', z''] = BM1[z'] + BM2[z'']``, where ``BM1`` belongs to the first step
+(step ``s``) and ``BM2`` to the second (step ``s+16``). It lies in 0..48
+(6 bits).
+
+Add-compare-select
+~~~~~~~~~~~~~~~~~~
+
+A state ``t = {t2, t1, t0}`` after a word is reached over two steps from the
+four states ``x = {x1, x0}``, ``s = {t0, x1, x0}``. The first step's coded bit
+is ``t1`` and the second's ``t2``. Along that branch pair the subsets are
+
+.. math::
+
+   z' = \{t_0 \oplus x_1,\; t_1 \oplus x_1 \oplus x_0\}, \qquad
+   z'' = \{t_1 \oplus t_0,\; t_2 \oplus t_0 \oplus x_1\}
+
+and the candidate is ``c[x] = (PM[s] + LA[z', z'']) mod 256``.
+
+Path metrics ``PM`` are 8-bit modulo numbers. Candidate ``c[i]`` is less than
+``c[j]`` when ``(c[i] - c[j]) mod 256`` is 128 or more, that is when the 8-bit
+difference is negative as a two's-complement number. The winner ``x*`` is
+the lowest ``x`` that no other candidate is less than. The new metric is
+``PM'[t] = c[x*]`` and the decision of state ``t`` is ``x*`` (2 bits).
+
+After a core reset every path metric is 0.
+
+The modulo compare is exact because the metrics stay close. Any state reaches
+any other in three steps, each of at most 24, so the metrics of one cycle
+spread by at most 72, and the candidates of one compare by at most
+72 + 48 = 120, below 128. Any change of the metric widths must keep this
+bound.
+
+Reliability
+~~~~~~~~~~~
+
+The add-compare-select margin of state ``t`` is the smallest difference
+between the winner and a loser, ``M[t] = min over x != x* of
+(c[x] - c[x*]) mod 256`` (0..120). The reliability of each of the two steps
+on the surviving branch pair is
+
+.. math::
+
+   r' = \min(15, M[t], PG_1[z']), \qquad r'' = \min(15, M[t], PG_2[z''])
+
+The entry that state ``t`` records for the word is then
+
+========  =====================================================
+field     value
+========  =====================================================
+step 1    ``d' = {b(z'), p*(z'), t1}`` and ``r'`` (first step)
+step 2    ``d'' = {b(z''), p*(z''), t2}`` and ``r''``
+========  =====================================================
+
+where ``b`` and ``p*`` are taken from the first step's subsets for ``z'`` and
+the second step's for ``z''``. The survivor store carries the reliability
+with the path and does not update it.
+
+Survivor store
+~~~~~~~~~~~~~~
+
+The store has ``D = SURVIVOR_STEPS / 2`` columns. Column ``k`` holds, for
+each of the 8 states, one 22-bit entry (two steps of 7 data and 4 reliability
+bits) and one valid tag shared by the column. ``SURVIVOR_STEPS`` is even,
+from 12 to 24, and planned at 16 (8 columns, 1,408 entry bits).
+
+Every cycle the store advances:
+
+- after a valid word, column 0 of row ``t`` takes the entry of ``t``, and
+  column ``k`` of row ``t`` takes column ``k-1`` of row ``{t0, x*[t]}``; the
+  tag of column 0 is set;
+- after an idle word, column 0 takes zeros with its tag clear, and column
+  ``k`` of row ``t`` takes column ``k-1`` of row ``t`` (the identity step).
+
+The best state ``B`` is the lowest state whose metric no other metric is less
+than, under the same modulo compare. It is taken from the metrics of the
+valid word whose exchange the store takes, and held across idle words, so the
+row that is read always ends at the metrics of the same word. Each cycle the
+output select reads column ``D-1`` of row ``B``. Its tag is the step pair's
+valid bit, and its data and reliability are forced to zero when the tag is
+clear.
+
+A row therefore always holds the path that ends in its state after the last
+valid word. A word followed by ``i`` idle words inside its window is decided
+on ``2i`` fewer later steps. With idle words spread evenly at 1 in 20, a
+window holds at most one, so the decision depth stays at 14 steps or more.
+
+Erasures
+~~~~~~~~
+
+The top compares each output step's reliability with the 4-bit THRESHOLD
+register. ``out_erasure[j]`` is ``out_valid`` and (reliability of step ``j``
+below THRESHOLD). A THRESHOLD of 0 flags nothing. Each stream's counter adds
+its two flags of every valid output word. The register view is in the
+interface specification.
+
+Pipeline
+--------
+
+Tile
+~~~~
+
+The front of a tile (stages 1 to 5) advances only on valid words. The valid
+bits run in a free-running shift register beside it, which only the reset
+clears. The data registers of stage ``k`` sit behind a clock gate whose enable
+is the valid bit of the word arriving at stage ``k``, or'ed with the reset
+where those registers have one. The survivor store and the output stages
+advance every cycle.
+
+=====  ==================  =================================================
+stage  unit                work
+=====  ==================  =================================================
+1      input               registers 8 symbols and valid at the tile's pins
+2      branch metrics      1D distances to A and B and the point bits
+3      branch metrics      16 product sums per step, subset minimum, product
+                           index, point bits and product margin
+4      look-ahead          16 two-step sums
+5      add-compare-select  radix-4, 8 states, 8-bit modulo metrics; registers
+                           the metrics, the 2-bit decisions, the compare
+                           differences and the subsets' point data
+6      survivor store      column 0 with margin, reliabilities and entries;
+                           best state with the exchange
+7..13  survivor store      columns 1 to 7
+14     output select       column D-1 of the best state's row, tag and zeroing
+15     output              registers 14 data, 8 reliability bits and valid at
+                           the pins
+=====  ==================  =================================================
+
+The table is drawn at ``D = 8``. Each two survivor steps beyond 16 add one
+column and one stage.
+
+The add-compare-select recursion is the one loop that cannot be pipelined: the
+stage 5 metrics feed themselves through one addition, six compares and a 4:1
+select, register to register in one cycle. The decisions are registered before
+the exchange uses them, so the store's fan-out stays outside the loop, and the
+margin is computed in stage 6 from the registered compare differences.
+
+Top
+~~~
+
+================  =====================================================  ======
+interface         path                                                   stages
+================  =====================================================  ======
+soft input        input port register at the west edge, column register  2
+                  beside each tile pair
+decoded output    column register beside each tile pair, with the        2
+                  erasure compare; output port register at the east edge
+transit           tx_in pins (east) to stage A at two thirds of the      2
+                  width, stage B at one third, tx_out pins (west)
+================  =====================================================  ======
+
+The top's pipelines are free-running and carry valid. The transit pipeline has
+no reset and no clock gate, so a core reset never interrupts it.
+
+Latency
+~~~~~~~
+
+A word registered by the input port register at clock edge ``n`` is at tile
+stage 1 at edge ``n+2``, and its decoded steps are at the output port register
+at edge ``n + 10 + D``, whatever the idle pattern. With ``D = 8`` this is 18
+cycles, against a bound of 24 at the planned depth. Each two survivor steps
+beyond 16 add one cycle.
+
+Reset
+~~~~~
+
+Every reset inside the design is synchronous, because the kit's scan
+flip-flops have none. The pins ``rst_n`` and ``reg_rst_n`` assert
+asynchronously into two-flop synchronizers, which are left out of scan. The
+core reset then passes a registered distribution tree of equal depth (one
+register in the spine, one per column, and one inside each tile), so every
+tile and the top's own core registers leave reset in the same cycle. The
+interface specification gives the cycles.
+
+Under the core reset the valid bits, the path metrics, the erasure counters,
+THRESHOLD and the output port registers are cleared. The other data registers
+have no reset: they are loaded under valid before they are read, and the
+output select zeroes every column whose tag is clear.
+
+Physical plan
+-------------
+
+Partitions
+~~~~~~~~~~
+
+The tile is hardened once and placed sixteen times. The top's own logic sits
+in the spine between the two rows of tiles.
+
+=============  =============  ===================================  =============
+level          signal layers  supply                               utilization
+=============  =============  ===================================  =============
+decoder_tile   M1 to M5       M1/M2 rails, M5 straps, pins on M5   52% at the
+                                                                   floorplan
+decoder_top    M1 to M7       M8 and M9 mesh, M6/M7 straps down    channels at
+                              to the tiles' M5 pins                most 12 um
+=============  =============  ===================================  =============
+
+The static drop limit of 3% per rail is shared, 1% in the tile and 2% in the
+top, because the two drops add.
+
+Floorplan
+~~~~~~~~~
+
+Tiles 0 to 7 form the north row, west to east, and tiles 8 to 15 the south
+row, so column ``c`` holds streams ``c`` and ``c+8``. All of a tile's pins are
+on one edge, inputs on its west half and outputs on its east half, with the
+clock pin in the middle. North tiles are placed R0 with the pin edge at their
+south side, and south tiles MX, so every pin edge faces the spine and west
+stays west.
+
+The spine runs east to west between the rows. The input port registers sit at
+its west end, the output port registers and erasure counters toward its east
+end, each column's registers beside that column's pins, and the register port
+at the middle under its north pins. The soft input bus narrows by 96 bits at
+each column and the output bus widens by 48. The transit bus crosses the whole
+width on M6 over the north row, which the tiles leave free because they stop
+at M5, with its repeaters in the channels and M7 only for its drops to stages
+A and B. M7 is vertical in this kit and carries no east-west bus.
+
+The sizes follow from the first synthesis. With a tile of about 5,000 um2
+(its cells at 52% utilization), channels of 10 um, a spine of 52 um and 5 um
+margins, a tile is about 75 x 66 um and the die about 680 x 195 um (3.5:1,
+0.133 mm2). The spine's west cut carries 769 input wires, then about 730 after
+column 0 and 680 after column 1. At a two-track pitch on M4 and M6, less
+about 17% of M6 for the power straps, 52 um holds about 870 tracks.
+
+=========  ===================================================================
+edge       pins
+=========  ===================================================================
+west       in_valid and in_symbols within the spine's height on M4 and M6;
+           tx_out_valid and tx_out_data beside the north row on M6
+east       out_valid, out_data, out_reliability and out_erasure within the
+           spine; tx_in_valid and tx_in_data beside the north row on M6
+north      clk at the centre; rst_n, reg_clk, reg_rst_n, the register port
+           and scan
+=========  ===================================================================
+
+Clocks
+~~~~~~
+
+========  =======  ==================================  ======================
+clock     port     period                              domain
+========  =======  ==================================  ======================
+clk       clk      1.0 ns in func, 10 ns in shift      tiles, pipelines,
+                                                       counters, core side of
+                                                       the register port
+reg_clk   reg_clk  5.0 ns in func, 10 ns in shift      host side of the
+                                                       register port
+========  =======  ==================================  ======================
+
+The two clocks are asynchronous. ``clk`` enters on the north edge at the
+centre of the die and runs down the channel between columns 3 and 4 to the
+spine's centre. From there a balanced trunk splits west and east to the eight
+column centres, and each column tap drives the two tiles' clock pins and the
+column's registers. Registers on paths between the spine and a tile sit within
+about 20 um of each other, and the top's tree is balanced to the tile's
+insertion delay from its timing model. ``reg_clk`` is a small local tree at
+the register port.
+
+Scan
+~~~~
+
+Every flip-flop except the synchronizers is a scan flip-flop. Each tile has
+two chains. The top passes each tile's chains to its own pins, adds three
+chains for its own core flip-flops and puts the reg_clk flip-flops on a chain
+of their own, so no chain crosses a clock domain and no chain is longer than
+about 1,500 flip-flops. The top has 36 scan inputs and outputs: chains
+``2s`` and ``2s+1`` are tile ``s``'s, chains 32 to 34 the top's core chains
+and chain 35 the reg_clk chain. Clock gates take ``scan_en`` on their test
+enable. In shift mode both clocks run at 10 ns.
+
+Budgets
+-------
+
+=================  ========  ================================================
+item               estimate  basis
+=================  ========  ================================================
+tile cells         22,000    survivor store and its five-input selects about
+                             7,000, add-compare-select about 2,500, branch
+                             metrics and look-ahead about 3,000, the rest
+                             pipeline, clock gates and buffers
+top cells          12,000    about 3,500 flip-flops, 16 counters, the read
+                             multiplexer, repeaters on about 1,500 long wires
+whole block        364,000   16 tiles and the top
+ACS loop at SS     800 ps    1,000 ps less 30 ps uncertainty, scan flip-flop
+                             overhead, 5% OCV and local skew
+SLVT               25%       at most, at each level; LVT is the first choice
+=================  ========  ================================================
+
+``SURVIVOR_STEPS`` is set within 12 to 24 by the first synthesis, to come
+nearest 22,000 cells a tile. A deeper store is more decoding depth, not
+padding.
