@@ -221,8 +221,8 @@ THRESHOLD or counter that it wrote.
 Register port reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-While ``reg_rst_n`` is low, ``csr_ack`` and ``csr_rdata`` are 0 and no
-request is taken: a request raised during the reset and dropped before it ends
+From the first edge of reg_clk after ``reg_rst_n`` falls, and while it is
+low, ``csr_ack`` and ``csr_rdata`` are 0 and no request is taken: a request raised during the reset and dropped before it ends
 has no effect. A request raised before ``reg_rst_n`` falls may or may not have
 been served, and is not acknowledged. The datapath, THRESHOLD and the counters
 are not touched.

@@ -1,0 +1,115 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and
+were given only the customer's requirements and the plan. Each finding came
+with a failing case. The table keeps the result in our terms, with the fix
+that went into the specification and the bench run, assertion or flow run
+that shows it fixed. Bench runs are named by their plusargs (see the
+testbench section of the README).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Valid bits behind their own clock gates. With in_valid 1, 0, 1 a stage
+       gated by the valid it holds loads the idle 0 and never clocks again;
+       gated by the arriving valid with the valid flop inside, stage 2 loads
+       word A twice and the trellis takes a step pair that was never sent.
+     - high
+     - The valid bits run in a free-running shift register that only the
+       reset clears. Stage k's data registers are enabled by the valid of the
+       word arriving at stage k.
+     - Bench runs ``test=idle`` (idle words at every position of the window
+       and in runs) and ``test=workload``, compared word for word with the
+       model, with the check that valid words in equal valid words out, in
+       order.
+   * - R2
+     - Latency unbounded by idle words. Holding the tiles on idle words made
+       a word leave only when the eighth later valid word came: 133 valid
+       words and 7 idle words gave 25 cycles, over 24, and the last words of
+       a burst stayed inside until traffic resumed.
+     - high
+     - The survivor store and output advance every cycle. On an idle word
+       each row shifts into itself and an empty, untagged column enters.
+       Latency is fixed at 18 cycles.
+     - ``test=idle`` stops the stream and checks that the last word leaves at
+       the fixed latency. ``test=workload`` reports the largest latency it
+       measures (the ``latency_at_planned_depth`` goal).
+   * - R3
+     - The register port served a request while its own domain was in reset.
+       With reg_rst_n low, a raised csr_req for a read of ERASURES(5) crossed
+       into clk and cleared the count.
+     - high
+     - csr_req is registered on reg_clk in a flop that the register-port
+       reset clears, and that flop crosses, not the pin.
+     - ``test=port_reset``: reg_rst_n alone with a read and a write raised
+       during it; no counter is cleared and no write applied. ``test=both_resets``
+       at minimum length.
+   * - R4
+     - A core reset withdrew an acknowledge and served a request twice. A
+       read acknowledged with csr_req still held lost csr_ack when rst_n
+       cleared done, and was served again afterwards with other data.
+     - medium
+     - The core side of the handshake is cleared only by the register-port
+       reset synchronized into clk. The core reset only keeps a new request
+       from starting.
+     - ``test=reset_in_read``: rst_n asserted in each clk cycle of a read with
+       csr_req held; exactly one acknowledge per request and csr_rdata stable
+       under it.
+   * - R5
+     - The output select was not tied to one word. The oldest column was read
+       one word late, and the best state came from metrics that had moved on
+       to the next word on back-to-back words but not across an idle word.
+     - medium
+     - The best-state index is registered with the exchange under the same
+       enable, and the specification gives one rule for the column and row
+       that are read.
+     - ``test=idle`` and ``test=workload``, compared with the model with idle
+       words at each position of the window.
+   * - R6
+     - Erasures were flagged and counted on idle words. With THRESHOLD 4 the
+       zeroed reliability of an idle word raised all 32 flags.
+     - medium
+     - out_erasure is out_valid and (reliability below THRESHOLD), and the
+       counters add only flags of valid words.
+     - ``test=registers`` with THRESHOLD above zero and idle words, flags and
+       counters checked against the model.
+   * - R7
+     - The spine was over its track count at the west end: 40 um held about
+       676 tracks on M4 and M6 against 769 input wires.
+     - medium
+     - A 52 um spine (about 870 tracks with straps), the transit bus on M6
+       over the north row, and the input slices of columns 4 to 7 over the
+       south row if the first global route still overflows.
+     - The first global route of ``decoder_top``, with its congestion map
+       and the west cut recomputed with the straps drawn, in runs/.
+   * - R8
+     - The transit bus was planned on M7, which is vertical in this kit.
+     - low
+     - The transit bus runs on M6 over the north row, with M7 only for its
+       drops to stages A and B.
+     - The top's global route and the floorplan check of routing layers in
+       CI.
+   * - R9
+     - A 32-bit erasure counter cannot reach saturation in a bench run, so a
+       wrapping counter would pass every test.
+     - low
+     - A write to ERASURES(s) loads the count, and the interface
+       specification gives the outcome when a write or a clearing read meets
+       an increment.
+     - ``test=registers`` loads 0xFFFF_FFFD, drives erasures across
+       saturation and reads.
+   * - R10
+     - The survivor sizing used too few cells per column, so the sizing step
+       would overshoot.
+     - low
+     - About 1,050 cells a column with five-input selects. The depth stays a
+       customer choice within 12 to 24 steps.
+     - The first synthesis counts in runs/.

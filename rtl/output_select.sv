@@ -1,0 +1,41 @@
+// Oldest survivor column of the best state, then the tile's output register
+module output_select
+  import decoder_pkg::*;
+(
+  input  logic                                  clk,
+  input  logic                                  reset,
+  input  logic [7:0][ENTRY_BITS-1:0]            oldest_column,
+  input  logic                                  oldest_valid,
+  input  logic [2:0]                            best_state,
+  output logic                                  out_valid,
+  output logic [2*STEP_DATA_BITS-1:0]           out_data,
+  output logic [2*GAP_BITS-1:0]                 out_reliability
+);
+
+  logic                  select_valid;
+  logic [ENTRY_BITS-1:0] select_entry;
+
+  // Both stages clear under reset, so data stays zero whenever valid is low,
+  // even for a reset of a single cycle.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      select_valid <= 1'b0;
+      select_entry <= '0;
+    end else begin
+      select_valid <= oldest_valid;
+      select_entry <= oldest_valid ? oldest_column[best_state] : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_valid <= 1'b0;
+      out_data <= '0;
+      out_reliability <= '0;
+    end else begin
+      out_valid <= select_valid;
+      {out_reliability, out_data} <= select_entry;
+    end
+  end
+
+endmodule

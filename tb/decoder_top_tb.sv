@@ -1,0 +1,1306 @@
+// Self-checking testbench of decoder_top against decoder_model_pkg
+`timescale 1ns/1ps
+
+module decoder_top_tb;
+  import decoder_model_pkg::*;
+
+  localparam int RING = 64;
+  localparam int STORE_TO_PORT = 11;
+  localparam int CORE_RESET_CYCLES = 16;
+  localparam int REG_RESET_CYCLES = 4;
+  localparam int MESSAGE_LIMIT = 30;
+  localparam int TARGET_NONE = -1;
+  localparam int TARGET_THRESHOLD = 16;
+  localparam int TARGET_ID = 17;
+  localparam int NEVER = 32'h7FFF_FFFF;
+
+  // Clocks and resets
+
+  real clk_period = 1.0;
+  real reg_period = 5.0;
+  real reg_phase = 0.3;
+  bit clk = 0;
+  bit reg_clk = 0;
+  bit rst_n = 1;
+  bit reg_rst_n = 1;
+
+  // Ports
+
+  bit in_valid = 0;
+  bit [767:0] in_symbols = '0;
+  wire out_valid;
+  wire [223:0] out_data;
+  wire [127:0] out_reliability;
+  wire [31:0] out_erasure;
+  bit tx_in_valid = 0;
+  bit [255:0] tx_in_data = '0;
+  wire tx_out_valid;
+  wire [255:0] tx_out_data;
+  bit csr_req = 0;
+  bit csr_write = 0;
+  bit [7:0] csr_addr = '0;
+  bit [31:0] csr_wdata = '0;
+  wire csr_ack;
+  wire [31:0] csr_rdata;
+  bit scan_en = 0;
+  bit [35:0] scan_in = '0;
+  wire [35:0] scan_out;
+
+  decoder_top dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .reg_clk         (reg_clk),
+    .reg_rst_n       (reg_rst_n),
+    .in_valid        (in_valid),
+    .in_symbols      (in_symbols),
+    .out_valid       (out_valid),
+    .out_data        (out_data),
+    .out_reliability (out_reliability),
+    .out_erasure     (out_erasure),
+    .tx_in_valid     (tx_in_valid),
+    .tx_in_data      (tx_in_data),
+    .tx_out_valid    (tx_out_valid),
+    .tx_out_data     (tx_out_data),
+    .csr_req         (csr_req),
+    .csr_write       (csr_write),
+    .csr_addr        (csr_addr),
+    .csr_wdata       (csr_wdata),
+    .csr_ack         (csr_ack),
+    .csr_rdata       (csr_rdata),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // Errors
+
+  int errors = 0;
+  string test_name = "workload";
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= MESSAGE_LIMIT) $display("MISMATCH at %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  // Stimulus random numbers, independent of $urandom seeding
+
+  longint unsigned random_state = 64'h2545_F491_4F6C_DD1D;
+
+  function automatic longint unsigned random64();
+    random_state ^= random_state >> 12;
+    random_state ^= random_state << 25;
+    random_state ^= random_state >> 27;
+    return random_state * 64'h2545_F491_4F6C_DD1D;
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'((random64() >> 33) % longint'(limit));
+  endfunction
+
+  function automatic int gaussian_noise(int sigma_tenths);
+    longint sum = 0;
+    for (int i = 0; i < 12; i++) sum += longint'(random64() >> 48);
+    sum -= 12 * 32768;
+    return int'((sum * sigma_tenths + (sum >= 0 ? 327680 : -327680)) / 655360);
+  endfunction
+
+  // Register port host
+
+  localparam int HOST_IDLE = 0;
+  localparam int HOST_WAIT_ACK = 1;
+  localparam int HOST_HOLD = 2;
+  localparam int HOST_WAIT_FALL = 3;
+
+  int host_state = HOST_IDLE;
+  int host_sample_edge = 0;
+  int host_low_edge = 0;
+  bit host_aborted = 0;
+  bit [31:0] host_rdata = '0;
+  bit ack_seen = 0;
+  bit [31:0] rdata_seen = '0;
+  int ack_rises = 0;
+
+  // Request as the core side may serve it
+  bit request_live = 0;
+  bit request_write = 0;
+  int request_address = 0;
+  bit [31:0] request_data = '0;
+  int request_target = TARGET_NONE;
+  bit request_sampled = 0;
+  realtime request_sample_time = 0;
+  realtime request_serve_limit = 0;
+  bit request_aborted = 0;
+  bit request_resolved = 0;
+  bit [31:0] request_result = '0;
+  realtime ack_rise_time = 0;
+
+  // Decoder model
+
+  decoder_model model;
+  int survivor_steps = 0;
+  int latency = 18;
+  bit [31:0] id_value = '0;
+
+  // Edge bookkeeping
+
+  int edge_count = 0;
+  int reg_edge_count = 0;
+
+  always @(posedge clk) edge_count++;
+  always @(posedge reg_clk) reg_edge_count++;
+
+  function automatic realtime edge_time(int index);
+    return (index - 0.5) * clk_period;
+  endfunction
+
+  function automatic realtime reg_edge_time(int index);
+    return reg_phase + (index - 0.5) * reg_period;
+  endfunction
+
+  function automatic int reg_edge_after(realtime moment);
+    int index = int'($floor((moment - reg_phase) / reg_period + 0.5)) + 1;
+    while (reg_edge_time(index) <= moment) index++;
+    while (index > 1 && reg_edge_time(index - 1) > moment) index--;
+    return index;
+  endfunction
+
+  // Core reset: falls before edge k, e0 is the first edge that samples it high
+  int core_reset_first = -1;
+  int core_reset_release = NEVER;
+  int check_start = NEVER;
+
+  always @(negedge rst_n) begin
+    core_reset_first = edge_count + 1;
+    core_reset_release = NEVER;
+    if (check_start == NEVER) check_start = core_reset_first + 3;
+  end
+
+  always @(posedge rst_n) core_reset_release = edge_count + 1;
+
+  function automatic bit core_blocked(int index);
+    return core_reset_first >= 0 && index >= core_reset_first + 3
+           && (core_reset_release == NEVER || index <= core_reset_release + 4);
+  endfunction
+
+  function automatic bit outputs_cleared(int index);
+    return core_reset_first >= 0 && index >= core_reset_first + 3
+           && (core_reset_release == NEVER || index <= core_reset_release + 4 + latency);
+  endfunction
+
+  // Register port reset: f0 is the first reg_clk edge that samples it high
+  int reg_reset_first = -1;
+  int reg_reset_release = NEVER;
+  int reg_check_start = NEVER;
+
+  always @(negedge reg_rst_n) begin
+    reg_reset_first = reg_edge_count + 1;
+    reg_reset_release = NEVER;
+    if (reg_check_start == NEVER) reg_check_start = reg_reset_first;
+    if (host_state != HOST_IDLE) host_aborted = 1;
+    // The core side may still serve what it has already synchronized
+    if (request_live && !request_resolved && !request_aborted) begin
+      request_aborted = 1;
+      request_serve_limit = $realtime + 6 * clk_period;
+    end
+  end
+
+  always @(posedge reg_rst_n) reg_reset_release = reg_edge_count + 1;
+
+  function automatic bit reg_port_in_reset(int index);
+    return reg_reset_first >= 0 && index >= reg_reset_first
+           && (reg_reset_release == NEVER || index <= reg_reset_release + 1);
+  endfunction
+
+  // Expected outputs by edge
+
+  bit expected_valid[RING];
+  bit [223:0] expected_data[RING];
+  bit [127:0] expected_reliability[RING];
+
+  initial
+    for (int i = 0; i < RING; i++) begin
+      expected_valid[i] = 0;
+      expected_data[i] = '0;
+      expected_reliability[i] = '0;
+    end
+
+  // Valid words in flight, for order and latency
+  typedef struct {
+    int edge_index;
+    int serial;
+  } flight_t;
+
+  flight_t flight[$];
+  int words_in = 0;
+  int words_out = 0;
+  int latency_largest = 0;
+
+  // Sent data of valid words, by serial number, for the decoding check
+  bit [223:0] sent_data[int];
+  bit sent_clean[int];
+  int serial_next = 0;
+  int clean_checked = 0;
+  int clean_errors = 0;
+
+  // Stimulus settings
+  localparam int VALID_NONE = 0;
+  localparam int VALID_ALL = 1;
+  localparam int VALID_PERIODIC = 2;
+  localparam int VALID_RANDOM = 3;
+
+  localparam int NOISE_LOW = 0;
+  localparam int NOISE_GAUSSIAN = 1;
+  localparam int NOISE_EXTREME = 2;
+  localparam int NOISE_LOWEST = 3;
+  localparam int NOISE_HIGHEST = 4;
+  localparam int NOISE_ALTERNATE = 5;
+  localparam int NOISE_UNIFORM = 6;
+
+  int valid_mode = VALID_NONE;
+  int valid_period = 20;
+  int valid_phase = 0;
+  int idle_percent = 0;
+  int noise_mode = NOISE_LOW;
+  int noise_sigma_tenths = 45;
+  bit valid_script[$];
+  trellis_encoder encoders[STREAMS];
+
+  initial
+    foreach (encoders[stream]) encoders[stream] = new();
+
+  // Transit inputs by edge
+  bit tx_sent_valid[RING];
+  bit [255:0] tx_sent_data[RING];
+  int tx_check_start = 3;
+
+  // Throughput window at the outputs
+  int window_start = NEVER;
+  int window_end = NEVER;
+  int window_words = 0;
+
+  // Register hypotheses: every value of THRESHOLD or of a counter that the port history allows
+  typedef struct {
+    longint value;
+    bit pending;
+    bit has_read;
+    longint read_value;
+    realtime serve_time;
+  } hypothesis_t;
+
+  class register_states;
+    hypothesis_t states[$];
+
+    function new(longint value);
+      hypothesis_t state;
+      state.value = value;
+      state.pending = 0;
+      state.has_read = 0;
+      state.read_value = 0;
+      state.serve_time = 0;
+      states.push_back(state);
+    endfunction
+
+    static function longint saturate(longint value);
+      return (value > 64'hFFFF_FFFF) ? 64'hFFFF_FFFF : value;
+    endfunction
+
+    function void merge();
+      hypothesis_t merged[$];
+      foreach (states[i]) begin
+        int found = -1;
+        foreach (merged[j])
+          if (merged[j].value == states[i].value && merged[j].pending == states[i].pending
+              && merged[j].has_read == states[i].has_read
+              && (!states[i].has_read || merged[j].read_value == states[i].read_value))
+            found = j;
+        if (found < 0) merged.push_back(states[i]);
+        else if (states[i].serve_time < merged[found].serve_time) merged[found].serve_time = states[i].serve_time;
+      end
+      states = merged;
+    endfunction
+
+    // One clk edge: count, maybe serve the open request, maybe reset
+    function void advance(int increment, bit counter, bit serve, bit write, longint data,
+                          realtime serve_time, bit reset);
+      hypothesis_t next[$];
+      foreach (states[i]) begin
+        hypothesis_t state = states[i];
+        if (state.pending && serve) begin
+          hypothesis_t served = state;
+          served.pending = 0;
+          served.serve_time = serve_time;
+          if (write) begin
+            served.value = counter ? saturate(data + increment) : (data & 15);
+          end else begin
+            served.has_read = 1;
+            served.read_value = state.value;
+            served.value = counter ? longint'(increment) : state.value;
+          end
+          if (reset) served.value = 0;
+          next.push_back(served);
+        end
+        if (counter) state.value = saturate(state.value + increment);
+        if (reset) state.value = 0;
+        next.push_back(state);
+      end
+      states = next;
+      if (serve || states.size() > 1) merge();
+    endfunction
+
+    function void open();
+      foreach (states[i]) begin
+        states[i].pending = 1;
+        states[i].has_read = 0;
+      end
+      merge();
+    endfunction
+
+    // Keep what the acknowledge allows: served before it, with the data that it returned
+    function bit resolve(bit write, longint result, realtime ack_time);
+      hypothesis_t kept[$];
+      foreach (states[i])
+        if (!states[i].pending && states[i].serve_time < ack_time
+            && (write || (states[i].has_read && states[i].read_value == result))) begin
+          hypothesis_t state = states[i];
+          state.has_read = 0;
+          kept.push_back(state);
+        end
+      if (kept.size() == 0) begin
+        abandon();
+        return 0;
+      end
+      states = kept;
+      merge();
+      return 1;
+    endfunction
+
+    // A request that reg_rst_n cut off may or may not have been served
+    function void abandon();
+      foreach (states[i]) begin
+        states[i].pending = 0;
+        states[i].has_read = 0;
+      end
+      merge();
+    endfunction
+
+    function string describe();
+      string text = "";
+      foreach (states[i]) begin
+        if (i >= 6) begin
+          text = {text, " ..."};
+          break;
+        end
+        text = {text, $sformatf(" %0h%s", 32'(states[i].value), states[i].pending ? " (pending)" : "")};
+      end
+      return text;
+    endfunction
+
+    function string describe_reads(realtime ack_time);
+      string text = "";
+      longint shown[$];
+      foreach (states[i])
+        if (states[i].has_read && states[i].serve_time < ack_time && shown.size() < 6) begin
+          bit seen = 0;
+          foreach (shown[j]) if (shown[j] == states[i].read_value) seen = 1;
+          if (!seen) begin
+            shown.push_back(states[i].read_value);
+            text = {text, $sformatf(" %0h", 32'(states[i].read_value))};
+          end
+        end
+      return shown.size() == 0 ? " no read served in time" : text;
+    endfunction
+  endclass
+
+  register_states counters[STREAMS];
+  register_states threshold;
+
+  initial begin
+    threshold = new(0);
+    foreach (counters[stream]) counters[stream] = new(0);
+  end
+
+  always @(posedge csr_ack) ack_rise_time = $realtime;
+
+  function automatic int address_target(int address);
+    if (address == ADDRESS_ID) return TARGET_ID;
+    if (address == ADDRESS_THRESHOLD) return TARGET_THRESHOLD;
+    if (address >= ADDRESS_ERASURES && address < ADDRESS_ERASURES + 4 * STREAMS && address % 4 == 0)
+      return (address - ADDRESS_ERASURES) / 4;
+    return TARGET_NONE;
+  endfunction
+
+  function automatic register_states target_states();
+    if (request_target == TARGET_THRESHOLD) return threshold;
+    if (request_target >= 0 && request_target < STREAMS) return counters[request_target];
+    return null;
+  endfunction
+
+  function automatic string target_name();
+    if (request_target == TARGET_THRESHOLD) return "THRESHOLD";
+    if (request_target >= 0 && request_target < STREAMS) return $sformatf("ERASURES(%0d)", request_target);
+    return $sformatf("address %02h", request_address);
+  endfunction
+
+  function automatic void resolve_request();
+    register_states states = target_states();
+    request_result = csr_rdata;
+    if (request_write && request_result != 0)
+      fail($sformatf("write to %02h acknowledged with csr_rdata %08h", request_address, request_result));
+    if (states != null) begin
+      string reads = states.describe_reads(ack_rise_time);
+      if (!states.resolve(request_write, longint'(request_result), ack_rise_time)) begin
+        if (request_write) fail($sformatf("%s write acknowledged before any edge could serve it", target_name()));
+        else fail($sformatf("%s read returned %0h, the model allows%s", target_name(), request_result, reads));
+      end
+    end else if (!request_write) begin
+      if (request_target == TARGET_ID) begin
+        if (id_value == 0) id_value = request_result;
+        else if (request_result != id_value)
+          fail($sformatf("ID read %08h after %08h", request_result, id_value));
+      end else if (request_result != 0) begin
+        fail($sformatf("unmapped address %02h read %08h", request_address, request_result));
+      end
+    end
+    request_live = 0;
+    request_resolved = 1;
+  endfunction
+
+  function automatic void abandon_request();
+    register_states states = target_states();
+    if (states != null) states.abandon();
+    request_live = 0;
+  endfunction
+
+  // Input words
+
+  function automatic bit next_valid();
+    if (valid_script.size() > 0) return valid_script.pop_front();
+    case (valid_mode)
+      VALID_ALL: return 1;
+      VALID_PERIODIC: return ((edge_count + 1 + valid_phase) % valid_period) != valid_period - 1;
+      VALID_RANDOM: return random_below(100) >= idle_percent;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic int clip_symbol(int value);
+    return value < -32 ? -32 : (value > 31 ? 31 : value);
+  endfunction
+
+  function automatic void make_word(input bit valid, output bit [767:0] word, output bit [223:0] sent);
+    word = '0;
+    sent = '0;
+    if (!valid) begin
+      for (int i = 0; i < 12; i++) word[64 * i +: 64] = random64();
+      return;
+    end
+    for (int step = 0; step < STEPS_PER_WORD; step++) begin
+      int levels[SYMBOLS_PER_STEP];
+      int data = random_below(128);
+      encoders[step % STREAMS].encode(data, levels);
+      sent[DATA_BITS * step +: DATA_BITS] = data[DATA_BITS - 1:0];
+      for (int i = 0; i < SYMBOLS_PER_STEP; i++) begin
+        int symbol;
+        case (noise_mode)
+          NOISE_LOW: symbol = levels[i] + random_below(7) - 3;
+          NOISE_GAUSSIAN: symbol = levels[i] + gaussian_noise(noise_sigma_tenths);
+          NOISE_EXTREME: symbol = random_below(2) ? 31 : -32;
+          NOISE_LOWEST: symbol = -32;
+          NOISE_HIGHEST: symbol = 31;
+          NOISE_ALTERNATE: symbol = ((step + i) % 2) ? 31 : -32;
+          default: symbol = random_below(64) - 32;
+        endcase
+        word[6 * (SYMBOLS_PER_STEP * step + i) +: 6] = 6'(clip_symbol(symbol));
+      end
+    end
+  endfunction
+
+  // Every clk cycle: check the outputs of the last edge, then drive the next
+
+  function automatic void check_outputs(int index);
+    int slot = index % RING;
+    bit want_valid;
+    bit [223:0] want_data;
+    bit [127:0] want_reliability;
+    hypothesis_t kept[$];
+
+    if (outputs_cleared(index)) begin
+      want_valid = 0;
+      want_data = '0;
+      want_reliability = '0;
+    end else begin
+      want_valid = expected_valid[slot];
+      want_data = expected_data[slot];
+      want_reliability = expected_reliability[slot];
+    end
+
+    if (out_valid !== want_valid || out_data !== want_data || out_reliability !== want_reliability) begin
+      fail($sformatf("edge %0d output word differs: out_valid %0b, expected %0b", index, out_valid, want_valid));
+      for (int step = 0; step < STEPS_PER_WORD; step++)
+        if (out_data[DATA_BITS * step +: DATA_BITS] !== want_data[DATA_BITS * step +: DATA_BITS]
+            || out_reliability[4 * step +: 4] !== want_reliability[4 * step +: 4])
+          fail($sformatf("edge %0d step %0d data %02h reliability %0d, expected %02h %0d", index, step,
+                         out_data[DATA_BITS * step +: DATA_BITS], out_reliability[4 * step +: 4],
+                         want_data[DATA_BITS * step +: DATA_BITS], want_reliability[4 * step +: 4]));
+    end
+
+    // Erasure flags under every THRESHOLD the port history allows
+    foreach (threshold.states[i])
+      if (out_erasure === erasure_flags(out_valid, out_reliability, int'(threshold.states[i].value)))
+        kept.push_back(threshold.states[i]);
+    if (kept.size() == 0)
+      fail($sformatf("edge %0d out_erasure %08h, THRESHOLD may be%s", index, out_erasure, threshold.describe()));
+    else
+      threshold.states = kept;
+
+    // Order, latency and decoding of valid words
+    if (out_valid === 1'b1) begin
+      words_out++;
+      if (index >= window_start && index < window_end) window_words++;
+      if (flight.size() == 0) begin
+        fail($sformatf("edge %0d valid output word without a valid input word", index));
+      end else begin
+        flight_t word = flight.pop_front();
+        int measured = index - word.edge_index;
+        if (measured > latency_largest) latency_largest = measured;
+        if (measured != latency)
+          fail($sformatf("edge %0d word %0d left after %0d cycles, expected %0d", index, word.serial,
+                         measured, latency));
+        check_decoding(word.serial);
+      end
+    end
+  endfunction
+
+  function automatic void check_decoding(int serial);
+    bit clean = sent_clean.exists(serial) && sent_clean[serial];
+    for (int other = serial - 8; other <= serial + 8 && clean; other++)
+      if (other >= 0 && sent_clean.exists(other) && !sent_clean[other]) clean = 0;
+    for (int other = serial - 8; other < serial && clean; other++)
+      if (other >= 0 && !sent_clean.exists(other)) clean = 0;
+    if (clean) begin
+      clean_checked++;
+      if (out_data !== sent_data[serial]) begin
+        clean_errors++;
+        fail($sformatf("word %0d decoded %h at low noise, sent %h", serial, out_data, sent_data[serial]));
+      end
+    end
+    if (sent_clean.exists(serial - 16)) begin
+      sent_clean.delete(serial - 16);
+      sent_data.delete(serial - 16);
+    end
+  endfunction
+
+  function automatic void core_cycle();
+    int index = edge_count;
+    int next = index + 1;
+    realtime next_time = $realtime + clk_period / 2;
+    bit serve;
+    bit reset = (core_reset_first >= 0 && next == core_reset_first + 3);
+    bit valid;
+    bit [767:0] word;
+    bit [223:0] sent;
+
+    // Acknowledge seen before this word appeared
+    if (request_live && request_sampled && !request_aborted && csr_ack === 1'b1
+        && ack_rise_time > request_sample_time && ack_rise_time < edge_time(index))
+      resolve_request();
+
+    if (index >= check_start) check_outputs(index);
+
+    if (request_live && request_sampled && !request_aborted && csr_ack === 1'b1
+        && ack_rise_time > request_sample_time)
+      resolve_request();
+    if (request_live && request_aborted && $realtime > request_serve_limit)
+      abandon_request();
+
+    // Registers at the next edge
+    serve = request_live && request_sampled && next_time > request_sample_time
+            && next_time < request_serve_limit && !core_blocked(next);
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      int increment = (index >= check_start) ? int'(out_erasure[stream]) + int'(out_erasure[stream + STREAMS]) : 0;
+      counters[stream].advance(increment, 1, serve && request_target == stream, request_write,
+                               longint'(request_data), next_time, reset);
+    end
+    threshold.advance(0, 0, serve && request_target == TARGET_THRESHOLD, request_write, longint'(request_data),
+                      next_time, reset);
+
+    // Transit path: exactly two edges
+    if (index >= tx_check_start
+        && (tx_out_valid !== tx_sent_valid[(index - 1) % RING] || tx_out_data !== tx_sent_data[(index - 1) % RING]))
+      fail($sformatf("edge %0d transit output %0b %h, expected %0b %h", index, tx_out_valid, tx_out_data,
+                     tx_sent_valid[(index - 1) % RING], tx_sent_data[(index - 1) % RING]));
+
+    // Next word
+    valid = (model != null) ? next_valid() : 0;
+    make_word(valid, word, sent);
+    in_valid = valid;
+    in_symbols = word;
+    tx_in_valid = random_below(2) == 1;
+    for (int i = 0; i < 4; i++) tx_in_data[64 * i +: 64] = random64();
+    tx_sent_valid[next % RING] = tx_in_valid;
+    tx_sent_data[next % RING] = tx_in_data;
+    for (int i = 0; i < 36; i++) scan_in[i] = random_below(2) == 1;
+
+    // The model takes the word as the input port registers it
+    if (reset) begin
+      if (model != null) model.reset();
+      while (flight.size() > 0 && flight[$].edge_index + latency >= next) void'(flight.pop_back());
+    end
+    if (model != null && !core_blocked(next)) begin
+      bit read_valid;
+      bit [223:0] read_data;
+      bit [127:0] read_reliability;
+      if (valid) begin
+        flight_t entry;
+        entry.edge_index = next;
+        entry.serial = serial_next;
+        flight.push_back(entry);
+        sent_data[serial_next] = sent;
+        sent_clean[serial_next] = (noise_mode == NOISE_LOW);
+        serial_next++;
+        words_in++;
+      end
+      model.step(valid, word);
+      model.read(read_valid, read_data, read_reliability);
+      expected_valid[(next + STORE_TO_PORT) % RING] = read_valid;
+      expected_data[(next + STORE_TO_PORT) % RING] = read_data;
+      expected_reliability[(next + STORE_TO_PORT) % RING] = read_reliability;
+    end else begin
+      expected_valid[(next + STORE_TO_PORT) % RING] = 0;
+      expected_data[(next + STORE_TO_PORT) % RING] = '0;
+      expected_reliability[(next + STORE_TO_PORT) % RING] = '0;
+    end
+  endfunction
+
+  always @(negedge clk) core_cycle();
+
+  // Register port host
+
+  // Latest reg_clk edge at which csr_ack may rise for the live request
+  function automatic int ack_deadline();
+    int deadline = host_sample_edge + 5;
+    if (core_reset_first >= 0 && core_reset_release == NEVER) return NEVER;
+    if (core_reset_first >= 0 && edge_time(core_reset_release + 5) > request_sample_time) begin
+      int after_reset = reg_edge_after(edge_time(core_reset_release + 5)) + 4;
+      if (after_reset > deadline) deadline = after_reset;
+    end
+    return deadline;
+  endfunction
+
+  // Checks one time unit after each reg_clk edge
+  always @(posedge reg_clk) begin
+    int index;
+    #1;
+    index = reg_edge_count;
+    if (index >= reg_check_start) begin
+      if (reg_port_in_reset(index)) begin
+        if (csr_ack !== 1'b0 || csr_rdata !== '0)
+          fail($sformatf("reg edge %0d csr_ack %0b csr_rdata %08h in register port reset", index, csr_ack, csr_rdata));
+      end else begin
+        if (csr_ack === 1'b1 && !ack_seen) begin
+          ack_rises++;
+          if (host_state != HOST_WAIT_ACK)
+            fail($sformatf("reg edge %0d csr_ack rose without a request", index));
+          else if (index < host_sample_edge + 3 || index > ack_deadline())
+            fail($sformatf("reg edge %0d csr_ack rose %0d edges after the request was sampled", index,
+                           index - host_sample_edge));
+          if (host_state == HOST_WAIT_ACK) begin
+            host_rdata = csr_rdata;
+            host_state = HOST_HOLD;
+          end
+        end else if (csr_ack === 1'b0 && ack_seen) begin
+          if (host_state != HOST_WAIT_FALL)
+            fail($sformatf("reg edge %0d csr_ack fell while csr_req is high", index));
+          else if (index < host_low_edge + 3 || index > host_low_edge + 5)
+            fail($sformatf("reg edge %0d csr_ack fell %0d edges after csr_req low was sampled", index,
+                           index - host_low_edge));
+          if (host_state == HOST_WAIT_FALL) host_state = HOST_IDLE;
+        end else begin
+          if (csr_rdata !== rdata_seen)
+            fail($sformatf("reg edge %0d csr_rdata changed to %08h without csr_ack rising", index, csr_rdata));
+          if (host_state == HOST_WAIT_ACK && !csr_ack && index > ack_deadline())
+            fail($sformatf("reg edge %0d no csr_ack %0d edges after the request was sampled", index,
+                           index - host_sample_edge));
+          if (host_state == HOST_WAIT_FALL && csr_ack && index > host_low_edge + 5)
+            fail($sformatf("reg edge %0d csr_ack still high %0d edges after csr_req fell", index,
+                           index - host_low_edge));
+        end
+      end
+      ack_seen = csr_ack;
+      rdata_seen = csr_rdata;
+    end
+  end
+
+  // Sampling edge of the raised request: the next edge, but never before f0 + 2
+  function automatic void host_find_sample_edge();
+    int next = reg_edge_count + 1;
+    if (host_state != HOST_WAIT_ACK || request_sampled) return;
+    if (!reg_rst_n || reg_reset_release == NEVER || next < reg_reset_release + 2) return;
+    host_sample_edge = next;
+    request_sample_time = reg_edge_time(next);
+    request_sampled = 1;
+  endfunction
+
+  // Four-phase access, from one negative reg_clk edge to another
+  task automatic csr_access(input bit write, input int address, input bit [31:0] data, input int hold,
+                            output bit [31:0] rdata, output bit completed);
+    @(negedge reg_clk);
+    while (csr_ack !== 1'b0 || host_state != HOST_IDLE) @(negedge reg_clk);
+
+    csr_write = write;
+    csr_addr = 8'(address);
+    csr_wdata = write ? data : random64();
+    csr_req = 1;
+    host_aborted = 0;
+    host_state = HOST_WAIT_ACK;
+
+    request_write = write;
+    request_address = address;
+    request_data = data;
+    request_target = address_target(address);
+    request_sampled = 0;
+    request_serve_limit = NEVER;
+    request_aborted = 0;
+    request_resolved = 0;
+    if (target_states() != null) target_states().open();
+    request_live = 1;
+    host_find_sample_edge();
+
+    while (host_state == HOST_WAIT_ACK && !host_aborted) begin
+      @(negedge reg_clk);
+      host_find_sample_edge();
+    end
+
+    if (!host_aborted) repeat (hold) @(negedge reg_clk);
+
+    if (host_aborted) begin
+      cut_request();
+      rdata = '0;
+      completed = 0;
+      return;
+    end
+
+    csr_req = 0;
+    host_low_edge = reg_edge_count + 1;
+    host_state = HOST_WAIT_FALL;
+    while (host_state == HOST_WAIT_FALL && !host_aborted) @(negedge reg_clk);
+    if (host_aborted) cut_request();
+    rdata = host_rdata;
+    completed = !host_aborted;
+  endtask
+
+  // The host drops a request that reg_rst_n cut off
+  task automatic cut_request();
+    csr_req = 0;
+    host_state = HOST_IDLE;
+    host_aborted = 0;
+  endtask
+
+  task automatic csr_read(input int address, output bit [31:0] rdata);
+    bit completed;
+    csr_access(0, address, '0, 0, rdata, completed);
+    if (!completed) fail($sformatf("read of %02h was not completed", address));
+  endtask
+
+  task automatic csr_store(input int address, input bit [31:0] data);
+    bit [31:0] rdata;
+    bit completed;
+    csr_access(1, address, data, 0, rdata, completed);
+    if (!completed) fail($sformatf("write of %02h was not completed", address));
+  endtask
+
+  // Reset sequences, timed off clk edges
+
+  task automatic core_reset(int cycles);
+    @(negedge clk);
+    #(clk_period / 4);
+    rst_n = 0;
+    repeat (cycles) @(negedge clk);
+    #(clk_period / 4);
+    rst_n = 1;
+  endtask
+
+  task automatic reg_reset(int cycles);
+    @(negedge clk);
+    #(clk_period / 4);
+    reg_rst_n = 0;
+    #(cycles * reg_period);
+    reg_rst_n = 1;
+  endtask
+
+  task automatic both_resets();
+    @(negedge clk);
+    #(clk_period / 4);
+    rst_n = 0;
+    reg_rst_n = 0;
+    fork
+      begin
+        repeat (CORE_RESET_CYCLES) @(negedge clk);
+        #(clk_period / 4);
+        rst_n = 1;
+      end
+      begin
+        #(REG_RESET_CYCLES * reg_period);
+        reg_rst_n = 1;
+      end
+    join
+  endtask
+
+  // The test program acts a quarter period after the falling clk edge, after core_cycle has run
+  task automatic wait_cycles(int cycles);
+    repeat (cycles) @(negedge clk);
+    #(clk_period / 4);
+  endtask
+
+  task automatic wait_core_ready();
+    while (core_reset_release == NEVER || edge_count < core_reset_release + 5) @(negedge clk);
+    #(clk_period / 4);
+  endtask
+
+  // Returns at the falling reg_clk edge after f0, so that the next access is sampled first at f0 + 2
+  task automatic wait_reg_ready();
+    @(negedge reg_clk);
+    while (reg_reset_release == NEVER || reg_edge_count < reg_reset_release) @(negedge reg_clk);
+  endtask
+
+  task automatic drain();
+    valid_mode = VALID_NONE;
+    valid_script.delete();
+    wait_cycles(latency + 4);
+  endtask
+
+  // Runs
+
+  task automatic start_run();
+    bit [31:0] id;
+    trellis_code code = new();
+
+    if (code.path_distance() != 20) fail($sformatf("model path distance %0d, expected 20", code.path_distance()));
+    if (code.parallel_distance() != 8)
+      fail($sformatf("model parallel distance %0d, expected 8", code.parallel_distance()));
+    if (code.free_distance() != 8) fail($sformatf("model free distance %0d, expected 8", code.free_distance()));
+
+    fork
+      core_reset(CORE_RESET_CYCLES);
+      reg_reset(REG_RESET_CYCLES);
+    join
+    wait_reg_ready();
+    csr_read(ADDRESS_ID, id);
+    survivor_steps = id[7:0];
+    if (id[31:8] != ID_PREFIX[31:8] || survivor_steps < 12 || survivor_steps > 24 || survivor_steps % 2 != 0) begin
+      fail($sformatf("ID %08h", id));
+      survivor_steps = 16;
+    end
+    latency = 10 + survivor_steps / 2;
+    wait_core_ready();
+    model = new(survivor_steps);
+  endtask
+
+  task automatic run_workload();
+    bit [31:0] value;
+    csr_store(ADDRESS_THRESHOLD, 0);
+    valid_mode = VALID_PERIODIC;
+    valid_period = 20;
+    noise_mode = NOISE_LOW;
+    wait_cycles(700);
+
+    csr_store(ADDRESS_THRESHOLD, 6);
+    noise_mode = NOISE_GAUSSIAN;
+    noise_sigma_tenths = 45;
+    window_start = edge_count + 40;
+    window_start += 20 - ((window_start + valid_phase) % 20);
+    window_end = window_start + 20 * 50;
+    for (int stream = 0; stream < STREAMS; stream += 5) begin
+      wait_cycles(120);
+      csr_read(ADDRESS_ERASURES + 4 * stream, value);
+    end
+    while (edge_count < window_end + 20) wait_cycles(1);
+    csr_read(ADDRESS_ERASURES + 4 * 3, value);
+    drain();
+
+    if (clean_checked < 400) fail($sformatf("only %0d words checked against the sent data", clean_checked));
+    if (window_end == NEVER || window_words == 0) fail("no throughput window");
+    $display("FIGURE throughput_gbaud %0.1f", window_words * 128.0 / ((window_end - window_start) * clk_period));
+    $display("FIGURE latency_cycles %0d", latency_largest);
+    $display("FIGURE survivor_steps %0d", survivor_steps);
+    $display("low-noise words checked against the sent data: %0d, wrong %0d", clean_checked, clean_errors);
+  endtask
+
+  task automatic run_full_rate();
+    bit [31:0] value;
+    csr_store(ADDRESS_THRESHOLD, 9);
+    valid_mode = VALID_ALL;
+    noise_mode = NOISE_GAUSSIAN;
+    noise_sigma_tenths = 50;
+    wait_cycles(400);
+    csr_read(ADDRESS_ERASURES + 4 * 7, value);
+    noise_mode = NOISE_LOW;
+    wait_cycles(200);
+    drain();
+  endtask
+
+  task automatic run_idle();
+    int columns = survivor_steps / 2;
+    csr_store(ADDRESS_THRESHOLD, 7);
+    noise_mode = NOISE_GAUSSIAN;
+    noise_sigma_tenths = 50;
+    valid_mode = VALID_NONE;
+
+    // One idle word at each distance from a word, up to past the window
+    for (int gap = 1; gap <= columns + 2; gap++)
+      for (int repeat_index = 0; repeat_index < 3; repeat_index++) begin
+        repeat (gap) valid_script.push_back(1);
+        valid_script.push_back(0);
+      end
+    // Runs of idle words between bursts of each length
+    for (int run = 2; run <= columns + 3; run++) begin
+      repeat (run + 1) valid_script.push_back(1);
+      repeat (run) valid_script.push_back(0);
+    end
+    // Single valid words between idle runs
+    for (int run = 1; run <= columns + 1; run++) begin
+      valid_script.push_back(1);
+      repeat (run) valid_script.push_back(0);
+    end
+    wait_cycles(valid_script.size() + 5);
+
+    // Long gap, then a burst that stops
+    repeat (30) valid_script.push_back(1);
+    repeat (60) valid_script.push_back(0);
+    repeat (25) valid_script.push_back(1);
+    repeat (latency + 10) valid_script.push_back(0);
+    wait_cycles(valid_script.size() + 2);
+
+    // Random gaps
+    valid_mode = VALID_RANDOM;
+    idle_percent = 35;
+    wait_cycles(300);
+    noise_mode = NOISE_LOW;
+    idle_percent = 10;
+    wait_cycles(150);
+    drain();
+  endtask
+
+  task automatic run_extreme();
+    bit [31:0] value;
+    csr_store(ADDRESS_THRESHOLD, 15);
+    valid_mode = VALID_ALL;
+    noise_mode = NOISE_LOWEST;
+    wait_cycles(200);
+    noise_mode = NOISE_HIGHEST;
+    wait_cycles(200);
+    noise_mode = NOISE_EXTREME;
+    wait_cycles(300);
+    noise_mode = NOISE_ALTERNATE;
+    wait_cycles(100);
+    valid_mode = VALID_RANDOM;
+    idle_percent = 20;
+    noise_mode = NOISE_EXTREME;
+    wait_cycles(200);
+    noise_mode = NOISE_UNIFORM;
+    wait_cycles(200);
+    csr_read(ADDRESS_ERASURES + 4 * 11, value);
+    drain();
+    $display("path metric wraps of state 0, summed over the streams: %0d", model.metric_wraps());
+    if (model.metric_wraps() < 16 * 50) fail($sformatf("only %0d path metric wraps", model.metric_wraps()));
+  endtask
+
+  int unmapped_addresses[19] = '{'h01, 'h02, 'h03, 'h05, 'h08, 'h0C, 'h10, 'h3C, 'h3F, 'h41, 'h42, 'h43,
+                                 'h7F, 'h80, 'h84, 'hBC, 'hC0, 'hFC, 'hFF};
+
+  task automatic run_registers();
+    bit [31:0] value;
+    bit [31:0] id;
+
+    // ID and THRESHOLD
+    csr_read(ADDRESS_ID, id);
+    csr_store(ADDRESS_ID, 32'h1234_5678);
+    csr_read(ADDRESS_ID, value);
+    csr_store(ADDRESS_THRESHOLD, 32'hFFFF_FFF7);
+    csr_read(ADDRESS_THRESHOLD, value);
+    if (value != 7) fail($sformatf("THRESHOLD read %08h after writing FFFFFFF7", value));
+    csr_store(ADDRESS_THRESHOLD, 32'hA5A5_A5AA);
+    csr_read(ADDRESS_THRESHOLD, value);
+    if (value != 32'hA) fail($sformatf("THRESHOLD read %08h after writing A5A5A5AA", value));
+
+    // Erasures with idle words present
+    valid_mode = VALID_RANDOM;
+    idle_percent = 15;
+    noise_mode = NOISE_GAUSSIAN;
+    noise_sigma_tenths = 50;
+    wait_cycles(100);
+
+    // Every counter: clearing read, then a second read
+    for (int stream = 0; stream < STREAMS; stream++) csr_read(ADDRESS_ERASURES + 4 * stream, value);
+    wait_cycles(60);
+    for (int stream = 0; stream < STREAMS; stream++) csr_read(ADDRESS_ERASURES + 4 * stream, value);
+
+    // Loads against erasures in the same cycle, read back later
+    csr_store(ADDRESS_THRESHOLD, 15);
+    for (int stream = 0; stream < STREAMS; stream += 3) begin
+      csr_store(ADDRESS_ERASURES + 4 * stream, 32'h0100_0000 * stream + 32'h55);
+      csr_read(ADDRESS_ERASURES + 4 * stream, value);
+    end
+
+    // Saturation: load FFFFFFFD and keep erasing
+    csr_store(ADDRESS_ERASURES + 4 * 5, 32'hFFFF_FFFD);
+    csr_store(ADDRESS_ERASURES + 4 * 12, 32'hFFFF_FFFD);
+    wait_cycles(40);
+    csr_read(ADDRESS_ERASURES + 4 * 5, value);
+    if (value != 32'hFFFF_FFFF) fail($sformatf("ERASURES(5) read %08h after saturation", value));
+    csr_read(ADDRESS_ERASURES + 4 * 5, value);
+    valid_mode = VALID_NONE;
+    wait_cycles(latency + 4);
+    csr_read(ADDRESS_ERASURES + 4 * 12, value);
+    if (value != 32'hFFFF_FFFF) fail($sformatf("ERASURES(12) read %08h after saturation", value));
+    csr_read(ADDRESS_ERASURES + 4 * 12, value);
+    if (value != 0) fail($sformatf("ERASURES(12) read %08h after a clearing read with no traffic", value));
+
+    // Unmapped addresses: read zero, writes ignored
+    valid_mode = VALID_RANDOM;
+    idle_percent = 15;
+    csr_store(ADDRESS_THRESHOLD, 4);
+    foreach (unmapped_addresses[i]) begin
+      csr_store(unmapped_addresses[i], 32'hFFFF_FFFF);
+      csr_read(unmapped_addresses[i], value);
+    end
+    csr_read(ADDRESS_THRESHOLD, value);
+    if (value != 4) fail($sformatf("THRESHOLD read %08h after writes to unmapped addresses", value));
+    csr_read(ADDRESS_ERASURES, value);
+    csr_read(ADDRESS_ERASURES + 4, value);
+
+    // THRESHOLD changes while words are in flight
+    for (int round = 0; round < 6; round++) begin
+      csr_store(ADDRESS_THRESHOLD, (round * 5 + 3) % 16);
+      wait_cycles(7 + round);
+    end
+
+    // THRESHOLD above zero on a sparse stream
+    csr_store(ADDRESS_THRESHOLD, 15);
+    idle_percent = 60;
+    wait_cycles(150);
+    for (int stream = 0; stream < STREAMS; stream += 4) csr_read(ADDRESS_ERASURES + 4 * stream, value);
+    drain();
+    for (int stream = 0; stream < STREAMS; stream++) csr_read(ADDRESS_ERASURES + 4 * stream, value);
+  endtask
+
+  task automatic run_core_reset();
+    bit [31:0] value;
+    csr_store(ADDRESS_THRESHOLD, 12);
+    valid_mode = VALID_ALL;
+    noise_mode = NOISE_GAUSSIAN;
+    noise_sigma_tenths = 45;
+    for (int round = 0; round < 6; round++) begin
+      wait_cycles(30 + 7 * round);
+      core_reset(CORE_RESET_CYCLES);
+      // Words at e0 + 1 onwards; e0 + 4 must be refused and e0 + 5 taken
+      if (round % 2) begin
+        valid_script = '{0, 0, 0, 1, 1, 0, 1};
+        valid_mode = VALID_PERIODIC;
+      end
+      wait_cycles(latency + 10);
+      csr_read(ADDRESS_THRESHOLD, value);
+      csr_read(ADDRESS_ERASURES + 4 * round, value);
+      csr_store(ADDRESS_THRESHOLD, 12);
+      valid_mode = VALID_ALL;
+    end
+    noise_mode = NOISE_LOW;
+    wait_cycles(100);
+    drain();
+  endtask
+
+  task automatic run_reg_reset();
+    bit [31:0] value;
+    bit completed;
+    csr_store(ADDRESS_THRESHOLD, 12);
+    valid_mode = VALID_ALL;
+    noise_mode = NOISE_GAUSSIAN;
+    noise_sigma_tenths = 50;
+    wait_cycles(40);
+
+    // Requests raised and dropped inside the reset: a read of ERASURES(5), then writes
+    for (int kind = 0; kind < 3; kind++) begin
+      fork
+        reg_reset(REG_RESET_CYCLES);
+        begin
+          @(negedge reg_clk);
+          while (reg_rst_n) @(negedge reg_clk);
+          csr_write = kind != 0;
+          csr_addr = (kind == 2) ? ADDRESS_THRESHOLD : ADDRESS_ERASURES + 4 * 5;
+          csr_wdata = (kind == 2) ? 32'h3 : 32'h0000_0077;
+          csr_req = 1;
+          @(negedge reg_clk);
+          @(negedge reg_clk);
+          csr_req = 0;
+        end
+      join
+      // First sampled edge after the reset: f0 + 2
+      wait_reg_ready();
+      csr_read(ADDRESS_ERASURES + 4 * 5, value);
+      csr_read(ADDRESS_THRESHOLD, value);
+      wait_cycles(30);
+    end
+
+    // Request raised inside the reset and held: sampled first at f0 + 2
+    fork
+      reg_reset(REG_RESET_CYCLES);
+      begin
+        @(negedge reg_clk);
+        while (reg_rst_n) @(negedge reg_clk);
+        @(negedge reg_clk);
+        csr_access(0, ADDRESS_ERASURES + 4 * 9, '0, 1, value, completed);
+        if (!completed) fail("read held across the end of the register port reset was not completed");
+      end
+    join
+
+    // Reset in each reg_clk cycle of a read, then a read at f0 + 2
+    for (int offset = 0; offset < 14; offset++) begin
+      fork
+        begin
+          csr_access(0, ADDRESS_ERASURES + 4 * (offset % STREAMS), '0, 2, value, completed);
+        end
+        begin
+          @(negedge reg_clk);
+          repeat (offset) @(negedge reg_clk);
+          reg_reset(REG_RESET_CYCLES);
+        end
+      join
+      wait_reg_ready();
+      csr_read(ADDRESS_ERASURES + 4 * (offset % STREAMS), value);
+      wait_cycles(5);
+    end
+    drain();
+    for (int stream = 0; stream < STREAMS; stream += 3) csr_read(ADDRESS_ERASURES + 4 * stream, value);
+  endtask
+
+  // Length of one read in clk cycles, with the given hold
+  int transfer_cycles = 0;
+
+  task automatic measure_transfer(int hold);
+    bit [31:0] value;
+    bit completed;
+    realtime start;
+    @(negedge reg_clk);
+    start = $realtime;
+    csr_access(0, ADDRESS_THRESHOLD, '0, hold, value, completed);
+    transfer_cycles = int'(($realtime - start) / clk_period) + 2;
+  endtask
+
+  task automatic run_core_reset_csr();
+    bit [31:0] value;
+    bit completed;
+    valid_mode = VALID_ALL;
+    noise_mode = NOISE_GAUSSIAN;
+    noise_sigma_tenths = 50;
+    measure_transfer(3);
+    $display("core reset at each of %0d clk cycles of a read", transfer_cycles);
+    for (int offset = 0; offset < transfer_cycles; offset++) begin
+      csr_store(ADDRESS_THRESHOLD, 15);
+      wait_cycles(8);
+      fork
+        csr_access(0, (offset % 3 == 2) ? ADDRESS_THRESHOLD : ADDRESS_ERASURES + 4 * (offset % STREAMS), '0, 3,
+                   value, completed);
+        begin
+          while (host_state != HOST_WAIT_ACK) @(negedge clk);
+          wait_cycles(offset);
+          core_reset(CORE_RESET_CYCLES);
+        end
+      join
+      if (!completed) fail($sformatf("read with a core reset at offset %0d was not completed", offset));
+      wait_core_ready();
+    end
+    wait_cycles(latency);
+    for (int stream = 0; stream < STREAMS; stream += 5) csr_read(ADDRESS_ERASURES + 4 * stream, value);
+    drain();
+  endtask
+
+  task automatic run_both_resets();
+    bit [31:0] value;
+    bit completed;
+    valid_mode = VALID_ALL;
+    noise_mode = NOISE_GAUSSIAN;
+    noise_sigma_tenths = 50;
+    measure_transfer(0);
+    $display("both resets at each of %0d clk cycles of a write", transfer_cycles);
+    for (int offset = 0; offset < transfer_cycles; offset++) begin
+      bit threshold = offset % 2;
+      int address = threshold ? ADDRESS_THRESHOLD : ADDRESS_ERASURES + 4 * (offset % STREAMS);
+      fork
+        csr_access(1, address, threshold ? 32'h9 : 32'h0001_0000 + offset, 0, value, completed);
+        begin
+          while (host_state != HOST_WAIT_ACK) @(negedge clk);
+          wait_cycles(offset);
+          both_resets();
+        end
+      join
+      wait_reg_ready();
+      csr_read(address, value);
+      wait_core_ready();
+      wait_cycles(3);
+    end
+    csr_store(ADDRESS_THRESHOLD, 10);
+    wait_cycles(latency + 40);
+    for (int stream = 0; stream < STREAMS; stream += 4) csr_read(ADDRESS_ERASURES + 4 * stream, value);
+    drain();
+  endtask
+
+  // Watchdog
+
+  initial begin
+    real limit_us = 200.0;
+    void'($value$plusargs("watchdog_us=%f", limit_us));
+    #(limit_us * 1000.0);
+    $display("BENCH FAIL watchdog after %0.1f us in test %s", limit_us, test_name);
+    $finish;
+  end
+
+  // Main
+
+  initial begin
+    int seed = 1;
+    real phase_ns = 0.3;
+    void'($value$plusargs("period_ns=%f", clk_period));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    if ($value$plusargs("reg_phase_ns=%f", phase_ns)) reg_phase = phase_ns;
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ longint'(seed) * 64'h1000_0000_01B3;
+    void'(random64());
+
+    fork
+      forever #(clk_period / 2) clk = ~clk;
+      begin
+        #(reg_phase);
+        forever #(reg_period / 2) reg_clk = ~reg_clk;
+      end
+    join_none
+
+    #(clk_period / 5);
+    start_run();
+    case (test_name)
+      "workload": run_workload();
+      "full_rate": run_full_rate();
+      "idle": run_idle();
+      "extreme": run_extreme();
+      "registers": run_registers();
+      "core_reset": run_core_reset();
+      "reg_reset": run_reg_reset();
+      "core_reset_csr": run_core_reset_csr();
+      "both_resets": run_both_resets();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_cycles(4);
+    if (flight.size() != 0) fail($sformatf("%0d valid words never left", flight.size()));
+    if (model.bound_violations() != 0) fail($sformatf("model saw %0d modulo bound violations", model.bound_violations()));
+    if (request_live) fail("register request still open at the end");
+    $display("test %s: %0d valid words in, %0d out, %0d cycles, %0d register acknowledges", test_name,
+             words_in, words_out, edge_count, ack_rises);
+    if (errors != 0) begin
+      $display("BENCH FAIL %0d mismatches in test %s", errors, test_name);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
