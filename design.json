@@ -18,24 +18,66 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "reg_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "decoder_top_tb",
-    "files": ["model/decoder_model_pkg.sv", "tb/decoder_top_tb.sv"],
+    "files": [
+      "model/decoder_model_pkg.sv",
+      "tb/decoder_top_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "seconds": 30,
-    "plusargs": ["+test=workload"]
+    "seconds": 6,
+    "plusargs": [
+      "+test=workload",
+      "+test=full_rate",
+      "+test=idle",
+      "+test=extreme",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=core_reset_csr",
+      "+test=both_resets +verilator+rand+reset+2"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/decoder_model_pkg.sv",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/decoder_top/config.tcl", "sdc": ["constraints/decoder_top.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/decoder_top/config.tcl",
+    "sdc": [
+      "constraints/decoder_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

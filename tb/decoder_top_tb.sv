@@ -1247,7 +1247,7 @@ module decoder_top_tb;
   // Watchdog
 
   initial begin
-    real limit_us = 200.0;
+    real limit_us = 50.0;
     void'($value$plusargs("watchdog_us=%f", limit_us));
     #(limit_us * 1000.0);
     $display("BENCH FAIL watchdog after %0.1f us in test %s", limit_us, test_name);

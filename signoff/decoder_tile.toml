@@ -1,0 +1,29 @@
+include = "signoff/decoder_tile.limits.toml"
+design = "designs/decoder_tile.json"
+
+[files]
+synth = "build/decoder_tile/1_synth.v"
+odb = "build/decoder_tile/final.odb"
+gds = "build/decoder_tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/decoder_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/decoder_tile.sdc"]
+
+# Port budgets of the tile's own boundary, half a cycle each way
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flip-flop for its scan twin and stitches the two chains after placement"
