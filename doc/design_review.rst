@@ -38,7 +38,7 @@ testbench section of the README).
      - high
      - The survivor store and output advance every cycle. On an idle word
        each row shifts into itself and an empty, untagged column enters.
-       Latency is fixed at 18 cycles.
+       Latency is fixed at 10 + D cycles (22 at the chosen 24 steps).
      - ``test=idle`` stops the stream and checks that the last word leaves at
        the fixed latency. ``test=workload`` reports the largest latency it
        measures (the ``latency_at_planned_depth`` goal).

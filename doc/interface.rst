@@ -70,9 +70,10 @@ words before them.
 
 A valid word registered by the input port register at rising edge ``n`` of
 clk leaves as one valid output word at the output port register at edge
-``n + 18`` (at the planned survivor depth of 16 steps; each two steps more
-add one edge). An idle word leaves an idle output word at the same distance.
-So the output sequence is the input sequence delayed by exactly 18 cycles, and
+``n + 10 + D``, where ``D`` is half of SURVIVOR_STEPS. The block is built
+with SURVIVOR_STEPS = 24, so ``D = 12`` and the latency is 22 cycles. An idle
+word leaves an idle output word at the same distance. So the output sequence
+is the input sequence delayed by exactly ``10 + D`` cycles, and
 every valid word in gives exactly one valid word out, in order, including at
 the end of a burst and after a reset.
 
@@ -85,7 +86,7 @@ bits                           contents
 ``out_data[7j+2:7j+1]``        the product index inside the decoded subset
 ``out_data[7j+6:7j+3]``        the point bits of symbols 0 to 3 of the step
                                (bit ``7j+3`` for symbol 0)
-``out_reliability[4j+3:4j]``   the step's reliability, 0..15
+``out_reliability[4j+3:4j]``   the step's reliability, 0..8
 ``out_erasure[j]``             reliability below THRESHOLD
 =============================  ==================================================
 
@@ -96,8 +97,8 @@ The decoded values follow the specification exactly. For a valid output word,
 the step data is column ``D-1`` of the best state's row of the survivor store,
 where the store and the best state are as they stand after the add-compare-
 select stage has taken every word up to and including the one registered by
-the input port register ``D - 1`` edges after it (``D = 8``). So the decision
-of a word rests on the valid words among the next seven.
+the input port register ``D - 1`` edges after it. So the decision of a word
+rests on the valid words among the next ``D - 1`` (eleven at 24 steps).
 
 Transit
 -------
@@ -114,7 +115,7 @@ Registers
 address  register       access       contents
 =======  =============  ===========  ===============================================
 0x00     ID             read         ``0x5644_01NN``: "VD", version 1, and
-                                     ``NN`` = SURVIVOR_STEPS (0x10 at 16 steps)
+                                     ``NN`` = SURVIVOR_STEPS (0x18 at 24 steps)
 0x04     THRESHOLD      read, write  bits 3:0; a step is erased when its
                                      reliability is below it; reads 0 above bit 3
 0x40+4s  ERASURES(s)    read clears, erasure flags of stream ``s`` (steps ``s`` and
@@ -208,7 +209,7 @@ words arrive.
 Let ``rst_n`` rise so that edge ``e0`` is the first edge of clk that samples
 it high. The input port accepts the word at edge ``e0 + 5`` and every edge
 after it, and ignores ``in_valid`` at all earlier edges. That first word
-leaves at edge ``e0 + 23``, decoded from path metrics of zero.
+leaves at edge ``e0 + 15 + D``, decoded from path metrics of zero.
 
 A register request that the core side has not served when the core reset
 starts waits until the core reset has ended and is then served exactly once,

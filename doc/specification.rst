@@ -203,21 +203,29 @@ where ``b`` and ``p*`` are taken from the first step's subsets for ``z'`` and
 the second step's for ``z''``. The survivor store carries the reliability
 with the path and does not update it.
 
+Note that the reliability never exceeds 8. Per symbol ``abs(mA - mB)`` is at
+most 4, and the second-nearest product of a subset differs from the nearest
+in two symbols, so the product margin is at most 8. The 4-bit field and the
+saturation at 15 are kept for a later change of the metric scaling, and a
+THRESHOLD of 9 or more erases every valid step.
+
 Survivor store
 ~~~~~~~~~~~~~~
 
 The store has ``D = SURVIVOR_STEPS / 2`` columns. Column ``k`` holds, for
 each of the 8 states, one 22-bit entry (two steps of 7 data and 4 reliability
 bits) and one valid tag shared by the column. ``SURVIVOR_STEPS`` is even,
-from 12 to 24, and planned at 16 (8 columns, 1,408 entry bits).
+from 12 to 24. It was planned at 16 and is set to 24 (12 columns, 2,112
+entry bits) by the first synthesis, as the budgets section explains.
 
 Every cycle the store advances:
 
 - after a valid word, column 0 of row ``t`` takes the entry of ``t``, and
   column ``k`` of row ``t`` takes column ``k-1`` of row ``{t0, x*[t]}``; the
   tag of column 0 is set;
-- after an idle word, column 0 takes zeros with its tag clear, and column
+- after an idle word, column 0 keeps its data with its tag clear, and column
   ``k`` of row ``t`` takes column ``k-1`` of row ``t`` (the identity step).
+  An untagged column is never read, so its data need not be cleared.
 
 The best state ``B`` is the lowest state whose metric no other metric is less
 than, under the same modulo compare. It is taken from the metrics of the
@@ -274,7 +282,8 @@ stage  unit                work
 =====  ==================  =================================================
 
 The table is drawn at ``D = 8``. Each two survivor steps beyond 16 add one
-column and one stage.
+column and one stage, so at the chosen 24 steps the store is stages 6 to 17,
+the output select stage 18 and the output stage 19.
 
 The add-compare-select recursion is the one loop that cannot be pipelined: the
 stage 5 metrics feed themselves through one addition, six compares and a 4:1
@@ -304,9 +313,10 @@ Latency
 
 A word registered by the input port register at clock edge ``n`` is at tile
 stage 1 at edge ``n+2``, and its decoded steps are at the output port register
-at edge ``n + 10 + D``, whatever the idle pattern. With ``D = 8`` this is 18
-cycles, against a bound of 24 at the planned depth. Each two survivor steps
-beyond 16 add one cycle.
+at edge ``n + 10 + D``, whatever the idle pattern. With ``D = 12`` (24 steps)
+this is 22 cycles. The bound is 24 at the planned depth of 16 steps, growing
+one cycle per two added steps, so 28 at 24 steps. Measured against the plan's
+depth the latency is 18 cycles.
 
 Reset
 ~~~~~
@@ -436,4 +446,9 @@ SLVT               25%       at most, at each level; LVT is the first choice
 
 ``SURVIVOR_STEPS`` is set within 12 to 24 by the first synthesis, to come
 nearest 22,000 cells a tile. A deeper store is more decoding depth, not
-padding.
+padding. The first synthesis gave 15,087 cells at 16 steps, 16,900 at 20,
+17,992 at 22 and 18,672 at 24, so the store is 24 steps deep. The tile stays
+about 15% under its estimate because the compare differences are kept as
+4-bit clipped values, the adders map to majority cells, and the five-input
+selects map to about 3.5 cells a bit instead of 5. Nothing was added to reach
+the estimate.

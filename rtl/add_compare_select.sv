@@ -17,7 +17,6 @@ module add_compare_select
   output logic [7:0][5:0][GAP_BITS-1:0]         gap
 );
 
-  logic [7:0][3:0][LOOK_AHEAD_BITS-1:0]  branch_sum;
   logic [7:0][3:0][PATH_METRIC_BITS-1:0] candidate;
   logic [7:0][5:0][PATH_METRIC_BITS-1:0] difference;
   logic [7:0][5:0]                       later_less;
@@ -26,37 +25,34 @@ module add_compare_select
   logic [7:0][1:0]                       next_decision;
   logic [7:0][5:0][GAP_BITS-1:0]         next_gap;
 
-  // Candidates
-  always_comb begin
-    for (int state = 0; state < 8; state++) begin
-      for (int branch = 0; branch < 4; branch++) begin
-        branch_sum[state][branch] = look_ahead[branch_subsets(3'(state), 2'(branch))];
-        candidate[state][branch] = path_metric[{state[0], 2'(branch)}] + {2'b00, branch_sum[state][branch]};
-      end
-    end
-  end
+  for (genvar state = 0; state < 8; state++) begin : state_update
+    localparam logic [2:0] STATE = 3'(state);
 
-  // Pairwise compares
-  always_comb begin
-    for (int state = 0; state < 8; state++) begin
-      for (int pair = 0; pair < 6; pair++) begin
-        difference[state][pair] = candidate[state][pair_second(pair)] - candidate[state][pair_first(pair)];
-        later_less[state][pair] = difference[state][pair][PATH_METRIC_BITS-1];
-        next_gap[state][pair] = clipped_gap(difference[state][pair]);
-      end
-    end
-  end
+    // Candidates
+    for (genvar branch = 0; branch < 4; branch++) begin : branch_add
+      localparam logic [2:0] SOURCE = {STATE[0], 2'(branch)};
+      localparam logic [3:0] SUBSETS = branch_subsets(STATE, 2'(branch));
 
-  // Select
-  always_comb begin
-    for (int state = 0; state < 8; state++) begin
-      winner[state] = lowest_minimum(later_less[state]);
-      next_metric[state] = ({PATH_METRIC_BITS{winner[state][0]}} & candidate[state][0])
-                         | ({PATH_METRIC_BITS{winner[state][1]}} & candidate[state][1])
-                         | ({PATH_METRIC_BITS{winner[state][2]}} & candidate[state][2])
-                         | ({PATH_METRIC_BITS{winner[state][3]}} & candidate[state][3]);
-      next_decision[state] = {winner[state][3] | winner[state][2], winner[state][3] | winner[state][1]};
+      assign candidate[state][branch] = path_metric[SOURCE] + {2'b00, look_ahead[SUBSETS]};
     end
+
+    // Pairwise compares
+    for (genvar pair = 0; pair < 6; pair++) begin : compare
+      localparam logic [1:0] FIRST = pair_first(pair);
+      localparam logic [1:0] SECOND = pair_second(pair);
+
+      assign difference[state][pair] = candidate[state][SECOND] - candidate[state][FIRST];
+      assign later_less[state][pair] = difference[state][pair][PATH_METRIC_BITS-1];
+      assign next_gap[state][pair] = clipped_gap(difference[state][pair]);
+    end
+
+    // Select
+    assign winner[state] = lowest_minimum(later_less[state]);
+    assign next_metric[state] = ({PATH_METRIC_BITS{winner[state][0]}} & candidate[state][0])
+                              | ({PATH_METRIC_BITS{winner[state][1]}} & candidate[state][1])
+                              | ({PATH_METRIC_BITS{winner[state][2]}} & candidate[state][2])
+                              | ({PATH_METRIC_BITS{winner[state][3]}} & candidate[state][3]);
+    assign next_decision[state] = {winner[state][3] | winner[state][2], winner[state][3] | winner[state][1]};
   end
 
   always_ff @(posedge metric_clk) begin

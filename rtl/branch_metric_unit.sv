@@ -14,7 +14,6 @@ module branch_metric_unit
     return SLICE_BITS'((offset[6] ? -offset : offset) >> 2);
   endfunction
 
-  logic [3:0][6:0]            level;
   logic [3:0]                 next_point_a;
   logic [3:0]                 next_point_b;
   logic [3:0][SLICE_BITS-1:0] slice_a;
@@ -22,22 +21,25 @@ module branch_metric_unit
   logic [3:0][SLICE_BITS:0]   next_low_sum;
   logic [3:0][SLICE_BITS:0]   next_high_sum;
 
-  // Stage 2: slicing against A = {-24, +8} and B = {-8, +24}, then the sums
-  // of symbols 0+1 and 2+3 for every pair of labels
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      level[i] = {symbols[SYMBOL_BITS*i+SYMBOL_BITS-1], symbols[SYMBOL_BITS*i +: SYMBOL_BITS]};
-      next_point_a[i] = signed'(level[i]) >= -7'sd8;
-      next_point_b[i] = signed'(level[i]) >= 7'sd8;
-      slice_a[i] = scaled_distance(next_point_a[i] ? level[i] - 7'd8 : level[i] + 7'd24);
-      slice_b[i] = scaled_distance(next_point_b[i] ? level[i] - 7'd24 : level[i] + 7'd8);
-    end
-    for (int labels = 0; labels < 4; labels++) begin
-      next_low_sum[labels] = {1'b0, labels[0] ? slice_b[0] : slice_a[0]}
-                           + {1'b0, labels[1] ? slice_b[1] : slice_a[1]};
-      next_high_sum[labels] = {1'b0, labels[0] ? slice_b[2] : slice_a[2]}
-                            + {1'b0, labels[1] ? slice_b[3] : slice_a[3]};
-    end
+  // Stage 2: slicing against A = {-24, +8} and B = {-8, +24}
+  for (genvar i = 0; i < 4; i++) begin : slicing
+    logic signed [6:0] level;
+
+    assign level = {symbols[SYMBOL_BITS*i+SYMBOL_BITS-1], symbols[SYMBOL_BITS*i +: SYMBOL_BITS]};
+    assign next_point_a[i] = level >= -7'sd8;
+    assign next_point_b[i] = level >= 7'sd8;
+    assign slice_a[i] = scaled_distance(next_point_a[i] ? level - 7'sd8 : level + 7'sd24);
+    assign slice_b[i] = scaled_distance(next_point_b[i] ? level - 7'sd24 : level + 7'sd8);
+  end
+
+  // Sums of symbols 0+1 and of symbols 2+3 for every pair of labels
+  for (genvar labels = 0; labels < 4; labels++) begin : pair_sums
+    localparam logic [1:0] LABELS = 2'(labels);
+
+    assign next_low_sum[labels] = {1'b0, LABELS[0] ? slice_b[0] : slice_a[0]}
+                                + {1'b0, LABELS[1] ? slice_b[1] : slice_a[1]};
+    assign next_high_sum[labels] = {1'b0, LABELS[0] ? slice_b[2] : slice_a[2]}
+                                 + {1'b0, LABELS[1] ? slice_b[3] : slice_a[3]};
   end
 
   logic [3:0]               point_a;
@@ -63,34 +65,46 @@ module branch_metric_unit
   logic [3:0][POINT_BITS-1:0]              next_points;
 
   // Stage 3: product sums, indexed by the label pattern {a3, a2, a1, a0}
-  always_comb begin
-    for (int pattern = 0; pattern < 16; pattern++) begin
-      product_sum[pattern] = {1'b0, low_sum[pattern[1:0]]} + {1'b0, high_sum[pattern[3:2]]};
-    end
+  for (genvar pattern = 0; pattern < 16; pattern++) begin : products
+    assign product_sum[pattern] = {1'b0, low_sum[pattern % 4]} + {1'b0, high_sum[pattern / 4]};
   end
 
-  // Nearest product of each subset
-  always_comb begin
-    for (int subset = 0; subset < 4; subset++) begin
-      for (int product = 0; product < 4; product++) begin
-        subset_sum[subset][product] = product_sum[product_pattern(2'(subset), 2'(product))];
-        subset_point_bits[subset][product] = (point_b & product_pattern(2'(subset), 2'(product)))
-                                           | (point_a & ~product_pattern(2'(subset), 2'(product)));
-      end
-      for (int pair = 0; pair < 6; pair++) begin
-        later_less[subset][pair] = subset_sum[subset][pair_second(pair)] < subset_sum[subset][pair_first(pair)];
-        gap[subset][pair] = clipped_gap(8'(subset_sum[subset][pair_second(pair)]) - 8'(subset_sum[subset][pair_first(pair)]));
-      end
-      winner[subset] = lowest_minimum(later_less[subset]);
-      product_margin[subset] = candidate_margins(gap[subset]);
-      next_metric[subset] = '0;
-      next_points[subset] = {8'h00, winner[subset][3] | winner[subset][2], winner[subset][3] | winner[subset][1]};
-      for (int product = 0; product < 4; product++) begin
-        next_metric[subset] |= {SUBSET_METRIC_BITS{winner[subset][product]}} & subset_sum[subset][product];
-        next_points[subset][5:2] |= {4{winner[subset][product]}} & subset_point_bits[subset][product];
-        next_points[subset][9:6] |= {GAP_BITS{winner[subset][product]}} & product_margin[subset][product];
-      end
+  // Nearest product of each subset, ties to the lower product index
+  for (genvar subset = 0; subset < 4; subset++) begin : nearest
+    for (genvar product = 0; product < 4; product++) begin : member
+      localparam logic [3:0] PATTERN = product_pattern(2'(subset), 2'(product));
+
+      assign subset_sum[subset][product] = product_sum[PATTERN];
+      assign subset_point_bits[subset][product] = (point_b & PATTERN) | (point_a & ~PATTERN);
     end
+
+    for (genvar pair = 0; pair < 6; pair++) begin : compare
+      localparam logic [1:0] FIRST = pair_first(pair);
+      localparam logic [1:0] SECOND = pair_second(pair);
+
+      assign later_less[subset][pair] = subset_sum[subset][SECOND] < subset_sum[subset][FIRST];
+      assign gap[subset][pair] = clipped_gap(8'(subset_sum[subset][SECOND]) - 8'(subset_sum[subset][FIRST]));
+    end
+
+    assign winner[subset] = lowest_minimum(later_less[subset]);
+    assign product_margin[subset] = candidate_margins(gap[subset]);
+
+    assign next_metric[subset] = ({SUBSET_METRIC_BITS{winner[subset][0]}} & subset_sum[subset][0])
+                               | ({SUBSET_METRIC_BITS{winner[subset][1]}} & subset_sum[subset][1])
+                               | ({SUBSET_METRIC_BITS{winner[subset][2]}} & subset_sum[subset][2])
+                               | ({SUBSET_METRIC_BITS{winner[subset][3]}} & subset_sum[subset][3]);
+
+    assign next_points[subset][POINT_BITS-1 -: GAP_BITS] = ({GAP_BITS{winner[subset][0]}} & product_margin[subset][0])
+                                                         | ({GAP_BITS{winner[subset][1]}} & product_margin[subset][1])
+                                                         | ({GAP_BITS{winner[subset][2]}} & product_margin[subset][2])
+                                                         | ({GAP_BITS{winner[subset][3]}} & product_margin[subset][3]);
+
+    assign next_points[subset][5:2] = ({4{winner[subset][0]}} & subset_point_bits[subset][0])
+                                    | ({4{winner[subset][1]}} & subset_point_bits[subset][1])
+                                    | ({4{winner[subset][2]}} & subset_point_bits[subset][2])
+                                    | ({4{winner[subset][3]}} & subset_point_bits[subset][3]);
+
+    assign next_points[subset][1:0] = {winner[subset][3] | winner[subset][2], winner[subset][3] | winner[subset][1]};
   end
 
   always_ff @(posedge subset_clk) begin

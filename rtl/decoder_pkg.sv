@@ -2,7 +2,7 @@
 package decoder_pkg;
 
   // Survivor depth in trellis steps, even, 12 to 24
-  parameter int SURVIVOR_STEPS = 16;
+  parameter int SURVIVOR_STEPS = 24;
 
   localparam int SYMBOL_BITS = 6;
   localparam int SLICE_BITS = 3;

@@ -11,11 +11,9 @@ module look_ahead
   logic [15:0][LOOK_AHEAD_BITS-1:0] next_look_ahead;
 
   // Sum of subsets {z', z''} at index 4 z' + z''
-  always_comb begin
-    for (int first = 0; first < 4; first++) begin
-      for (int second = 0; second < 4; second++) begin
-        next_look_ahead[4*first+second] = {1'b0, first_metric[first]} + {1'b0, second_metric[second]};
-      end
+  for (genvar first = 0; first < 4; first++) begin : first_subset
+    for (genvar second = 0; second < 4; second++) begin : second_subset
+      assign next_look_ahead[4*first+second] = {1'b0, first_metric[first]} + {1'b0, second_metric[second]};
     end
   end
 

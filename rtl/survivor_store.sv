@@ -1,9 +1,10 @@
 // Register-exchange survivor store. Every state owns a row of COLUMNS entries,
 // one per word, and the store shifts by one column every cycle. After a valid
 // word each row takes its winning predecessor's row behind the new entry, and
-// after an idle word each row shifts into itself behind an empty column, so
-// column k always holds the word that arrived k cycles ago. The best state is
-// registered with the exchange of the same word and held across idle words.
+// after an idle word each row shifts into itself behind a column whose valid
+// tag is clear, so column k always holds the word that arrived k cycles ago.
+// The best state is registered with the exchange of the same word and held
+// across idle words.
 module survivor_store
   import decoder_pkg::*;
 #(
@@ -23,6 +24,7 @@ module survivor_store
 );
 
   logic [COLUMNS-1:0][7:0][ENTRY_BITS-1:0] survivor;
+  logic [COLUMNS-1:0][7:0][ENTRY_BITS-1:0] next_survivor;
   logic [COLUMNS-1:0]                      column_valid;
   logic [7:0][3:0]                         subsets;
   logic [7:0][3:0][GAP_BITS-1:0]           branch_margin;
@@ -33,39 +35,61 @@ module survivor_store
   logic [7:0]                              best_select;
   logic [2:0]                              next_best_state;
 
-  // New entries
-  always_comb begin
-    for (int state = 0; state < 8; state++) begin
-      branch_margin[state] = candidate_margins(gap[state]);
-      margin[state] = branch_margin[state][decision[state]];
-      subsets[state] = branch_subsets(3'(state), decision[state]);
-      first_point[state] = first_points[subsets[state][3:2]];
-      second_point[state] = second_points[subsets[state][1:0]];
-      entry[state] = {smaller(margin[state], second_point[state][POINT_BITS-1 -: GAP_BITS]),
-                      smaller(margin[state], first_point[state][POINT_BITS-1 -: GAP_BITS]),
-                      second_point[state][5:0],
-                      state[2],
-                      first_point[state][5:0],
-                      state[1]};
+  for (genvar state = 0; state < 8; state++) begin : row
+    localparam logic [2:0] STATE = 3'(state);
+
+    // New entry of the state
+    assign subsets[state] = branch_subsets(STATE, decision[state]);
+    assign branch_margin[state] = candidate_margins(gap[state]);
+    assign margin[state] = branch_margin[state][decision[state]];
+    assign first_point[state] = first_points[subsets[state][3:2]];
+    assign second_point[state] = second_points[subsets[state][1:0]];
+    assign entry[state] = {smaller(margin[state], second_point[state][POINT_BITS-1 -: GAP_BITS]),
+                           smaller(margin[state], first_point[state][POINT_BITS-1 -: GAP_BITS]),
+                           second_point[state][5:0],
+                           STATE[2],
+                           first_point[state][5:0],
+                           STATE[1]};
+
+    // Column 0 loads the entry even after an idle word. Its tag is clear and
+    // the output select zeroes it, so clearing it would add gates for nothing.
+    assign next_survivor[0][state] = entry[state];
+
+    // Exchange after a valid word, identity shift after an idle one
+    logic [3:0] take_branch;
+    logic       keep_row;
+
+    assign take_branch = {4{word_valid}} & (4'b0001 << decision[state]);
+    assign keep_row = ~word_valid;
+
+    for (genvar column = 1; column < COLUMNS; column++) begin : exchange
+      assign next_survivor[column][state] = ({ENTRY_BITS{take_branch[0]}} & survivor[column-1][{STATE[0], 2'd0}])
+                                          | ({ENTRY_BITS{take_branch[1]}} & survivor[column-1][{STATE[0], 2'd1}])
+                                          | ({ENTRY_BITS{take_branch[2]}} & survivor[column-1][{STATE[0], 2'd2}])
+                                          | ({ENTRY_BITS{take_branch[3]}} & survivor[column-1][{STATE[0], 2'd3}])
+                                          | ({ENTRY_BITS{keep_row}} & survivor[column-1][state]);
     end
+
+    // Best state, under the same modulo order as the compares
+    logic [7:0] not_beaten;
+
+    for (genvar other = 0; other < 8; other++) begin : best_compare
+      if (other < state) begin : lower
+        assign not_beaten[other] = metric_less(path_metric[state], path_metric[other]);
+      end else if (other > state) begin : higher
+        assign not_beaten[other] = ~metric_less(path_metric[other], path_metric[state]);
+      end else begin : itself
+        assign not_beaten[other] = 1'b1;
+      end
+    end
+
+    assign best_select[state] = &not_beaten;
   end
 
-  // Exchange
+  assign next_best_state = {|(best_select & 8'b1111_0000), |(best_select & 8'b1100_1100), |(best_select & 8'b1010_1010)};
+
   always_ff @(posedge clk) begin
-    for (int state = 0; state < 8; state++) begin
-      if (word_valid) begin
-        survivor[0][state] <= entry[state];
-      end else begin
-        survivor[0][state] <= '0;
-      end
-      for (int column = 1; column < COLUMNS; column++) begin
-        if (word_valid) begin
-          survivor[column][state] <= survivor[column-1][{state[0], decision[state]}];
-        end else begin
-          survivor[column][state] <= survivor[column-1][state];
-        end
-      end
-    end
+    survivor <= next_survivor;
   end
 
   always_ff @(posedge clk) begin
@@ -73,25 +97,6 @@ module survivor_store
       column_valid <= '0;
     end else begin
       column_valid <= {column_valid[COLUMNS-2:0], word_valid};
-    end
-  end
-
-  // Best state, under the same modulo order as the compares
-  always_comb begin
-    next_best_state = '0;
-    for (int state = 0; state < 8; state++) begin
-      best_select[state] = 1'b1;
-      for (int other = 0; other < 8; other++) begin
-        if (other < state) begin
-          best_select[state] &= metric_less(path_metric[state], path_metric[other]);
-        end
-        if (other > state) begin
-          best_select[state] &= ~metric_less(path_metric[other], path_metric[state]);
-        end
-      end
-      if (best_select[state]) begin
-        next_best_state |= 3'(state);
-      end
     end
   end
 
