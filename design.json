@@ -64,7 +64,9 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/decoder_model_pkg.sv",
-  "macros": [],
+  "macros": [
+    "decoder_tile"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/decoder_top/config.tcl",

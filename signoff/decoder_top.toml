@@ -1,0 +1,56 @@
+include = "signoff/decoder_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/decoder_top/1_synth.v"
+odb = "build/decoder_top/final.odb"
+gds = "build/decoder_top/final.gds"
+
+[[macro]]
+name = "decoder_tile"
+lef = "build/decoder_tile/decoder_tile.lef"
+gds = "build/decoder_tile/final.gds"
+lib = { slow = "build/decoder_tile/decoder_tile_SS.lib", typical = "build/decoder_tile/decoder_tile_TT.lib", fast = "build/decoder_tile/decoder_tile_FF.lib" }
+report = "build/signoff/decoder_tile/report.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/decoder_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/decoder_top.sdc"]
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "outside pins, asserted asynchronously and released through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["registers.request"]
+reason = "the registered csr_req level crosses into clk through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["registers.done"]
+reason = "the done level crosses back into reg_clk through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["registers.request_write", "registers.request_address", "registers.request_data"]
+reason = "held by the host side while the synchronized request is high; loaded at the edge on which the request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["registers.read_hold"]
+reason = "loaded before done rises and held until the request falls; read into csr_rdata when the synchronized done rises"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flip-flop but the synchronizers for its scan twin and stitches the top's four chains after placement"
