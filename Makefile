@@ -1,0 +1,91 @@
+# Valbonne-VD build
+#
+#   make synth floorplan pdn place LEVEL=decoder_tile
+#   make ci-place LEVEL=decoder_tile
+
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+LEVEL ?= decoder_tile
+THREADS ?= 8
+DESIGN_JSON ?= designs/$(LEVEL).json
+OUT ?= build/$(LEVEL)
+YOSYS ?= yosys
+OPENROAD ?= openroad
+KLAYOUT ?= klayout
+export LEVEL THREADS DESIGN_JSON OUT
+
+# Flow inputs
+RTL := $(shell jq -r '.files[]' $(DESIGN_JSON))
+SDC := constraints/$(LEVEL).sdc
+SETTINGS := flow/scripts/settings.tcl flow/$(LEVEL)/config.tcl
+hooks = $(wildcard $(addprefix flow/$(LEVEL)/,$(addsuffix .tcl,$(1))))
+openroad = $(OPENROAD) -exit -no_init flow/scripts/$(1).tcl 2>&1 | tee $(OUT)/$(1).log
+
+.PHONY: synth floorplan pdn place cts grt route finish gds views images ci-place check-floorplan clean-level
+
+synth: $(OUT)/1_synth.v
+floorplan: $(OUT)/2_floorplan.odb
+pdn: $(OUT)/3_pdn.odb
+place: $(OUT)/4_place.odb
+cts: $(OUT)/5_cts.odb
+grt: $(OUT)/6_grt.odb
+route: $(OUT)/7_route.odb
+finish: $(OUT)/final.odb
+gds: $(OUT)/final.gds
+views: $(OUT)/$(LEVEL).lef $(foreach corner,SS TT FF,$(OUT)/$(LEVEL)_$(corner).lib)
+
+# Stages
+$(OUT)/1_synth.v: $(RTL) $(DESIGN_JSON) flow/scripts/synth.tcl $(SETTINGS)
+	mkdir -p $(OUT)
+	$(YOSYS) -c flow/scripts/synth.tcl > $(OUT)/1_synth.log 2>&1 || { tail -30 $(OUT)/1_synth.log; exit 1; }
+	cat $(OUT)/synth_stat.txt
+
+$(OUT)/2_floorplan.odb: $(OUT)/1_synth.v flow/scripts/floorplan.tcl flow/scripts/scan.tcl $(SDC) $(SETTINGS) $(call hooks,pins floorplan)
+	$(call openroad,floorplan)
+
+$(OUT)/3_pdn.odb: $(OUT)/2_floorplan.odb flow/scripts/pdn.tcl $(SETTINGS) $(call hooks,grid)
+	$(call openroad,pdn)
+
+$(OUT)/4_place.odb $(OUT)/4_place.def &: $(OUT)/3_pdn.odb flow/scripts/place.tcl flow/scripts/scan.tcl $(SDC) $(SETTINGS) $(call hooks,place)
+	$(call openroad,place)
+
+$(OUT)/5_cts.odb: $(OUT)/4_place.odb flow/scripts/cts.tcl $(SDC) $(SETTINGS) $(call hooks,cts)
+	$(call openroad,cts)
+
+$(OUT)/6_grt.odb: $(OUT)/5_cts.odb flow/scripts/grt.tcl $(SDC) $(SETTINGS) $(call hooks,grt)
+	$(call openroad,grt)
+
+$(OUT)/7_route.odb: $(OUT)/6_grt.odb flow/scripts/route.tcl $(SETTINGS) $(call hooks,route)
+	$(call openroad,route)
+
+$(OUT)/final.odb $(OUT)/final.def $(OUT)/final.v &: $(OUT)/7_route.odb flow/scripts/finish.tcl $(SDC) $(SETTINGS)
+	$(call openroad,finish)
+
+$(OUT)/final.gds: $(OUT)/final.def flow/scripts/gds.py $(SETTINGS)
+	$(KLAYOUT) -zz -rd out=$(OUT) -rd flow_home=$(FLOW_HOME) -rd level=$(LEVEL) \
+	  -r flow/scripts/gds.py 2>&1 | tee $(OUT)/gds.log
+
+# Views for the top, each corner in a session of its own
+$(OUT)/$(LEVEL).lef: $(OUT)/final.odb flow/scripts/abstract.tcl $(SETTINGS)
+	$(call openroad,abstract)
+
+$(OUT)/$(LEVEL)_%.lib: $(OUT)/final.odb flow/scripts/timing_model.tcl $(SDC) $(SETTINGS)
+	VIEW_CORNER=$* $(OPENROAD) -exit -no_init flow/scripts/timing_model.tcl 2>&1 | tee $(OUT)/timing_model_$*.log
+
+# Layout pictures
+images: $(OUT)/4_place.png $(patsubst %.def,%.png,$(wildcard $(OUT)/final.def))
+
+$(OUT)/%.png: $(OUT)/%.def flow/scripts/image.py
+	$(KLAYOUT) -zz -rd flow_home=$(FLOW_HOME) -rd source=$< -rd image=$@ -r flow/scripts/image.py
+
+# Synthesis through global placement, with the floorplan and scan checks
+ci-place: $(OUT)/4_place.odb
+	$(OPENROAD) -exit -no_init scripts/check_floorplan.tcl 2>&1 | tee $(OUT)/check_floorplan.log
+
+check-floorplan:
+	$(OPENROAD) -exit -no_init scripts/check_floorplan.tcl 2>&1 | tee $(OUT)/check_floorplan.log
+
+clean-level:
+	rm -rf $(OUT)

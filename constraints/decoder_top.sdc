@@ -1,0 +1,125 @@
+# decoder_top constraints (ps, fF)
+
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
+if {$mode ni {func shift}} { error "decoder_top.sdc: unknown mode $mode" }
+
+# Clocks
+if {$mode eq "func"} {
+  set clk_period 1000
+  set reg_clk_period 5000
+  set reg_clk_setup_uncertainty 150
+} else {
+  set clk_period 10000
+  set reg_clk_period 10000
+  set reg_clk_setup_uncertainty 30
+}
+
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+create_clock -name reg_clk -period $reg_clk_period [get_ports reg_clk]
+set_clock_uncertainty -setup $reg_clk_setup_uncertainty [get_clocks reg_clk]
+set_clock_uncertainty -hold 8 [get_clocks reg_clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Mode
+# scan_en is held low in function, so only the functional path through each
+# scan flop is timed. The flow leaves it free to repair the shift paths too.
+if {$mode eq "func" && ![info exists ::flow_free_scan_enable]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Drivers and loads
+set data_inputs [get_ports {in_* tx_in_* csr_req csr_write csr_addr* csr_wdata* scan_en scan_in* rst_n reg_rst_n}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
+set_load 4 [all_outputs]
+
+source [file join [file dirname [file dirname [exec readlink -f [auto_execok signoff]]]] sdc.tcl]
+set core [at_mean_arrival clk]
+set host [at_mean_arrival reg_clk]
+
+# Soft input and decoded output
+set_input_delay {*}$core -max 400 [get_ports {in_valid in_symbols[*]}]
+set_input_delay {*}$core -min 0 [get_ports {in_valid in_symbols[*]}]
+set_output_delay {*}$core -max 500 [get_ports {out_valid out_data[*] out_reliability[*] out_erasure[*]}]
+set_output_delay {*}$core -min 0 [get_ports {out_valid out_data[*] out_reliability[*] out_erasure[*]}]
+
+# Transit
+set_input_delay {*}$core -max 450 [get_ports {tx_in_valid tx_in_data[*]}]
+set_input_delay {*}$core -min 0 [get_ports {tx_in_valid tx_in_data[*]}]
+set_output_delay {*}$core -max 450 [get_ports {tx_out_valid tx_out_data[*]}]
+set_output_delay {*}$core -min 0 [get_ports {tx_out_valid tx_out_data[*]}]
+
+# Register port
+set csr_inputs [get_ports {csr_req csr_write csr_addr[*] csr_wdata[*]}]
+set csr_outputs [get_ports {csr_ack csr_rdata[*]}]
+set_input_delay {*}$host -max 2000 $csr_inputs
+set_input_delay {*}$host -min 0 $csr_inputs
+set_output_delay {*}$host -max 2000 $csr_outputs
+set_output_delay {*}$host -min 0 $csr_outputs
+
+# Scan
+# Chains 0 to 34 shift on clk and chain 35 on reg_clk. In function the clk
+# chains get a quarter period at their ports, because the flow leaves
+# scan_en free and times the shift paths at the full clock rate. scan_en is
+# timed on clk alone, which in shift mode is in phase with reg_clk.
+set scan_core_delay [expr {$mode eq "shift" ? 2000 : 250}]
+set scan_core_in {}
+set scan_core_out {}
+for {set chain 0} {$chain < 35} {incr chain} {
+  lappend scan_core_in "scan_in\[$chain\]"
+  lappend scan_core_out "scan_out\[$chain\]"
+}
+
+set_input_delay {*}$core -max $scan_core_delay [get_ports [concat scan_en $scan_core_in]]
+set_input_delay {*}$core -min 0 [get_ports [concat scan_en $scan_core_in]]
+set_output_delay {*}$core -max $scan_core_delay [get_ports $scan_core_out]
+set_output_delay {*}$core -min 0 [get_ports $scan_core_out]
+
+# The flow times the free scan_en at the functional clock. It switches only
+# while the clocks run at the shift period of ten core cycles, so the flow
+# gives its paths that many cycles. Sign-off reads neither this nor the free
+# scan_en and times scan_en in shift mode.
+if {[info exists ::flow_free_scan_enable]} {
+  set_multicycle_path -setup -end 10 -from [get_ports scan_en] -to [get_clocks clk]
+  set_multicycle_path -hold -end 9 -from [get_ports scan_en] -to [get_clocks clk]
+  set_multicycle_path -setup -end 2 -from [get_ports scan_en] -to [get_clocks reg_clk]
+  set_multicycle_path -hold -end 1 -from [get_ports scan_en] -to [get_clocks reg_clk]
+}
+
+set_input_delay {*}$host -max 2000 [get_ports {scan_in[35]}]
+set_input_delay {*}$host -min 0 [get_ports {scan_in[35]}]
+set_output_delay {*}$host -max 2000 [get_ports {scan_out[35]}]
+set_output_delay {*}$host -min 0 [get_ports {scan_out[35]}]
+
+# Asynchronous resets
+# rst_n and reg_rst_n assert at once through their synchronizers' asynchronous
+# inputs and are released by them. Each is bounded to one core cycle instead
+# of being timed against its clock.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+
+# Register port crossings
+# The request flop crosses into clk through a two-flop synchronizer, so the
+# core serves a request no sooner than two clk edges after the host side has
+# loaded the held address and data. Those paths are bounded to two core
+# cycles, with no hold check.
+set host_registers [all_registers -clock reg_clk]
+set core_registers [all_registers -clock clk]
+set_max_delay 2000 -ignore_clock_latency -from $host_registers -to $core_registers
+set_false_path -hold -from $host_registers -to $core_registers
+
+# The done level returns through a two-flop synchronizer on reg_clk, and the
+# read data that it qualifies is held from the same clk edge. Both are
+# bounded to one core cycle, with no hold check.
+set_max_delay 1000 -ignore_clock_latency -from $core_registers -to $host_registers
+set_false_path -hold -from $core_registers -to $host_registers

@@ -1,0 +1,61 @@
+# decoder_top implementation settings
+
+set sdc_file constraints/decoder_top.sdc
+
+# Tile views from the tile's own flow
+set tile_master decoder_tile
+set tile_instance {stream\[%d\].tile}
+set tile_views build/decoder_tile
+if {[info exists ::env(TILE_VIEWS)]} { set tile_views $::env(TILE_VIEWS) }
+set tile_lef $tile_views/decoder_tile.lef
+set tile_libs [dict create SS $tile_views/decoder_tile_SS.lib TT $tile_views/decoder_tile_TT.lib FF $tile_views/decoder_tile_FF.lib]
+set tile_gds $tile_views/decoder_tile.gds
+
+# Synthesis
+set vt_flavors {LVT}
+set synth_period_ps 1000
+
+# Floorplan
+set tile_columns 8
+set channel_width 10.0
+set spine_height 52.0
+set edge_margin 5.0
+set core_margin 1.08
+set tile_halo 1.0
+set pin_layers_spine {M4 M6}
+set pin_layer_transit M6
+set pin_layer_north M7
+
+# Placement regions, in the spine
+set region_density 0.35
+set column_band 8.0
+set register_port_band 16.0
+set transit_band 12.0
+set counter_position 0.75
+
+# Power grid
+set rail_width 0.018
+set strap_width_m6 0.288
+set strap_spacing_m6 0.096
+set strap_pitch_m6 4.32
+set strap_width_m7 0.544
+set strap_spacing_m7 0.256
+set strap_pitch_m7 10.8
+set mesh_width 1.6
+set mesh_spacing 1.6
+set mesh_pitch 32.4
+
+# Scan
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_core_chains {32 33 34}
+set scan_host_chain 35
+
+# Placement
+set place_density 0.55
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set clock_wire_layer M5

@@ -1,0 +1,152 @@
+# decoder_top placement regions for the spine's registers, found by their place in the data flow
+#
+# Expects the tile and spine geometry from the floorplan. Each region is a
+# fence that holds one group of registers with the gates on their pins, and
+# its free side grows with the group's area. The logic between groups and
+# the repeaters on the long spine wires stay outside, where the placer and
+# repair put them.
+
+set assigned {}
+set dbu [$block getDbUnitsPerMicron]
+
+proc port_nets {pattern} {
+  lmap bterm [[ord::get_db_block] getBTerms] {
+    if {![string match $pattern [$bterm getName]]} continue
+    $bterm getNet
+  }
+}
+
+proc tile_pins {stream pattern} {
+  set tile [[ord::get_db_block] findInst [format $::tile_instance $stream]]
+  lmap iterm [$tile getITerms] {
+    if {![string match $pattern [[$iterm getMTerm] getName]]} continue
+    set iterm
+  }
+}
+
+proc named_registers {pattern} {
+  lmap inst [[ord::get_db_block] getInsts] {
+    if {![string match $pattern [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+    set inst
+  }
+}
+
+# Registers with the gate that feeds each of them alone, and the inverters
+# and buffers that only they drive. The gate in front of an output port
+# register, for example, zeroes idle words, so it belongs at the port.
+proc with_neighbours {registers} {
+  set members $registers
+  foreach register $registers {
+    foreach iterm [$register getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} continue
+      foreach other [$net getITerms] {
+        set inst [$other getInst]
+        if {$inst eq $register || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+        if {[$iterm isInputSignal] || [regexp {^(INV|BUF)x} [[$inst getMaster] getName]]} { lappend members $inst }
+      }
+    }
+  }
+  return [lsort -unique $members]
+}
+
+proc cell_area {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $::dbu / $::dbu}]
+  }
+  return $area
+}
+
+# A fence around the group, of the given box. Each cell joins one region, so
+# a cell that two queries find stays with the first.
+proc fence {name x0 y0 x1 y1 members} {
+  global assigned dbu
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst $members {
+    if {[dict exists $assigned $inst]} continue
+    dict set assigned $inst $name
+    $group addInst $inst
+    incr count
+  }
+  set fill [expr {[cell_area $members] / (($x1 - $x0) * ($y1 - $y0))}]
+  puts [format "region %-18s %4d cells in %6.1f %6.1f %6.1f %6.1f, %3.0f%% full" $name $count $x0 $y0 $x1 $y1 [expr {100 * $fill}]]
+  if {!$count} { error "regions: $name holds no cell" }
+}
+
+# The free side of a group's box at the region density, in whole rows or sites
+proc span {members across grid} {
+  set length [expr {[cell_area $members] / $::region_density / $across}]
+  expr {ceil($length / $grid) * $grid}
+}
+
+set middle_bottom [expr {$spine_bottom + $column_band}]
+set middle_top [expr {$spine_top - $column_band}]
+set centre [expr {$die_width / 2}]
+
+# Column registers beside each tile's pins
+# The input registers sit under the span of the tile's input pins and the
+# output registers, with the erasure compare, under its outputs, in bands
+# against the tile's halo.
+for {set stream 0} {$stream < 2 * $tile_columns} {incr stream} {
+  foreach {side pins registers} [list \
+      in [tile_pins $stream in_symbols*] [registers_before [lmap pin [tile_pins $stream in_symbols*] { $pin getNet }] 2] \
+      out [tile_pins $stream out_*] [registers_after [lmap pin [tile_pins $stream out_*] { $pin getNet }] 6]] {
+    set xs [lmap pin $pins { lindex [$pin getAvgXY] 1 }]
+    set x0 [expr {[tcl::mathfunc::min {*}$xs] / double($dbu)}]
+    set x1 [expr {[tcl::mathfunc::max {*}$xs] / double($dbu)}]
+    set members [with_neighbours $registers]
+    set height [expr {max([span $members [expr {$x1 - $x0}] 0.27], 4 * 0.27)}]
+    if {$stream < $tile_columns} {
+      set y1 [expr {$spine_top - $tile_halo}]
+      set y0 [expr {$y1 - $height}]
+    } else {
+      set y0 [expr {$spine_bottom + $tile_halo}]
+      set y1 [expr {$y0 + $height}]
+    }
+    fence column_${side}_$stream $x0 $y0 $x1 $y1 $members
+  }
+}
+
+# Port registers at the ends of the spine
+set members [with_neighbours [registers_after [port_nets in_*] 2]]
+set x1 [expr {$core_x + [span $members [expr {$middle_top - $middle_bottom}] 0.216]}]
+fence input_port $core_x $middle_bottom $x1 $middle_top $members
+
+set members [with_neighbours [registers_before [port_nets out_*] 2]]
+set x1 [expr {$die_width - $core_x}]
+set x0 [expr {$x1 - [span $members [expr {$middle_top - $middle_bottom}] 0.216]}]
+fence output_port $x0 $middle_bottom $x1 $middle_top $members
+
+# Erasure counters in the east half, midway between the register port and
+# the output port, because they close a cycle with each: the served request
+# from the one and the erasure flags from the other
+set members [with_neighbours [named_registers counters.*]]
+set width [span $members [expr {$middle_top - $middle_bottom}] 0.216]
+set x [expr {$die_width * $counter_position}]
+fence erasure_counters [expr {$x - $width / 2}] $middle_bottom [expr {$x + $width / 2}] $middle_top $members
+
+# Register port at the centre, under its north-edge pins
+set members [with_neighbours [concat [named_registers registers.*] [registers_before [port_nets csr_*] 2]]]
+set width [span $members $register_port_band 0.216]
+fence register_port [expr {$centre - $width / 2}] [expr {$middle_top - $register_port_band}] \
+  [expr {$centre + $width / 2}] $middle_top $members
+
+# Transit stages at two thirds and one third of the width, under the bus
+# that crosses over the north row
+foreach {name fraction registers} [list \
+    transit_a 0.667 [registers_after [port_nets tx_in_*] 1] \
+    transit_b 0.333 [registers_before [port_nets tx_out_*] 1]] {
+  set members [with_neighbours $registers]
+  set width [span $members $transit_band 0.216]
+  set x [expr {$die_width * $fraction}]
+  fence $name [expr {$x - $width / 2}] [expr {$middle_top - $transit_band}] \
+    [expr {$x + $width / 2}] $middle_top $members
+}
