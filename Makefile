@@ -1,7 +1,4 @@
-# Valbonne-VD build
-#
-#   make synth floorplan pdn place LEVEL=decoder_tile
-#   make ci-place LEVEL=decoder_tile
+# Valbonne-VD build: one target per flow stage of a level (LEVEL=decoder_tile)
 
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
@@ -63,7 +60,7 @@ $(OUT)/7_route.odb: $(OUT)/6_grt.odb flow/scripts/route.tcl $(SETTINGS) $(call h
 $(OUT)/final.odb $(OUT)/final.def $(OUT)/final.v &: $(OUT)/7_route.odb flow/scripts/finish.tcl $(SDC) $(SETTINGS)
 	$(call openroad,finish)
 
-$(OUT)/final.gds: $(OUT)/final.def flow/scripts/gds.py $(SETTINGS)
+$(OUT)/final.gds: $(OUT)/final.def flow/scripts/gds.py
 	$(KLAYOUT) -zz -rd out=$(OUT) -rd flow_home=$(FLOW_HOME) -rd level=$(LEVEL) \
 	  -r flow/scripts/gds.py 2>&1 | tee $(OUT)/gds.log
 
@@ -80,12 +77,19 @@ images: $(OUT)/4_place.png $(patsubst %.def,%.png,$(wildcard $(OUT)/final.def))
 $(OUT)/%.png: $(OUT)/%.def flow/scripts/image.py
 	$(KLAYOUT) -zz -rd flow_home=$(FLOW_HOME) -rd source=$< -rd image=$@ -r flow/scripts/image.py
 
-# Synthesis through global placement, with the floorplan and scan checks
-ci-place: $(OUT)/4_place.odb
-	$(OPENROAD) -exit -no_init scripts/check_floorplan.tcl 2>&1 | tee $(OUT)/check_floorplan.log
+# Synthesis through global placement with the floorplan and scan checks.
+# The place stage itself stops on unconstrained endpoints, illegal placement
+# and open supply pins, and every stage on SDC names that match nothing.
+check_floorplan = $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl 2>&1 | tee $(OUT)/check_floorplan.log
 
+ci-place: $(OUT)/4_place.odb
+	$(check_floorplan)
+
+# DB=build/LEVEL/final.odb checks a later database
 check-floorplan:
-	$(OPENROAD) -exit -no_init scripts/check_floorplan.tcl 2>&1 | tee $(OUT)/check_floorplan.log
+	$(check_floorplan)
 
 clean-level:
 	rm -rf $(OUT)
+
+include ci.mk

@@ -23,6 +23,10 @@ create_clock -name reg_clk -period $reg_clk_period [get_ports reg_clk]
 set_clock_uncertainty -setup $reg_clk_setup_uncertainty [get_clocks reg_clk]
 set_clock_uncertainty -hold 8 [get_clocks reg_clk]
 
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks {clk reg_clk}]
+}
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -37,8 +41,13 @@ if {$mode eq "func" && ![info exists ::flow_free_scan_enable]} {
 }
 
 # Drivers and loads
+# The Liberty views are written without a driver on the clocks, because the
+# timing model would otherwise count that driver into every arc.
 set data_inputs [get_ports {in_* tx_in_* csr_req csr_write csr_addr* csr_wdata* scan_en scan_in* rst_n reg_rst_n}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
+if {![info exists ::flow_timing_model]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk reg_clk}]
+}
 set_load 4 [all_outputs]
 
 source [file join [file dirname [file dirname [exec readlink -f [auto_execok signoff]]]] sdc.tcl]

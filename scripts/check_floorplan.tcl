@@ -95,7 +95,7 @@ foreach bterm [$block getBTerms] {
   }
   foreach box $boxes {
     set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-    set found_side [expr {abs($x - $middle) <= 2.0 * $dbu ? "middle" : ($x < $middle ? "west" : "east")}]
+    set found_side [expr {abs($x - $middle) <= 1.0 * $dbu ? "middle" : ($x < $middle ? "west" : "east")}]
     set found_layer [[$box getTechLayer] getName]
     if {$edge ni [edge_of $box] || $found_side ne $side || $found_layer ne $layer} {
       lappend misplaced "$name ([edge_of $box] $found_side $found_layer)"

@@ -54,3 +54,38 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flip-flop but the synchronizers for its scan twin and stitches the top's four chains after placement"
+
+# Port budgets in the mode that the specification's budgets leave out. In
+# func the scan ports hold a quarter cycle each way; in shift the functional
+# ports keep their func budgets, which are tighter than the scan ports' own.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = ["in_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["out_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["tx_in_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["tx_out_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["csr_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]

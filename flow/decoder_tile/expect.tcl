@@ -3,7 +3,7 @@
 # Placed utilization (cells and taps over the core)
 set expect_utilization {0.50 0.70}
 
-# Signal pins: edge, half and layer of each port group
+# Signal pins: edge, half (middle: within 1 um of the centre) and layer of each port group
 set expect_pins {
   {clk                south middle M5}
   {rst                south west   M5}

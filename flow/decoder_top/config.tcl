@@ -8,8 +8,7 @@ set tile_instance {stream\[%d\].tile}
 set tile_views build/decoder_tile
 if {[info exists ::env(TILE_VIEWS)]} { set tile_views $::env(TILE_VIEWS) }
 set tile_lef $tile_views/decoder_tile.lef
-set tile_libs [dict create SS $tile_views/decoder_tile_SS.lib TT $tile_views/decoder_tile_TT.lib FF $tile_views/decoder_tile_FF.lib]
-set tile_gds $tile_views/decoder_tile.gds
+set tile_libs [dict create SS $tile_views/decoder_tile_SS.lib FF $tile_views/decoder_tile_FF.lib]
 
 # Synthesis
 set vt_flavors {LVT}
@@ -40,7 +39,6 @@ set strap_spacing_m6 0.096
 set strap_pitch_m6 4.32
 set strap_width_m7 0.544
 set strap_spacing_m7 0.256
-set strap_pitch_m7 10.8
 set mesh_width 1.6
 set mesh_spacing 1.6
 set mesh_pitch 32.4

@@ -12,7 +12,8 @@ proc on_track {layer value} {
   expr {$offset + round(($value - $offset) / $pitch) * $pitch}
 }
 
-# Pins spread evenly from top to bottom of a span. With two layers, even
+# Pins spread evenly from top to bottom of a span, x being the centre of
+# the pin shape. With two layers, even
 # bits and single ports go on the first and odd bits on the second, which
 # alternates them along the edge.
 proc place_column {names x top bottom layers} {
@@ -33,7 +34,7 @@ proc place_row {names x step} {
   set layer $::pin_layer_north
   set width [dict get $::pin_widths $layer]
   foreach name $names {
-    place_pin -pin_name $name -layer $layer -location [list [on_track $layer $x] $::die_height] \
+    place_pin -pin_name $name -layer $layer -location [list [on_track $layer $x] [expr {$::die_height - $::pin_depth / 2}]] \
       -pin_size [list $width $::pin_depth] -force_to_die_boundary
     set x [expr {$x + $step}]
   }
@@ -59,7 +60,7 @@ for {set stream 15} {$stream >= 8} {incr stream -1} {
   lappend west {*}[bits in_symbols [expr {24 * $stream}] [expr {24 * $stream + 23}]]
   lappend west {*}[bits in_symbols [expr {24 * ($stream + 16)}] [expr {24 * ($stream + 16) + 23}]]
 }
-place_column $west 0 [expr {$spine_top - 1}] [expr {$spine_bottom + 1}] $pin_layers_spine
+place_column $west [expr {$pin_depth / 2}] [expr {$spine_top - 1}] [expr {$spine_bottom + 1}] $pin_layers_spine
 
 # Decoded output, east edge
 # The bus widens eastward, so column 7 joins last and takes the outer tracks.
@@ -75,12 +76,12 @@ lappend east out_valid
 for {set stream 8} {$stream < 16} {incr stream} {
   lappend east {*}[output_step $stream] {*}[output_step [expr {$stream + 16}]]
 }
-place_column $east $die_width [expr {$spine_top - 1}] [expr {$spine_bottom + 1}] $pin_layers_spine
+place_column $east [expr {$die_width - $pin_depth / 2}] [expr {$spine_top - 1}] [expr {$spine_bottom + 1}] $pin_layers_spine
 
 # Transit, beside the north row, one track order at both edges
 set north_top [expr {$die_height - $margin_y}]
-place_column [list tx_out_valid {*}[bits tx_out_data 255 0]] 0 [expr {$north_top - 1}] [expr {$north_y + 1}] $pin_layer_transit
-place_column [list tx_in_valid {*}[bits tx_in_data 255 0]] $die_width [expr {$north_top - 1}] [expr {$north_y + 1}] $pin_layer_transit
+place_column [list tx_out_valid {*}[bits tx_out_data 255 0]] [expr {$pin_depth / 2}] [expr {$north_top - 1}] [expr {$north_y + 1}] $pin_layer_transit
+place_column [list tx_in_valid {*}[bits tx_in_data 255 0]] [expr {$die_width - $pin_depth / 2}] [expr {$north_top - 1}] [expr {$north_y + 1}] $pin_layer_transit
 
 # North edge
 # clk sits at the centre, over the channel between columns 3 and 4. The

@@ -1,10 +1,8 @@
-# decoder_top placement regions for the spine's registers, found by their place in the data flow
+# decoder_top placement regions: fences for the spine's registers, found by their place in the data flow
 #
-# Expects the tile and spine geometry from the floorplan. Each region is a
-# fence that holds one group of registers with the gates on their pins, and
-# its free side grows with the group's area. The logic between groups and
-# the repeaters on the long spine wires stay outside, where the placer and
-# repair put them.
+# Each fence holds one group of registers with the gates on their pins and
+# is sized from the group's area. The logic between groups and the
+# repeaters on the long spine wires stay outside.
 
 set assigned {}
 set dbu [$block getDbUnitsPerMicron]

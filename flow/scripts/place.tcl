@@ -22,8 +22,6 @@ detailed_placement
 estimate_parasitics -placement
 
 # Setup repair
-# repair_design chains buffers along high-fanout nets such as scan_en, and
-# only timing repair rebuilds them as trees.
 repair_timing -setup -skip_last_gasp
 run_hook place
 

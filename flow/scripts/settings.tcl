@@ -1,4 +1,4 @@
-# Level, kit and helpers shared by every stage (Yosys and OpenROAD)
+# Level, kit and shared procedures for every stage (Yosys and OpenROAD)
 
 set stage_start [clock seconds]
 set level $::env(LEVEL)
@@ -61,7 +61,7 @@ foreach vt $vt_flavors {
 
 if {[info commands ord::get_db] eq ""} return
 
-# OpenROAD helpers from here on
+# OpenROAD procedures from here on
 
 set_thread_count $threads
 
@@ -155,6 +155,14 @@ proc report_stage {stage} {
     set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
     puts $handle [format "%-6s %s  worst slack %8.1f ps  total negative slack %10.1f ps" $label $corner $worst $total]
   }
+
+  # scan_en is held in functional operation, so its paths are left out here
+  set starts [all_registers -clock_pins]
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ne $::scan_enable_port} { lappend starts $port }
+  }
+  set path [find_timing_paths -from $starts -path_delay max -corner SS]
+  puts $handle [format "setup  SS  worst slack %8.1f ps  without scan_en paths" [get_property $path slack]]
   close $handle
 
   set loop [get_cells -quiet $::loop_registers]
@@ -173,5 +181,5 @@ proc report_stage {stage} {
   sta::report_line ""
   report_design_area
   sta::redirect_file_end
-  puts [exec head -2 $file]
+  puts [exec head -3 $file]
 }

@@ -14,9 +14,9 @@ read_slang -D SYNTHESIS --top $top {*}$rtl_files
 hierarchy -check -top $top
 
 # Generic synthesis
-# Adders are left to the final mapping. The kit's full-adder cells cost the
-# add-compare-select loop about 140 ps at placement, and skipping the generic
-# ABC pass (-noabc) about 90 ps and 15% more area.
+# Adders are left to the final mapping. At placement the kit's full-adder
+# cells left the add-compare-select loop 55 to 200 ps slower, and skipping
+# the generic ABC pass (-noabc) 60 to 90 ps slower with 13% more area.
 synth -top $top -flatten -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
 

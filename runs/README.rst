@@ -1,0 +1,15 @@
+Runs
+====
+
+One row per run that decided something. Slacks are at SS (setup) and FF
+(hold) with 5% OCV, in ps; area is the placed cell area. A dash is a figure
+that the stage does not give.
+
+==  ============  ==================  =====  =====  =====  ========  =====  ========  ==========================
+#   level         stage reached       WNS    TNS    hold   overflow  DRC    area um2  record
+==  ============  ==================  =====  =====  =====  ========  =====  ========  ==========================
+1   decoder_tile  synthesis, 4 depths  --     --     --     --        --     2,438     01_first_synthesis.rst
+2   decoder_tile  detailed route, GDS  +72    0      +8     0         0      2,815     02_tile_first_route.rst
+3   decoder_tile  whole sign-off run   +118   0      +8     0         0      2,815     02_tile_first_route.rst
+4   decoder_top   placement            +14.8  0      -18.5  --        --     --        03_top_first_place.rst
+==  ============  ==================  =====  =====  =====  ========  =====  ========  ==========================
