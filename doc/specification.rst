@@ -366,9 +366,12 @@ south side, and south tiles MX, so every pin edge faces the spine and west
 stays west.
 
 The spine runs east to west between the rows. The input port registers sit at
-its west end, the output port registers and erasure counters toward its east
-end, each column's registers beside that column's pins, and the register port
-at the middle under its north pins. The soft input bus narrows by 96 bits at
+its west end, the output port registers at its east end, each column's
+registers beside that column's pins, and the register port at the middle
+under its north pins. The erasure counters sit at three quarters of the width
+from the west, between the register port and the output port, because at the
+east end the counter update after a served request missed setup by 36 ps at
+placement (the top's first placement record). The soft input bus narrows by 96 bits at
 each column and the output bus widens by 48. The transit bus crosses the whole
 width on M6 over the north row, which the tiles leave free because they stop
 at M5, with its repeaters in the channels and M7 only for its drops to stages

@@ -23,8 +23,13 @@ Placement timing at SS, by path group (ps)::
 
 The worst path is the register port's counter update (serve, address
 decode, 32-bit add and saturation). An earlier placement had it at
--36.5 ps; the placement after the top's placement regions were revised read
-+14.8 ps. Hold at FF is -18.5 ps over 732 ps in total before the clock tree,
+-36.5 ps with the counters in a fence at the east end beside the output
+port. Moving their fence to three quarters of the width, nearer the register
+port at the centre, gave +14.8 ps. With global-route parasitics (a trial
+route, not part of the flow yet) the worst setup path became the THRESHOLD
+broadcast from the centre to every column's erasure compare, at -76.9 ps,
+with no overflow. A copy of THRESHOLD per column, which the interface allows
+since the switching word is not specified, is the planned fix. Hold at FF is -18.5 ps over 732 ps in total before the clock tree,
 which the flow repairs after the tree is built.
 
 Not done in this run: clock tree, global route (so the west-end cut and the
