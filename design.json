@@ -59,7 +59,10 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=core_reset_csr",
-      "+test=both_resets +verilator+rand+reset+2"
+      "+test=both_resets +verilator+rand+reset+2",
+      "+test=reliability",
+      "+test=gap",
+      "+test=reg_reset_write"
     ]
   },
   "spec": "doc/specification.rst",

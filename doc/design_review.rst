@@ -36,11 +36,12 @@ testbench section of the README).
        words and 7 idle words gave 25 cycles, over 24, and the last words of
        a burst stayed inside until traffic resumed.
      - high
-     - The survivor store and output advance every cycle. On an idle word
-       each row shifts into itself and an empty, untagged column enters.
-       Latency is fixed at 10 + D cycles (22 at the chosen 24 steps).
-     - ``test=idle`` stops the stream and checks that the last word leaves at
-       the fixed latency. ``test=workload`` reports the largest latency it
+     - First fix: the store advanced every cycle, with an empty column on
+       each idle word, so latency was fixed at 10 + D cycles. R13 replaced
+       it: the store holds on idle words, and a word waits at most 6 holds,
+       so latency is 10 + D to 16 + D cycles (22 to 28 at 24 steps).
+     - ``test=idle`` stops the stream and checks that the last word leaves
+       within the bound. ``test=workload`` reports the largest latency it
        measures (the ``latency_at_planned_depth`` goal).
    * - R3
      - The register port served a request while its own domain was in reset.
@@ -113,3 +114,61 @@ testbench section of the README).
      - About 1,050 cells a column with five-input selects. The depth stays a
        customer choice within 12 to 24 steps.
      - The first synthesis counts in runs/.
+
+Second review
+-------------
+
+A second reading of the plan against the requirements, again without
+running anything, gave three more cases. Each was checked on the design with
+a directed bench run before anything was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R11
+     - The add-compare-select margin judges the older coded bits that the
+       candidates differ in, but was stored only with the current word. Two
+       paths that differ only in the coded bit of one step and tie two words
+       later left that step at its earlier reliability (4, say), so a
+       THRESHOLD of 4 did not erase a coin toss.
+     - high
+     - Each exchange also lowers the reliabilities of columns 1 and 2 of the
+       new row (the two previous words) to the margin of the decision. This
+       covers the shortest error events. It is defined in the specification
+       and the model.
+     - ``test=reliability`` builds the tie and checks that the early steps
+       come out with reliability 0 and are erased at THRESHOLD 4.
+   * - R12
+     - A register-port reset during a write, with a host that clears its
+       outputs on the same reset, could let the core decode a half-cleared
+       address (0x44 read as 0x04) and write THRESHOLD = 0 while the core
+       itself is not reset.
+     - medium
+     - None needed in the design: direction, address and data are taken into
+       reg_clk registers when the request is accepted, and the reset does
+       not clear them, so a write is served as requested or not at all. The
+       interface specification now says so.
+     - ``test=reg_reset_write`` asserts reg_rst_n in each cycle of a write
+       while the host clears its outputs skewed, and checks that only the
+       addressed register can change.
+   * - R13
+     - Shifting the survivor store on every idle word removes decision depth
+       at gaps: after 152 valid and 8 idle words (exactly 19 in 20) the last
+       word before the gap was decided on 6 later steps instead of 22, and
+       the smallest allowed depth of 12 steps gave 10 with evenly spread
+       idle words.
+     - high
+     - The store holds on idle words behind its own clock gate. A column
+       counts the holds it has waited, and only when an idle word meets a
+       stored word that has waited 6 holds does the store shift in an empty
+       column. Latency stays within the bound (28 cycles at 24 steps), and
+       the word before such a gap keeps 18 later steps.
+     - ``test=gap`` checks the latency of every word and its decision depth
+       from the port timing alone, and compares with the model.
+

@@ -65,17 +65,18 @@ Symbol ``i`` of an input word is ``in_symbols[6i+5:6i]``. Step ``j``
 stream takes steps ``s`` and ``s+16`` of each valid word in that order. The
 words with ``in_valid`` high form one sequence per stream, and the decoder
 follows each stream's trellis over them alone. Words with ``in_valid`` low
-(idle words) are ignored, except that they shorten the decision depth of the
-words before them.
+(idle words) are ignored, except that they delay the words before them by
+up to six cycles. An idle word that arrives once a stored word has waited six
+holds also shortens the decision depth of the stored words by two steps.
 
 A valid word registered by the input port register at rising edge ``n`` of
 clk leaves as one valid output word at the output port register at edge
-``n + 10 + D``, where ``D`` is half of SURVIVOR_STEPS. The block is built
-with SURVIVOR_STEPS = 24, so ``D = 12`` and the latency is 22 cycles. An idle
-word leaves an idle output word at the same distance. So the output sequence
-is the input sequence delayed by exactly ``10 + D`` cycles, and
-every valid word in gives exactly one valid word out, in order, including at
-the end of a burst and after a reset.
+``n + 10 + D + h``, where ``D`` is half of SURVIVOR_STEPS and ``h`` (0 to 6)
+is the number of holds that the word waited in the survivor store, as the
+specification defines them. The block is built with SURVIVOR_STEPS = 24, so
+``D = 12`` and the latency is 22 to 28 cycles. Every valid word in gives
+exactly one valid word out, in order, including at the end of a burst and
+after a reset. Output cycles without a valid word are idle words.
 
 Output step ``j`` of a valid word holds:
 
@@ -94,11 +95,10 @@ All of ``out_data``, ``out_reliability`` and ``out_erasure`` are zero in every
 cycle in which ``out_valid`` is low.
 
 The decoded values follow the specification exactly. For a valid output word,
-the step data is column ``D-1`` of the best state's row of the survivor store,
-where the store and the best state are as they stand after the add-compare-
-select stage has taken every word up to and including the one registered by
-the input port register ``D - 1`` edges after it. So the decision of a word
-rests on the valid words among the next ``D - 1`` (eleven at 24 steps).
+the step data is column ``D-1`` of the best state's row of the survivor store
+as it stands when the word leaves the store. So the decision of a word rests on
+the ``D - 1`` valid words after it (eleven at 24 steps), less one for each
+empty-column shift during its stay.
 
 Transit
 -------
@@ -144,8 +144,9 @@ flag.
 THRESHOLD
 ~~~~~~~~~
 
-A write of THRESHOLD is served at one edge of clk, and the compare uses the
-new value from the next edge on. Seen at the ports, the change falls between
+A write of THRESHOLD is served at one edge of clk. Each stream's erasure
+compare reads its own copy of the register, which follows one edge later, so
+the compare uses the new value from the second edge on. Seen at the ports, the change falls between
 two output words: every output word up to some word uses the old value and
 every later one the new. Every word at the output ports before ``csr_req``
 rises uses the old value, and every word after ``csr_ack`` rises uses the new
@@ -174,7 +175,8 @@ csr_rdata                 changes only at the edge at which ``csr_ack``
 ========================  ===================================================
 
 Inside, the request is registered on reg_clk, crosses into clk through a
-two-flop synchronizer, and the address and data cross qualified by it. The
+two-flop synchronizer, and the direction, address and data, taken into
+registers at the same reg_clk edge, cross qualified by it. The
 done level comes back the same way.
 
 Resets
@@ -209,7 +211,7 @@ words arrive.
 Let ``rst_n`` rise so that edge ``e0`` is the first edge of clk that samples
 it high. The input port accepts the word at edge ``e0 + 5`` and every edge
 after it, and ignores ``in_valid`` at all earlier edges. That first word
-leaves at edge ``e0 + 15 + D``, decoded from path metrics of zero.
+leaves at edge ``e0 + 15 + D + h``, decoded from path metrics of zero.
 
 A register request that the core side has not served when the core reset
 starts waits until the core reset has ended and is then served exactly once,
@@ -225,8 +227,11 @@ Register port reset alone
 From the first edge of reg_clk after ``reg_rst_n`` falls, and while it is
 low, ``csr_ack`` and ``csr_rdata`` are 0 and no request is taken: a request raised during the reset and dropped before it ends
 has no effect. A request raised before ``reg_rst_n`` falls may or may not have
-been served, and is not acknowledged. The datapath, THRESHOLD and the counters
-are not touched.
+been served, and is not acknowledged. If it is served, it is served exactly
+as the host gave it, even when the host's outputs change while the reset
+starts, because the address, data and direction are taken into registers on
+reg_clk when the request is accepted, and the reset does not clear them.
+Otherwise the datapath, THRESHOLD and the counters are not touched.
 
 Let ``f0`` be the first edge of reg_clk that samples ``reg_rst_n`` high. The
 register port first samples ``csr_req`` at edge ``f0 + 2``. A request that

@@ -200,8 +200,25 @@ step 2    ``d'' = {b(z''), p*(z''), t2}`` and ``r''``
 ========  =====================================================
 
 where ``b`` and ``p*`` are taken from the first step's subsets for ``z'`` and
-the second step's for ``z''``. The survivor store carries the reliability
-with the path and does not update it.
+the second step's for ``z''``.
+
+The decision of state ``t`` also judges older steps. The four candidates
+differ in ``x1``, the coded bit of the first step of the previous valid word,
+and in ``x0``, that of the second step of the word before it, so a small
+margin makes those steps doubtful as well. When the store takes the exchange
+of a word, each of the four reliabilities in columns 1 and 2 of the new row
+``t`` is therefore lowered to ``M[t]`` where it is larger,
+``r = min(r, M[t])``. This covers the shortest error events, in which the
+two paths part in one of those two words. Paths that part earlier keep the
+reliabilities they were given. The lowering applies to columns 1 and 2
+whatever their tags, so after an empty-column shift (below) one of the two
+older valid words can lie in column 3 and is then not lowered.
+
+For example, let word A (steps 1 and 2) be followed by word B (steps 3 and
+4), and let two paths differ only in the coded bit of step 1, meet after B
+and tie. Steps 3 and 4 take reliability 0 from the tie, and steps 1 and 2,
+which may have been recorded with 4, are lowered to 0 as well, so a
+THRESHOLD of 4 or less erases them.
 
 Note that the reliability never exceeds 8. Per symbol ``abs(mA - mB)`` is at
 most 4, and the second-nearest product of a subset differs from the nearest
@@ -218,27 +235,41 @@ bits) and one valid tag shared by the column. ``SURVIVOR_STEPS`` is even,
 from 12 to 24. It was planned at 16 and is set to 24 (12 columns, 2,112
 entry bits) by the first synthesis, as the budgets section explains.
 
-Every cycle the store advances:
+In a cycle in which a valid word arrives, the store takes its exchange:
+column 0 of row ``t`` takes the entry of ``t``, column ``k`` of row ``t``
+takes column ``k-1`` of row ``{t0, x*[t]}`` (with the lowering above in
+columns 1 and 2), and the tag of column 0 is set.
 
-- after a valid word, column 0 of row ``t`` takes the entry of ``t``, and
-  column ``k`` of row ``t`` takes column ``k-1`` of row ``{t0, x*[t]}``; the
-  tag of column 0 is set;
-- after an idle word, column 0 keeps its data with its tag clear, and column
-  ``k`` of row ``t`` takes column ``k-1`` of row ``t`` (the identity step).
-  An untagged column is never read, so its data need not be cleared.
+In a cycle in which an idle word arrives, the store holds. No column moves,
+and the path metrics, decisions and best state hold as well, so a gap in the
+traffic costs no decision depth. A hold delays every stored word by one
+cycle, so each column keeps a hold count of the holds it has waited (0 to
+6). A column enters with count 0, and each hold adds one to the count of
+every tagged column. The oldest tagged column therefore has the largest
+count. When an idle word arrives while a tagged column's count is 6, the
+store makes an empty-column shift instead of a hold: column 0 takes an entry
+with its tag clear, column ``k`` of row ``t`` takes column ``k-1`` of row
+``t`` (the identity step), and the counts move with their columns. The limit
+of 6 keeps every word within the latency bound. An untagged column is never
+read, so its data need not be cleared.
+
+The store advances in every cycle with an exchange or an empty-column shift.
+In such a cycle the output select reads column ``D-1`` of row ``B`` as it
+stands before the advance. Its tag is the step pair's valid bit, and its data
+and reliability are forced to zero when the tag is clear. In a hold cycle the
+output select gives an idle word.
 
 The best state ``B`` is the lowest state whose metric no other metric is less
 than, under the same modulo compare. It is taken from the metrics of the
-valid word whose exchange the store takes, and held across idle words, so the
-row that is read always ends at the metrics of the same word. Each cycle the
-output select reads column ``D-1`` of row ``B``. Its tag is the step pair's
-valid bit, and its data and reliability are forced to zero when the tag is
-clear.
+valid word whose exchange the store takes, and held otherwise, so the row
+that is read always ends at the metrics of the same word.
 
 A row therefore always holds the path that ends in its state after the last
-valid word. A word followed by ``i`` idle words inside its window is decided
-on ``2i`` fewer later steps. With idle words spread evenly at 1 in 20, a
-window holds at most one, so the decision depth stays at 14 steps or more.
+valid word. A word is decided on ``2(D-1)`` later steps (22 at ``D = 12``),
+less two for each empty-column shift during its stay. With idle words spread
+evenly at 1 in 20 no empty-column shift occurs. After 152 valid words and 8
+idle words (exactly 19 in 20) the store holds for 6 cycles and then shifts
+twice, so the last word before the gap is decided on 18 later steps.
 
 Erasures
 ~~~~~~~~
@@ -259,8 +290,9 @@ The front of a tile (stages 1 to 5) advances only on valid words. The valid
 bits run in a free-running shift register beside it, which only the reset
 clears. The data registers of stage ``k`` sit behind a clock gate whose enable
 is the valid bit of the word arriving at stage ``k``, or'ed with the reset
-where those registers have one. The survivor store and the output stages
-advance every cycle.
+where those registers have one. The survivor store's entries sit behind one
+clock gate per column, all enabled when the store advances, so no gate drives
+more than a column's 176 flip-flops. The output stages run every cycle.
 
 =====  ==================  =================================================
 stage  unit                work
@@ -313,10 +345,12 @@ Latency
 
 A word registered by the input port register at clock edge ``n`` is at tile
 stage 1 at edge ``n+2``, and its decoded steps are at the output port register
-at edge ``n + 10 + D``, whatever the idle pattern. With ``D = 12`` (24 steps)
-this is 22 cycles. The bound is 24 at the planned depth of 16 steps, growing
-one cycle per two added steps, so 28 at 24 steps. Measured against the plan's
-depth the latency is 18 cycles.
+at edge ``n + 10 + D + h``, where ``h`` (0 to 6) is the number of holds that
+the word waited in the survivor store. With ``D = 12`` (24 steps) this is 22
+to 28 cycles. The bound is 24 at the planned depth of 16 steps, growing one
+cycle per two added steps, so 28 at 24 steps. Measured against the plan's
+depth the latency is 18 to 24 cycles. A word waits all 6 holds only when at
+least 6 idle words arrive during its stay, as at the end of a burst.
 
 Reset
 ~~~~~
@@ -450,8 +484,10 @@ SLVT               25%       at most, at each level; LVT is the first choice
 ``SURVIVOR_STEPS`` is set within 12 to 24 by the first synthesis, to come
 nearest 22,000 cells a tile. A deeper store is more decoding depth, not
 padding. The first synthesis gave 15,087 cells at 16 steps, 16,900 at 20,
-17,992 at 22 and 18,672 at 24, so the store is 24 steps deep. The tile stays
-about 15% under its estimate because the compare differences are kept as
+17,992 at 22 and 18,672 at 24, so the store is 24 steps deep. Holding the
+store on idle words (hold counts and one clock gate per column) and the
+reliability lowering later brought the tile to 19,657 cells. The tile stays
+about 10% under its estimate because the compare differences are kept as
 4-bit clipped values, the adders map to majority cells, and the five-input
 selects map to about 3.5 cells a bit instead of 5. Nothing was added to reach
 the estimate.

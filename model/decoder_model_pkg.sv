@@ -12,6 +12,7 @@ package decoder_model_pkg;
   localparam int RELIABILITY_BITS = 4;
   localparam int RELIABILITY_LIMIT = 15;
   localparam int METRIC_MODULUS = 256;
+  localparam int HOLD_LIMIT = 6;
 
   // Fixed part of the ID register, SURVIVOR_STEPS in the low byte
   localparam bit [31:0] ID_PREFIX = 32'h5644_0100;
@@ -182,6 +183,7 @@ package decoder_model_pkg;
     int store_data[];
     int store_reliability[];
     bit store_tag[];
+    int store_holds[];
     int bound_violations;
     int metric_wraps;
 
@@ -190,6 +192,7 @@ package decoder_model_pkg;
       store_data = new[columns * STATES * 2];
       store_reliability = new[columns * STATES * 2];
       store_tag = new[columns];
+      store_holds = new[columns];
       bound_violations = 0;
       metric_wraps = 0;
       reset();
@@ -205,28 +208,51 @@ package decoder_model_pkg;
       foreach (store_data[i]) store_data[i] = 0;
       foreach (store_reliability[i]) store_reliability[i] = 0;
       foreach (store_tag[i]) store_tag[i] = 0;
+      foreach (store_holds[i]) store_holds[i] = 0;
+    endfunction
+
+    // An idle word shifts in an empty column once a tagged column has waited HOLD_LIMIT holds
+    function bit advances(bit valid);
+      if (valid) return 1;
+      foreach (store_tag[column])
+        if (store_tag[column] && store_holds[column] == HOLD_LIMIT) return 1;
+      return 0;
+    endfunction
+
+    function void hold();
+      foreach (store_tag[column])
+        if (store_tag[column]) store_holds[column]++;
+    endfunction
+
+    // Tags and hold counts move with their columns on every advance
+    function void shift_tags(bit valid);
+      for (int column = columns - 1; column > 0; column--) begin
+        store_tag[column] = store_tag[column - 1];
+        store_holds[column] = store_holds[column - 1];
+      end
+      store_tag[0] = valid;
+      store_holds[0] = 0;
     endfunction
 
     // Identity step: every row shifts into itself behind an empty column
-    function void idle_step();
-      for (int column = columns - 1; column > 0; column--) begin
+    function void empty_shift();
+      for (int column = columns - 1; column > 0; column--)
         for (int i = 0; i < STATES * 2; i++) begin
           store_data[column * STATES * 2 + i] = store_data[(column - 1) * STATES * 2 + i];
           store_reliability[column * STATES * 2 + i] = store_reliability[(column - 1) * STATES * 2 + i];
         end
-        store_tag[column] = store_tag[column - 1];
-      end
       for (int i = 0; i < STATES * 2; i++) begin
         store_data[i] = 0;
         store_reliability[i] = 0;
       end
-      store_tag[0] = 0;
+      shift_tags(0);
     endfunction
 
-    function void valid_step(int first_symbols[SYMBOLS_PER_STEP], int second_symbols[SYMBOLS_PER_STEP]);
+    function void exchange(int first_symbols[SYMBOLS_PER_STEP], int second_symbols[SYMBOLS_PER_STEP]);
       step_metrics_t first, second;
       int next_metric[STATES];
       int decision[STATES];
+      int margin[STATES];
       int entry_data[STATES * 2];
       int entry_reliability[STATES * 2];
       int old_data[];
@@ -240,7 +266,7 @@ package decoder_model_pkg;
         int candidate[STATES];
         int subset_first[4];
         int subset_second[4];
-        int winner, margin;
+        int winner;
 
         for (int origin = 0; origin < 4; origin++) begin
           subset_first[origin] = first_subset(state, origin);
@@ -256,11 +282,11 @@ package decoder_model_pkg;
           winner = 0;
         end
 
-        margin = METRIC_MODULUS;
+        margin[state] = METRIC_MODULUS;
         for (int origin = 0; origin < 4; origin++)
           if (origin != winner)
-            margin = smallest(margin, metric_difference(candidate[origin], candidate[winner]));
-        if (margin > 120) bound_violations++;
+            margin[state] = smallest(margin[state], metric_difference(candidate[origin], candidate[winner]));
+        if (margin[state] > 120) bound_violations++;
 
         next_metric[state] = candidate[winner];
         decision[state] = winner;
@@ -273,28 +299,33 @@ package decoder_model_pkg;
                                     | (second.product[subset_second[winner]] << 1)
                                     | ((state >> 2) & 1);
         entry_reliability[state * 2] = smallest(RELIABILITY_LIMIT,
-                                                smallest(margin, first.margin[subset_first[winner]]));
+                                                smallest(margin[state], first.margin[subset_first[winner]]));
         entry_reliability[state * 2 + 1] = smallest(RELIABILITY_LIMIT,
-                                                    smallest(margin, second.margin[subset_second[winner]]));
+                                                    smallest(margin[state], second.margin[subset_second[winner]]));
       end
 
       // Register exchange
       old_data = store_data;
       old_reliability = store_reliability;
-      for (int column = columns - 1; column > 0; column--) begin
+      for (int column = columns - 1; column > 0; column--)
         for (int state = 0; state < STATES; state++)
           for (int step = 0; step < 2; step++) begin
             int source = slot(column - 1, predecessor(state, decision[state]), step);
             store_data[slot(column, state, step)] = old_data[source];
             store_reliability[slot(column, state, step)] = old_reliability[source];
           end
-        store_tag[column] = store_tag[column - 1];
-      end
       for (int i = 0; i < STATES * 2; i++) begin
         store_data[i] = entry_data[i];
         store_reliability[i] = entry_reliability[i];
       end
-      store_tag[0] = 1;
+      shift_tags(1);
+
+      // The margin also judges the two words before, whatever their tags
+      for (int column = 1; column <= 2 && column < columns; column++)
+        for (int state = 0; state < STATES; state++)
+          for (int step = 0; step < 2; step++)
+            store_reliability[slot(column, state, step)] = smallest(store_reliability[slot(column, state, step)],
+                                                                     margin[state]);
 
       // Metrics and best state of this word
       path_metric = next_metric;
@@ -306,12 +337,27 @@ package decoder_model_pkg;
     endfunction
 
     // Oldest column of the best state's row, zero when its tag is clear
-    function void read(output bit valid, output int data[2], output int reliability[2]);
+    function void read(output bit valid, output int data[2], output int reliability[2], output int holds);
       valid = store_tag[columns - 1];
+      holds = valid ? store_holds[columns - 1] : 0;
       for (int step = 0; step < 2; step++) begin
         data[step] = valid ? store_data[slot(columns - 1, best_state, step)] : 0;
         reliability[step] = valid ? store_reliability[slot(columns - 1, best_state, step)] : 0;
       end
+    endfunction
+
+    // One word at the store: the output select reads before the advance, and a hold gives an idle word
+    function void step(bit valid, int first_symbols[SYMBOLS_PER_STEP], int second_symbols[SYMBOLS_PER_STEP],
+                       output bit out_valid, output int data[2], output int reliability[2], output int holds);
+      bit advance = advances(valid);
+      out_valid = 0;
+      data = '{0, 0};
+      reliability = '{0, 0};
+      holds = 0;
+      if (advance) read(out_valid, data, reliability, holds);
+      if (valid) exchange(first_symbols, second_symbols);
+      else if (advance) empty_shift();
+      else hold();
     endfunction
   endclass
 
@@ -333,34 +379,27 @@ package decoder_model_pkg;
       return int'($signed(word[6 * index +: 6]));
     endfunction
 
-    // One input word, valid or idle, as the store takes it
-    function void step(bit valid, bit [767:0] word);
-      foreach (streams[stream]) begin
-        if (valid) begin
-          int first[SYMBOLS_PER_STEP];
-          int second[SYMBOLS_PER_STEP];
-          for (int i = 0; i < SYMBOLS_PER_STEP; i++) begin
-            first[i] = symbol(word, 4 * stream + i);
-            second[i] = symbol(word, 4 * (stream + STREAMS) + i);
-          end
-          streams[stream].valid_step(first, second);
-        end else begin
-          streams[stream].idle_step();
-        end
-      end
-    endfunction
-
-    // Output word of the word that entered survivor_steps / 2 - 1 steps earlier
-    function void read(output bit valid, output bit [223:0] data, output bit [127:0] reliability);
+    // One input word, valid or idle, as the store takes it, and the output word that the store gives for it
+    function void step(bit valid, bit [767:0] word, output bit out_valid, output bit [223:0] data,
+                       output bit [127:0] reliability, output int holds);
       data = '0;
       reliability = '0;
-      valid = 0;
+      out_valid = 0;
+      holds = 0;
       foreach (streams[stream]) begin
+        int first[SYMBOLS_PER_STEP];
+        int second[SYMBOLS_PER_STEP];
         bit stream_valid;
         int stream_data[2];
         int stream_reliability[2];
-        streams[stream].read(stream_valid, stream_data, stream_reliability);
-        valid = stream_valid;
+        int stream_holds;
+        for (int i = 0; i < SYMBOLS_PER_STEP; i++) begin
+          first[i] = symbol(word, 4 * stream + i);
+          second[i] = symbol(word, 4 * (stream + STREAMS) + i);
+        end
+        streams[stream].step(valid, first, second, stream_valid, stream_data, stream_reliability, stream_holds);
+        out_valid = stream_valid;
+        holds = stream_holds;
         for (int step = 0; step < 2; step++) begin
           data[DATA_BITS * (stream + STREAMS * step) +: DATA_BITS] = stream_data[step][DATA_BITS - 1:0];
           reliability[RELIABILITY_BITS * (stream + STREAMS * step) +: RELIABILITY_BITS]

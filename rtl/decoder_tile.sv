@@ -1,8 +1,9 @@
 // Decoder tile: one interleaved stream, two trellis steps per valid word. The
 // front (stages 1 to 5) is clocked only by valid words through one clock gate
-// per stage, while the valid bits, the survivor store and the output stages run
-// every cycle. A word sampled at the pins at edge m leaves at edge
-// m + 6 + SURVIVOR_STEPS / 2, whatever the idle pattern.
+// per stage, and the survivor store only when it advances, while the valid
+// bits and the output stages run every cycle. A word sampled at the pins at
+// edge m leaves at edge m + 6 + SURVIVOR_STEPS / 2 + h, where h (0 to 6) counts
+// the cycles in which the store held it.
 module decoder_tile #(
   parameter int SURVIVOR_STEPS = decoder_pkg::SURVIVOR_STEPS
 ) (
@@ -162,6 +163,7 @@ module decoder_tile #(
   end
 
   // Stages 6 to 5 + COLUMNS: survivor store
+  logic                       store_advance;
   logic [7:0][ENTRY_BITS-1:0] oldest_column;
   logic                       oldest_valid;
   logic [2:0]                 best_state;
@@ -171,12 +173,14 @@ module decoder_tile #(
   ) store (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .word_valid(stage_valid[5]),
     .path_metric(path_metric),
     .decision(decision),
     .gap(gap),
     .first_points(decision_first_points),
     .second_points(decision_second_points),
+    .advance(store_advance),
     .oldest_column(oldest_column),
     .oldest_valid(oldest_valid),
     .best_state(best_state)
@@ -186,6 +190,7 @@ module decoder_tile #(
   output_select output_stage (
     .clk(clk),
     .reset(reset),
+    .advance(store_advance),
     .oldest_column(oldest_column),
     .oldest_valid(oldest_valid),
     .best_state(best_state),

@@ -134,11 +134,21 @@ module decoder_top (
       end
     end
 
+    // Each stream takes its own copy of THRESHOLD, so the broadcast from the
+    // register port at the die centre has a whole cycle and the compare reads
+    // a local register. The copies must not be merged.
+    logic [3:0] threshold_copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      threshold_copy <= threshold;
+    end
+
     always_ff @(posedge clk) begin
       column_out_data[s] <= tile_out_data[s];
       column_out_reliability[s] <= tile_out_reliability[s];
-      column_out_erasure[s][0] <= tile_out_reliability[s][3:0] < threshold;
-      column_out_erasure[s][1] <= tile_out_reliability[s][7:4] < threshold;
+      column_out_erasure[s][0] <= tile_out_reliability[s][3:0] < threshold_copy;
+      column_out_erasure[s][1] <= tile_out_reliability[s][7:4] < threshold_copy;
     end
   end
 

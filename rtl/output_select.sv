@@ -1,9 +1,11 @@
-// Oldest survivor column of the best state, then the tile's output register
+// Oldest survivor column of the best state as the store advances, then the
+// tile's output register. A hold cycle gives an idle word.
 module output_select
   import decoder_pkg::*;
 (
   input  logic                                  clk,
   input  logic                                  reset,
+  input  logic                                  advance,
   input  logic [7:0][ENTRY_BITS-1:0]            oldest_column,
   input  logic                                  oldest_valid,
   input  logic [2:0]                            best_state,
@@ -12,8 +14,12 @@ module output_select
   output logic [2*GAP_BITS-1:0]                 out_reliability
 );
 
+  logic                  leaving;
   logic                  select_valid;
   logic [ENTRY_BITS-1:0] select_entry;
+
+  // The oldest column is read as it stands before the advance.
+  assign leaving = advance & oldest_valid;
 
   // Both stages clear under reset, so data stays zero whenever valid is low,
   // even for a reset of a single cycle.
@@ -22,8 +28,8 @@ module output_select
       select_valid <= 1'b0;
       select_entry <= '0;
     end else begin
-      select_valid <= oldest_valid;
-      select_entry <= oldest_valid ? oldest_column[best_state] : '0;
+      select_valid <= leaving;
+      select_entry <= leaving ? oldest_column[best_state] : '0;
     end
   end
 

@@ -5,7 +5,7 @@ module decoder_top_tb;
   import decoder_model_pkg::*;
 
   localparam int RING = 64;
-  localparam int STORE_TO_PORT = 11;
+  localparam int STORE_TO_PORT = 10;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int REG_RESET_CYCLES = 4;
   localparam int MESSAGE_LIMIT = 30;
@@ -139,6 +139,7 @@ module decoder_top_tb;
   decoder_model model;
   int survivor_steps = 0;
   int latency = 18;
+  int latency_limit = 24;
   bit [31:0] id_value = '0;
 
   // Edge bookkeeping
@@ -206,6 +207,22 @@ module decoder_top_tb;
 
   always @(posedge reg_rst_n) reg_reset_release = reg_edge_count + 1;
 
+  // A host on the same reset clears its outputs as the reset falls, one group of bits a little before the other
+  bit host_shares_reset = 0;
+  bit host_address_bit_6_first = 1;
+  realtime host_clear_skew = 0.4;
+
+  always @(negedge reg_rst_n)
+    if (host_shares_reset) begin
+      csr_wdata = '0;
+      if (host_address_bit_6_first) csr_addr[6] = 0;
+      else csr_addr[2] = 0;
+      #(host_clear_skew);
+      csr_addr = '0;
+      csr_write = 0;
+      csr_req = 0;
+    end
+
   function automatic bit reg_port_in_reset(int index);
     return reg_reset_first >= 0 && index >= reg_reset_first
            && (reg_reset_release == NEVER || index <= reg_reset_release + 1);
@@ -234,6 +251,16 @@ module decoder_top_tb;
   int words_in = 0;
   int words_out = 0;
   int latency_largest = 0;
+
+  // Holds that the model counted for each valid word, by serial number, as it leaves the store
+  int exit_holds[int];
+  int model_serial = 0;
+
+  // Valid bits that the input port took, by edge, for the checks of decision depth
+  bit accepted_valid[int];
+  bit depth_checks = 0;
+  int depth_full_words = 0;
+  int depth_short_words = 0;
 
   // Sent data of valid words, by serial number, for the decoding check
   bit [223:0] sent_data[int];
@@ -264,6 +291,25 @@ module decoder_top_tb;
   int noise_sigma_tenths = 45;
   bit valid_script[$];
   trellis_encoder encoders[STREAMS];
+
+  // Directed words: the all-zero word at exact levels, with some symbols moved halfway to the other subset
+  localparam int ROLE_NONE = 0;
+  localparam int ROLE_KEPT = 1;
+  localparam int ROLE_ERASED = 2;
+
+  typedef struct {
+    int role;
+    bit [3:0] first_halfway;
+    bit [3:0] second_halfway;
+  } directed_t;
+
+  typedef bit [STREAMS-1:0][1:0] roles_t;
+
+  directed_t directed[STREAMS][$];
+  roles_t word_roles[int];
+  int role_threshold = 0;
+  int roles_expected = 0;
+  int roles_checked = 0;
 
   initial
     foreach (encoders[stream]) encoders[stream] = new();
@@ -487,20 +533,38 @@ module decoder_top_tb;
     return value < -32 ? -32 : (value > 31 ? 31 : value);
   endfunction
 
-  function automatic void make_word(input bit valid, output bit [767:0] word, output bit [223:0] sent);
+  function automatic void make_word(input bit valid, output bit [767:0] word, output bit [223:0] sent,
+                                    output roles_t roles);
     word = '0;
     sent = '0;
+    roles = '0;
     if (!valid) begin
       for (int i = 0; i < 12; i++) word[64 * i +: 64] = random64();
       return;
     end
     for (int step = 0; step < STEPS_PER_WORD; step++) begin
       int levels[SYMBOLS_PER_STEP];
-      int data = random_below(128);
-      encoders[step % STREAMS].encode(data, levels);
+      int stream = step % STREAMS;
+      bit directed_step = directed[stream].size() > 0;
+      bit [3:0] halfway = '0;
+      int data = directed_step ? 0 : random_below(128);
+      if (directed_step) begin
+        directed_t entry = directed[stream][0];
+        halfway = (step < STREAMS) ? entry.first_halfway : entry.second_halfway;
+        if (step >= STREAMS) begin
+          roles[stream] = 2'(entry.role);
+          void'(directed[stream].pop_front());
+        end
+      end
+      encoders[stream].encode(data, levels);
       sent[DATA_BITS * step +: DATA_BITS] = data[DATA_BITS - 1:0];
       for (int i = 0; i < SYMBOLS_PER_STEP; i++) begin
         int symbol;
+        if (directed_step) begin
+          // From -24 to the midpoint -16 between subsets A and B
+          word[6 * (SYMBOLS_PER_STEP * step + i) +: 6] = 6'(levels[i] + (halfway[i] ? 8 : 0));
+          continue;
+        end
         case (noise_mode)
           NOISE_LOW: symbol = levels[i] + random_below(7) - 3;
           NOISE_GAUSSIAN: symbol = levels[i] + gaussian_noise(noise_sigma_tenths);
@@ -563,11 +627,75 @@ module decoder_top_tb;
         flight_t word = flight.pop_front();
         int measured = index - word.edge_index;
         if (measured > latency_largest) latency_largest = measured;
-        if (measured != latency)
-          fail($sformatf("edge %0d word %0d left after %0d cycles, expected %0d", index, word.serial,
-                         measured, latency));
+        if (measured < latency || measured > latency_limit)
+          fail($sformatf("edge %0d word %0d left after %0d cycles, outside %0d to %0d", index, word.serial,
+                         measured, latency, latency_limit));
+        else if (!exit_holds.exists(word.serial))
+          fail($sformatf("edge %0d word %0d left before the model's store gave it", index, word.serial));
+        else if (measured != latency + exit_holds[word.serial])
+          fail($sformatf("edge %0d word %0d left after %0d cycles, expected %0d after %0d holds", index,
+                         word.serial, measured, latency + exit_holds[word.serial], exit_holds[word.serial]));
+        if (exit_holds.exists(word.serial)) exit_holds.delete(word.serial);
+        if (depth_checks) check_depth(word, index);
+        check_roles(word.serial);
         check_decoding(word.serial);
       end
+    end
+  endfunction
+
+  // Reliability and erasure of the directed steps, from the specification alone
+  function automatic void check_roles(int serial);
+    if (!word_roles.exists(serial)) return;
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      int role = int'(word_roles[serial][stream]);
+      if (role == ROLE_NONE) continue;
+      for (int half = 0; half < 2; half++) begin
+        int step = stream + STREAMS * half;
+        int reliability = int'(out_reliability[4 * step +: 4]);
+        if (role == ROLE_ERASED && (reliability != 0 || out_erasure[step] !== 1'b1))
+          fail($sformatf("word %0d step %0d reliability %0d erasure %0b, expected 0 and erased", serial, step,
+                         reliability, out_erasure[step]));
+        if (role == ROLE_KEPT && (reliability < role_threshold || out_erasure[step] !== 1'b0))
+          fail($sformatf("word %0d step %0d reliability %0d erasure %0b, expected %0d or more and kept", serial,
+                         step, reliability, out_erasure[step], role_threshold));
+      end
+      roles_checked++;
+    end
+    word_roles.delete(serial);
+  endfunction
+
+  // Decision depth seen at the ports: the valid words taken after a word and before the word whose arrival
+  // lets it leave. The gap run keeps its gaps further apart than a stay, so a word that waits among at most
+  // HOLD_LIMIT idle words meets no empty-column shift.
+  localparam int GAP_VALID = 152;
+  localparam int GAP_IDLE = 8;
+  localparam int GAP_ROUNDS = 4;
+
+  function automatic void check_depth(flight_t word, int index);
+    int columns = survivor_steps / 2;
+    int later_valid = 0;
+    int later_idle = 0;
+    int idle_after = 0;
+    int valid_before = 0;
+
+    for (int position = word.edge_index + 1; position < index - STORE_TO_PORT; position++)
+      if (accepted_valid[position]) later_valid++;
+      else later_idle++;
+    for (int position = word.edge_index + 1; accepted_valid.exists(position) && !accepted_valid[position]; position++)
+      idle_after++;
+    for (int position = word.edge_index; accepted_valid.exists(position) && accepted_valid[position]; position--)
+      valid_before++;
+
+    if (later_idle <= HOLD_LIMIT) begin
+      depth_full_words++;
+      if (later_valid != columns - 1)
+        fail($sformatf("word %0d decided on %0d later steps among %0d idle words, expected %0d", word.serial,
+                       2 * later_valid, later_idle, 2 * (columns - 1)));
+    end else if (idle_after == GAP_IDLE && valid_before >= GAP_VALID) begin
+      depth_short_words++;
+      if (later_valid != columns - 1 - (GAP_IDLE - HOLD_LIMIT))
+        fail($sformatf("word %0d before a gap of %0d decided on %0d later steps, expected %0d", word.serial,
+                       GAP_IDLE, 2 * later_valid, 2 * (columns - 1 - (GAP_IDLE - HOLD_LIMIT))));
     end
   endfunction
 
@@ -599,6 +727,7 @@ module decoder_top_tb;
     bit valid;
     bit [767:0] word;
     bit [223:0] sent;
+    roles_t roles;
 
     // Acknowledge seen before this word appeared
     if (request_live && request_sampled && !request_aborted && csr_ack === 1'b1
@@ -632,7 +761,7 @@ module decoder_top_tb;
 
     // Next word
     valid = (model != null) ? next_valid() : 0;
-    make_word(valid, word, sent);
+    make_word(valid, word, sent, roles);
     in_valid = valid;
     in_symbols = word;
     tx_in_valid = random_below(2) == 1;
@@ -641,15 +770,18 @@ module decoder_top_tb;
     tx_sent_data[next % RING] = tx_in_data;
     for (int i = 0; i < 36; i++) scan_in[i] = random_below(2) == 1;
 
-    // The model takes the word as the input port registers it
+    // The model takes the word as the input port registers it, and a core reset discards every word inside
     if (reset) begin
       if (model != null) model.reset();
-      while (flight.size() > 0 && flight[$].edge_index + latency >= next) void'(flight.pop_back());
+      flight.delete();
+      exit_holds.delete();
+      model_serial = serial_next;
     end
     if (model != null && !core_blocked(next)) begin
       bit read_valid;
       bit [223:0] read_data;
       bit [127:0] read_reliability;
+      int read_holds;
       if (valid) begin
         flight_t entry;
         entry.edge_index = next;
@@ -657,11 +789,14 @@ module decoder_top_tb;
         flight.push_back(entry);
         sent_data[serial_next] = sent;
         sent_clean[serial_next] = (noise_mode == NOISE_LOW);
+        if (roles != 0) word_roles[serial_next] = roles;
         serial_next++;
         words_in++;
       end
-      model.step(valid, word);
-      model.read(read_valid, read_data, read_reliability);
+      accepted_valid[next] = valid;
+      if (accepted_valid.exists(next - 400)) accepted_valid.delete(next - 400);
+      model.step(valid, word, read_valid, read_data, read_reliability, read_holds);
+      if (read_valid) exit_holds[model_serial++] = read_holds;
       expected_valid[(next + STORE_TO_PORT) % RING] = read_valid;
       expected_data[(next + STORE_TO_PORT) % RING] = read_data;
       expected_reliability[(next + STORE_TO_PORT) % RING] = read_reliability;
@@ -866,7 +1001,7 @@ module decoder_top_tb;
   task automatic drain();
     valid_mode = VALID_NONE;
     valid_script.delete();
-    wait_cycles(latency + 4);
+    wait_cycles(latency_limit + 4);
   endtask
 
   // Runs
@@ -892,6 +1027,7 @@ module decoder_top_tb;
       survivor_steps = 16;
     end
     latency = 10 + survivor_steps / 2;
+    latency_limit = latency + HOLD_LIMIT;
     wait_core_ready();
     model = new(survivor_steps);
   endtask
@@ -968,7 +1104,7 @@ module decoder_top_tb;
     repeat (30) valid_script.push_back(1);
     repeat (60) valid_script.push_back(0);
     repeat (25) valid_script.push_back(1);
-    repeat (latency + 10) valid_script.push_back(0);
+    repeat (latency_limit + 4) valid_script.push_back(0);
     wait_cycles(valid_script.size() + 2);
 
     // Random gaps
@@ -1050,7 +1186,7 @@ module decoder_top_tb;
     if (value != 32'hFFFF_FFFF) fail($sformatf("ERASURES(5) read %08h after saturation", value));
     csr_read(ADDRESS_ERASURES + 4 * 5, value);
     valid_mode = VALID_NONE;
-    wait_cycles(latency + 4);
+    wait_cycles(latency_limit + 4);
     csr_read(ADDRESS_ERASURES + 4 * 12, value);
     if (value != 32'hFFFF_FFFF) fail($sformatf("ERASURES(12) read %08h after saturation", value));
     csr_read(ADDRESS_ERASURES + 4 * 12, value);
@@ -1244,6 +1380,153 @@ module decoder_top_tb;
     drain();
   endtask
 
+  // Two paths that differ only in one coded bit, of the first step of word A or of the second step of the word
+  // P before it, meet after the next valid word B and tie. Next to the all-zero path the other path's nearest
+  // label patterns put the symbols marked below in subset B. Those symbols sit at -16, halfway between -24 and
+  // -8, so both paths cost 10 and the exchange of B lowers columns 1 and 2 (A and P) to 0. Without the lowering
+  // A and P keep 4 or more, which THRESHOLD 4 does not erase.
+  localparam int LEAD_IN = 14;
+  localparam int FLIP_FIRST_OF_A = 0;
+  localparam int FLIP_SECOND_OF_P = 1;
+
+  // Halfway symbols of the first and second steps of P, A and B
+  localparam bit [3:0] HALFWAY[2][3][2] = '{
+    '{'{4'b0000, 4'b0000}, '{4'b1000, 4'b1010}, '{4'b0010, 4'b1000}},
+    '{'{4'b0000, 4'b1000}, '{4'b1010, 4'b0010}, '{4'b1000, 4'b0000}}
+  };
+
+  task automatic schedule_tie(int stream, int flipped, int idle_between);
+    directed_t entry;
+    entry.first_halfway = '0;
+    entry.second_halfway = '0;
+    entry.role = ROLE_NONE;
+    repeat (LEAD_IN - 1) directed[stream].push_back(entry);
+    entry.role = ROLE_KEPT;
+    directed[stream].push_back(entry);
+
+    for (int word = 0; word < 3; word++) begin
+      entry.first_halfway = HALFWAY[flipped][word][0];
+      entry.second_halfway = HALFWAY[flipped][word][1];
+      // P lies in column 3 when B arrives after an empty-column shift
+      entry.role = (word == 0 && idle_between > HOLD_LIMIT) ? ROLE_KEPT : ROLE_ERASED;
+      directed[stream].push_back(entry);
+    end
+
+    entry.first_halfway = '0;
+    entry.second_halfway = '0;
+    entry.role = ROLE_KEPT;
+    directed[stream].push_back(entry);
+    entry.role = ROLE_NONE;
+    repeat (4) directed[stream].push_back(entry);
+    roles_expected += 5;
+  endtask
+
+  task automatic run_reliability();
+    int idle_between[3] = '{0, 1, HOLD_LIMIT + 1};
+    bit [31:0] value;
+
+    role_threshold = 4;
+    csr_store(ADDRESS_THRESHOLD, role_threshold);
+    valid_mode = VALID_ALL;
+    noise_mode = NOISE_LOW;
+    wait_cycles(30);
+
+    // Each round on streams of its own, the idle words between A and B
+    for (int round = 0; round < 6; round++) begin
+      int idle = idle_between[round / 2];
+      for (int stream = round; stream < STREAMS; stream += 6) schedule_tie(stream, round % 2, idle);
+      repeat (LEAD_IN + 2) valid_script.push_back(1);
+      repeat (idle) valid_script.push_back(0);
+      wait_cycles(LEAD_IN + 2 + idle + 10 + latency_limit);
+    end
+    drain();
+    for (int stream = 0; stream < STREAMS; stream += 4) csr_read(ADDRESS_ERASURES + 4 * stream, value);
+
+    if (roles_checked != roles_expected)
+      fail($sformatf("%0d of %0d directed words checked", roles_checked, roles_expected));
+    $display("directed words around a tie checked: %0d", roles_checked);
+  endtask
+
+  task automatic run_gap();
+    bit [31:0] value;
+    csr_store(ADDRESS_THRESHOLD, 6);
+    noise_mode = NOISE_GAUSSIAN;
+    noise_sigma_tenths = 45;
+    depth_checks = 1;
+
+    // Exactly 19 in 20
+    repeat (GAP_ROUNDS) begin
+      repeat (GAP_VALID) valid_script.push_back(1);
+      repeat (GAP_IDLE) valid_script.push_back(0);
+    end
+
+    // Long gaps around a short burst, then a burst that ends
+    repeat (40) valid_script.push_back(1);
+    repeat (50) valid_script.push_back(0);
+    repeat (5) valid_script.push_back(1);
+    repeat (30) valid_script.push_back(0);
+    repeat (60) valid_script.push_back(1);
+    repeat (GAP_IDLE) valid_script.push_back(0);
+    repeat (20) valid_script.push_back(1);
+    wait_cycles(valid_script.size() + 2);
+    csr_read(ADDRESS_ERASURES + 4 * 6, value);
+    drain();
+
+    $display("decision depth checked at the ports: %0d words on %0d steps, %0d words on %0d steps",
+             depth_full_words, survivor_steps - 2, depth_short_words,
+             survivor_steps - 2 - 2 * (GAP_IDLE - HOLD_LIMIT));
+    if (depth_short_words != GAP_ROUNDS)
+      fail($sformatf("%0d words before a gap of %0d checked, expected %0d", depth_short_words, GAP_IDLE, GAP_ROUNDS));
+    if (depth_full_words < 4 * GAP_VALID) fail($sformatf("only %0d words checked at full depth", depth_full_words));
+  endtask
+
+  // reg_rst_n falls in each clk cycle between the acceptance of a write and its earliest acknowledge, while
+  // the host clears its outputs unevenly. The write is served as given or not at all.
+  task automatic run_reg_reset_write();
+    bit [31:0] value;
+    bit completed;
+    int offsets = int'(3 * reg_period / clk_period);
+
+    csr_store(ADDRESS_THRESHOLD, 5);
+    valid_mode = VALID_ALL;
+    noise_mode = NOISE_GAUSSIAN;
+    noise_sigma_tenths = 50;
+    wait_cycles(60);
+    host_shares_reset = 1;
+
+    for (int round = 0; round < 2 * offsets; round++) begin
+      int offset = round % offsets;
+      host_address_bit_6_first = round < offsets;
+      fork
+        csr_access(1, ADDRESS_ERASURES + 4 * 1, '0, 0, value, completed);
+        begin
+          while (host_state != HOST_WAIT_ACK || !request_sampled || $realtime < request_sample_time) @(negedge clk);
+          repeat (offset) @(negedge clk);
+          #(clk_period / 4);
+          reg_rst_n = 0;
+          #(REG_RESET_CYCLES * reg_period);
+          reg_rst_n = 1;
+        end
+      join
+      if (completed) fail($sformatf("write acknowledged across a register port reset at offset %0d", offset));
+      wait_reg_ready();
+      csr_read(ADDRESS_THRESHOLD, value);
+      if (value != 5) begin
+        fail($sformatf("THRESHOLD read %0d after a reset at offset %0d, expected 5", value, offset));
+        csr_store(ADDRESS_THRESHOLD, 5);
+      end
+      csr_read(ADDRESS_ERASURES + 4 * 1, value);
+      wait_cycles(10);
+    end
+
+    host_shares_reset = 0;
+    for (int stream = 0; stream < STREAMS; stream++) csr_read(ADDRESS_ERASURES + 4 * stream, value);
+    drain();
+    for (int stream = 0; stream < STREAMS; stream++) csr_read(ADDRESS_ERASURES + 4 * stream, value);
+    csr_read(ADDRESS_THRESHOLD, value);
+    if (value != 5) fail($sformatf("THRESHOLD read %0d at the end, expected 5", value));
+  endtask
+
   // Watchdog
 
   initial begin
@@ -1286,6 +1569,9 @@ module decoder_top_tb;
       "reg_reset": run_reg_reset();
       "core_reset_csr": run_core_reset_csr();
       "both_resets": run_both_resets();
+      "reliability": run_reliability();
+      "gap": run_gap();
+      "reg_reset_write": run_reg_reset_write();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
