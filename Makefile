@@ -6,7 +6,7 @@ SHELL := bash
 
 LEVEL ?= decoder_tile
 THREADS ?= 8
-DESIGN_JSON ?= designs/$(LEVEL).json
+DESIGN_JSON ?= $(firstword $(wildcard designs/$(LEVEL).json) design.json)
 OUT ?= build/$(LEVEL)
 YOSYS ?= yosys
 OPENROAD ?= openroad
@@ -18,7 +18,15 @@ RTL := $(shell jq -r '.files[]' $(DESIGN_JSON))
 SDC := constraints/$(LEVEL).sdc
 SETTINGS := flow/scripts/settings.tcl flow/$(LEVEL)/config.tcl
 hooks = $(wildcard $(addprefix flow/$(LEVEL)/,$(addsuffix .tcl,$(1))))
-openroad = $(OPENROAD) -exit -no_init flow/scripts/$(1).tcl 2>&1 | tee $(OUT)/$(1).log
+stage_script = $(firstword $(wildcard flow/$(LEVEL)/stage_$(1).tcl) flow/scripts/$(1).tcl)
+openroad = $(OPENROAD) -exit -no_init $(call stage_script,$(1)) 2>&1 | tee $(OUT)/$(1).log
+
+# The top reads the tile's abstract and timing views
+TILE_VIEWS ?= build/decoder_tile
+export TILE_VIEWS
+tile_views := $(TILE_VIEWS)/decoder_tile.lef $(foreach corner,SS FF,$(TILE_VIEWS)/decoder_tile_$(corner).lib)
+level_views := $(if $(filter decoder_top,$(LEVEL)),$(tile_views))
+level_files = $(wildcard flow/$(LEVEL)/*.tcl)
 
 .PHONY: synth floorplan pdn place cts grt route finish gds views images ci-place check-floorplan clean-level
 
@@ -34,34 +42,35 @@ gds: $(OUT)/final.gds
 views: $(OUT)/$(LEVEL).lef $(foreach corner,SS TT FF,$(OUT)/$(LEVEL)_$(corner).lib)
 
 # Stages
-$(OUT)/1_synth.v: $(RTL) $(DESIGN_JSON) flow/scripts/synth.tcl $(SETTINGS)
+$(OUT)/1_synth.v: $(RTL) $(DESIGN_JSON) $(call stage_script,synth) $(SETTINGS)
 	mkdir -p $(OUT)
-	$(YOSYS) -c flow/scripts/synth.tcl > $(OUT)/1_synth.log 2>&1 || { tail -30 $(OUT)/1_synth.log; exit 1; }
+	$(YOSYS) -c $(call stage_script,synth) > $(OUT)/1_synth.log 2>&1 || { tail -30 $(OUT)/1_synth.log; exit 1; }
 	cat $(OUT)/synth_stat.txt
 
-$(OUT)/2_floorplan.odb: $(OUT)/1_synth.v flow/scripts/floorplan.tcl flow/scripts/scan.tcl $(SDC) $(SETTINGS) $(call hooks,pins floorplan)
+$(OUT)/2_floorplan.odb: $(OUT)/1_synth.v $(call stage_script,floorplan) flow/scripts/scan.tcl $(SDC) $(SETTINGS) $(level_files) $(level_views)
 	$(call openroad,floorplan)
 
 $(OUT)/3_pdn.odb: $(OUT)/2_floorplan.odb flow/scripts/pdn.tcl $(SETTINGS) $(call hooks,grid)
 	$(call openroad,pdn)
 
-$(OUT)/4_place.odb $(OUT)/4_place.def &: $(OUT)/3_pdn.odb flow/scripts/place.tcl flow/scripts/scan.tcl $(SDC) $(SETTINGS) $(call hooks,place)
+$(OUT)/4_place.odb $(OUT)/4_place.def &: $(OUT)/3_pdn.odb $(call stage_script,place) flow/scripts/scan.tcl $(SDC) $(SETTINGS) $(level_files)
 	$(call openroad,place)
 
-$(OUT)/5_cts.odb: $(OUT)/4_place.odb flow/scripts/cts.tcl $(SDC) $(SETTINGS) $(call hooks,cts)
+$(OUT)/5_cts.odb: $(OUT)/4_place.odb flow/scripts/cts.tcl $(SDC) $(SETTINGS) $(call hooks,cts clock_tree session report)
 	$(call openroad,cts)
 
-$(OUT)/6_grt.odb: $(OUT)/5_cts.odb flow/scripts/grt.tcl $(SDC) $(SETTINGS) $(call hooks,grt)
+$(OUT)/6_grt.odb: $(OUT)/5_cts.odb flow/scripts/grt.tcl $(SDC) $(SETTINGS) $(call hooks,grt session report)
 	$(call openroad,grt)
 
 $(OUT)/7_route.odb: $(OUT)/6_grt.odb flow/scripts/route.tcl $(SETTINGS) $(call hooks,route)
 	$(call openroad,route)
 
-$(OUT)/final.odb $(OUT)/final.def $(OUT)/final.v &: $(OUT)/7_route.odb flow/scripts/finish.tcl $(SDC) $(SETTINGS)
+$(OUT)/final.odb $(OUT)/final.def $(OUT)/final.v $(OUT)/final.spef &: $(OUT)/7_route.odb flow/scripts/finish.tcl $(SDC) $(SETTINGS) $(call hooks,finish session report)
 	$(call openroad,finish)
 
-$(OUT)/final.gds: $(OUT)/final.def flow/scripts/gds.py
+$(OUT)/final.gds: $(OUT)/final.def flow/scripts/gds.py $(if $(level_views),$(TILE_VIEWS)/final.gds)
 	$(KLAYOUT) -zz -rd out=$(OUT) -rd flow_home=$(FLOW_HOME) -rd level=$(LEVEL) \
+	  -rd macros="$(if $(level_views),$(TILE_VIEWS)/final.gds)" \
 	  -r flow/scripts/gds.py 2>&1 | tee $(OUT)/gds.log
 
 # Views for the top, each corner in a session of its own

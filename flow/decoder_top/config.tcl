@@ -53,7 +53,17 @@ set scan_host_chain 35
 # Placement
 set place_density 0.55
 
+# Clock tree
+set clock_trunk_cell BUFx16f_ASAP7_75t_L
+set clock_tap_cell BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_delay_cell BUFx2_ASAP7_75t_L
+set clock_balance_step 20.0
+set clock_balance_rounds 8
+set hold_margin 10
+
 # Routing
 set signal_layers M2-M7
+set layer_adjustment 0.25
 set clock_layers M4-M7
 set clock_wire_layer M5

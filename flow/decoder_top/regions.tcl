@@ -7,13 +7,6 @@
 set assigned {}
 set dbu [$block getDbUnitsPerMicron]
 
-proc port_nets {pattern} {
-  lmap bterm [[ord::get_db_block] getBTerms] {
-    if {![string match $pattern [$bterm getName]]} continue
-    $bterm getNet
-  }
-}
-
 proc tile_pins {stream pattern} {
   set tile [[ord::get_db_block] findInst [format $::tile_instance $stream]]
   lmap iterm [$tile getITerms] {
@@ -89,14 +82,22 @@ set middle_bottom [expr {$spine_bottom + $column_band}]
 set middle_top [expr {$spine_top - $column_band}]
 set centre [expr {$die_width / 2}]
 
+# Each stream's copy of THRESHOLD, for its erasure compare
+set threshold_copies {}
+foreach inst [named_registers *threshold_copy*] {
+  if {![regexp {stream\\?\[([0-9]+)\\?\]} [$inst getName] -> stream]} { error "regions: [$inst getName] names no stream" }
+  dict lappend threshold_copies $stream $inst
+}
+
 # Column registers beside each tile's pins
 # The input registers sit under the span of the tile's input pins and the
-# output registers, with the erasure compare, under its outputs, in bands
-# against the tile's halo.
+# output registers, with the erasure compare and the THRESHOLD copy, under
+# its outputs, in bands against the tile's halo.
 for {set stream 0} {$stream < 2 * $tile_columns} {incr stream} {
+  set outputs [registers_after [lmap pin [tile_pins $stream out_*] { $pin getNet }] 6]
   foreach {side pins registers} [list \
       in [tile_pins $stream in_symbols*] [registers_before [lmap pin [tile_pins $stream in_symbols*] { $pin getNet }] 2] \
-      out [tile_pins $stream out_*] [registers_after [lmap pin [tile_pins $stream out_*] { $pin getNet }] 6]] {
+      out [tile_pins $stream out_*] [concat $outputs [dict get $threshold_copies $stream]]] {
     set xs [lmap pin $pins { lindex [$pin getAvgXY] 1 }]
     set x0 [expr {[tcl::mathfunc::min {*}$xs] / double($dbu)}]
     set x1 [expr {[tcl::mathfunc::max {*}$xs] / double($dbu)}]

@@ -8,24 +8,23 @@ proc read_top_lefs {} {
 
 # The SDC drives the inputs with the kit's RVT buffer, which the LVT-only
 # flow would not load otherwise. It has no LEF here, so no tool can place it.
-proc read_top_corners {} {
-  read_corners
-  foreach corner {SS FF} {
-    set view [dict get $::tile_libs $corner]
-    if {![file exists $view]} { error "decoder_top: no tile timing view at $view" }
-    read_liberty -corner $corner $view
-    read_liberty -corner $corner [lsearch -inline -glob [kit_libs $corner RVT] *INVBUF*]
-  }
+proc level_libs {corner} {
+  set view [dict get $::tile_libs $corner]
+  if {![file exists $view]} { error "decoder_top: no tile timing view at $view" }
+  list $view [lsearch -inline -glob [kit_libs $corner RVT] *INVBUF*]
 }
 
-proc load_top_stage {file} {
-  read_top_corners
-  read_db $file
-  setup_design
-  read_constraints
-}
+source $level_dir/report.tcl
+proc report_stage {stage} { report_top_stage $stage }
 
 # Netlist tracing through the top's logic, stopping at flops and tiles
+
+proc port_nets {pattern} {
+  lmap bterm [[ord::get_db_block] getBTerms] {
+    if {![string match $pattern [$bterm getName]]} continue
+    $bterm getNet
+  }
+}
 
 # Flip-flops whose data input lies within depth logic levels of the nets
 proc registers_after {nets depth} {

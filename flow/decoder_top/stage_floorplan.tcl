@@ -1,10 +1,9 @@
 # decoder_top floorplan: two rows of eight tiles around the spine, pins, taps and placement regions
 source flow/scripts/settings.tcl
-source $level_dir/session.tcl
 source $level_dir/scan.tcl
 
 read_top_lefs
-read_top_corners
+read_corners
 read_verilog $out/1_synth.v
 link_design $top
 setup_design

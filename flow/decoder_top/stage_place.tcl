@@ -1,10 +1,8 @@
 # decoder_top placement: scan stitching, global placement in the regions, repair, legalization
 source flow/scripts/settings.tcl
-source $level_dir/session.tcl
 source $level_dir/scan.tcl
-source $level_dir/report.tcl
 
-load_top_stage $out/3_pdn.odb
+load_stage $out/3_pdn.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Scan chains
@@ -41,4 +39,4 @@ if {![check_setup -verbose]} { error "place: check_setup found unconstrained or 
 
 save_stage 4_place
 write_def $out/4_place.def
-report_top_stage 4_place
+report_stage 4_place

@@ -6,7 +6,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
 # Tree
-clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_enable -repair_clock_nets
+# A level with a designed clock structure builds it in its clock_tree hook.
+if {[file exists $level_dir/clock_tree.tcl]} {
+  run_hook clock_tree
+} else {
+  clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_enable -repair_clock_nets
+}
 detailed_placement
 
 # Port delays now count from the mean clock arrival at the registers

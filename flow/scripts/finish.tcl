@@ -24,7 +24,8 @@ read_spef -corner SS $out/final.spef
 read_spef -corner FF $out/final.spef
 report_stage final
 
-# Static IR drop at SS with the default activity, fed over the M5 supply pins
+# Static IR drop at SS with the default activity, fed over the supply pins
+run_hook finish
 set_pdnsim_net_voltage -net VDD -voltage 0.63
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 foreach net {VDD VSS} {

@@ -27,6 +27,13 @@ for cell in layout.each_cell():
 for gds in sorted(glob.glob(platform + "/gds/asap7sc7p5t_28_*_220121a.gds")):
     layout.read(gds)
 
+# A hardened block's GDS replaces its abstract. Its copies of the kit's
+# cells are the same as those read above and replace them unchanged.
+block_options = pya.LoadLayoutOptions()
+block_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+for gds in globals().get("macros", "").split():
+    layout.read(gds, block_options)
+
 result = pya.Layout()
 result.dbu = layout.dbu
 top = result.create_cell(level)  # noqa: F821

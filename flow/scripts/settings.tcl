@@ -79,12 +79,15 @@ proc read_kit_lefs {} {
   foreach lef $::cell_lefs { read_lef $lef }
 }
 
+# Liberty views that a level adds to the kit's, such as its macros
+proc level_libs {corner} { return {} }
+
 # Setup at SS and hold at FF, each with its own Liberty set
 proc read_corners {} {
   source $::platform/liberty_suppressions.tcl
   define_corners SS FF
   foreach corner {SS FF} {
-    foreach lib [kit_libs $corner] { read_liberty -corner $corner $lib }
+    foreach lib [concat [kit_libs $corner] [level_libs $corner]] { read_liberty -corner $corner $lib }
   }
 }
 
@@ -183,3 +186,6 @@ proc report_stage {stage} {
   sta::redirect_file_end
   puts [exec head -3 $file]
 }
+
+# Level procedures, which may replace the ones above
+if {[file exists $level_dir/session.tcl]} { source $level_dir/session.tcl }

@@ -1,0 +1,232 @@
+# decoder_top clock structure: the clk trunk from the north edge to the columns, a tree per column tap
+#
+# clk enters at the centre of the north edge and drops down the channel
+# between columns 3 and 4 to the middle of the spine. From there a balanced
+# binary trunk runs west and east, halving at each level. Its last level
+# feeds each column's two tiles directly and one tap buffer in the spine at
+# the column's centre, which drives every clk register of the top that lies
+# nearest to it through a tree of its own. The tiles hang on the trunk
+# because their own insertion delay is longer than a tap's tree. The input
+# port registers have a tap of their own on column 0's trunk branch, so
+# they are clocked ahead of the others: their hold budget at the in_* pins
+# counts from the mean clock arrival. reg_clk gets an ordinary tree at the
+# register port.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+
+# Column centres and the middle of the spine, from the tiles
+set column_x {}
+set spine_bottom 0
+set spine_top [$die yMax]
+for {set column 0} {$column < $tile_columns} {incr column} {
+  set north [[$block findInst [format $tile_instance $column]] getBBox]
+  set south [[$block findInst [format $tile_instance [expr {$column + $tile_columns}]]] getBBox]
+  lappend column_x [expr {([$north xMin] + [$north xMax]) / 2.0 / $dbu}]
+  set spine_top [expr {min($spine_top, [$north yMin])}]
+  set spine_bottom [expr {max($spine_bottom, [$south yMax])}]
+}
+set spine_y [expr {($spine_top + $spine_bottom) / 2.0 / $dbu}]
+set north_y [expr {double([$die yMax]) / $dbu - 2.0}]
+
+# Sinks of clk: tiles by column, input port registers, the other registers by nearest tap
+set clock_net [[$block findBTerm clk] getNet]
+set input_registers [registers_after [port_nets in_*] 2]
+set input_sinks {}
+set taps {}
+set tiles {}
+for {set column 0} {$column < $tile_columns} {incr column} {
+  dict set taps $column {}
+  dict set tiles $column {}
+}
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} { error "clock_tree: [[$iterm getInst] getName] has no pin shape" }
+  set x [expr {double($x) / $dbu}]
+  set nearest 0
+  for {set column 1} {$column < $tile_columns} {incr column} {
+    if {abs($x - [lindex $column_x $column]) < abs($x - [lindex $column_x $nearest])} { set nearest $column }
+  }
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    dict lappend tiles $nearest $iterm
+  } elseif {[$iterm getInst] in $input_registers} {
+    lappend input_sinks $iterm
+  } else {
+    dict lappend taps $nearest $iterm
+  }
+}
+
+# Trunk buffers
+# Each buffer is placed at its point and drives a net of its own. The
+# branches are built top down, so a driver always exists before its loads,
+# and the legalization after the tree moves each onto the nearest free site.
+proc trunk_buffer {name cell x y input} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $cell]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {round($x * $dbu - [$master getWidth] / 2)}] [expr {round($y * $dbu - [$master getHeight] / 2)}]
+  $inst setPlacementStatus PLACED
+  odb::dbITerm_connect [$inst findITerm A] $input
+  set output [odb::dbNet_create $block $name]
+  odb::dbITerm_connect [$inst findITerm Y] $output
+  return $output
+}
+
+set entry [trunk_buffer clock_entry $clock_trunk_cell $centre_x $north_y $clock_net]
+set root [trunk_buffer clock_root $clock_trunk_cell $centre_x $spine_y $entry]
+set trunk_nets [list $entry $root]
+
+# Level by level, each branch drives the centres of its two halves
+set branches [list [list $root 0 $tile_columns]]
+set level 0
+while {[llength $branches]} {
+  incr level
+  set next {}
+  foreach branch $branches {
+    lassign $branch net first last
+    set half [expr {($first + $last) / 2}]
+    foreach {from to side} [list $first $half west $half $last east] {
+      set x [expr {([lindex $column_x $from] + [lindex $column_x [expr {$to - 1}]]) / 2}]
+      if {$to - $from == 1} {
+        set tap [trunk_buffer clock_tap_$from $clock_tap_cell $x $spine_y $net]
+        dict set tap_nets $from $tap
+        dict set column_nets $from $net
+      } else {
+        set output [trunk_buffer clock_trunk_${level}_${from} $clock_trunk_cell $x $spine_y $net]
+        lappend trunk_nets $output
+        lappend next [list $output $from $to]
+      }
+    }
+  }
+  set branches $next
+}
+
+# Sinks onto the trunk's last level and the taps
+proc move_sinks {iterms net} {
+  foreach iterm $iterms {
+    odb::dbITerm_disconnect $iterm
+    odb::dbITerm_connect $iterm $net
+  }
+}
+set input_x [expr {[tcl::mathfunc::min {*}[lmap iterm $input_sinks { lindex [$iterm getAvgXY] 1 }]] / double($dbu)}]
+set input_tap [trunk_buffer clock_tap_input $clock_tap_cell $input_x $spine_y [dict get $column_nets 0]]
+move_sinks $input_sinks $input_tap
+puts [format "clock input port tap at %.1f um: %d registers" $input_x [llength $input_sinks]]
+for {set column 0} {$column < $tile_columns} {incr column} {
+  move_sinks [dict get $tiles $column] [dict get $column_nets $column]
+  move_sinks [dict get $taps $column] [dict get $tap_nets $column]
+  puts [format "clock column %d at %.1f um: %d tiles, %d registers" $column [lindex $column_x $column] \
+    [llength [dict get $tiles $column]] [llength [dict get $taps $column]]]
+}
+
+# The trunk keeps double width and spacing, as the tree builder gives its own roots
+create_ndr -name clock_trunk -spacing *2 -width *2
+foreach net $trunk_nets {
+  $net setSigType CLOCK
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+foreach net [concat [dict values $tap_nets] $input_tap] { $net setSigType CLOCK }
+
+# Trees below the taps, and at the register port
+set tree_nets [concat [lmap net [concat [dict values $tap_nets] $input_tap] { $net getName }] \
+  [[[$block findBTerm reg_clk] getNet] getName]]
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -sink_clustering_enable -repair_clock_nets
+
+# Balance by hand
+# The tree builder balances each tap's registers on their own, and taps
+# with more registers get deeper trees. Delay buffers in front of each
+# tap's tree, and in front of the tiles of the columns nearest the trunk's
+# root, bring every column's registers and tile registers to within half a
+# buffer of the latest of them, judged at SS on placement parasitics.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+proc tile_insertion {liberty} {
+  set handle [open $liberty]
+  set text [read $handle]
+  close $handle
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> delay]} {
+    error "clock_tree: no max_clock_tree_path in $liberty"
+  }
+  return $delay
+}
+set insertion [expr {1.05 * [tile_insertion [dict get $tile_libs SS]]}]
+
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [$master isSequential]} {
+      lappend sinks $iterm
+      continue
+    }
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend sinks {*}[clock_sinks [$output getNet]] }
+    }
+  }
+  return $sinks
+}
+
+proc timing_pin {iterm} { sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+proc late_arrival {iterm} { get_property [timing_pin $iterm] arrival_max_rise }
+
+proc column_tile_pins {column} {
+  set block [ord::get_db_block]
+  lmap stream [list $column [expr {$column + $::tile_columns}]] {
+    [$block findInst [format $::tile_instance $stream]] findITerm clk
+  }
+}
+
+# Latest tile register and median register of a column
+proc column_latency {column} {
+  set tiles [lmap pin [column_tile_pins $column] { expr {[late_arrival $pin] + $::insertion} }]
+  set registers [lsort -real [lmap iterm [clock_sinks [[ord::get_db_block] findNet clock_tap_$column]] { late_arrival $iterm }]]
+  list [tcl::mathfunc::max {*}$tiles] [lindex $registers [expr {[llength $registers] / 2}]]
+}
+
+# Inserts one delay buffer in front of the given loads of a net, at a
+# point in um. The buffer's and net's names get a number appended.
+proc delay_loads {name net loads point} {
+  set pins [lmap iterm $loads { timing_pin $iterm }]
+  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $::clock_delay_cell -net [$net getName] \
+    -load_pins $pins -location $point -buffer_name $name -net_name $name]]
+  [[$buffer findITerm Y] getNet] setSigType CLOCK
+}
+
+proc location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
+}
+
+for {set round 0} {$round < $clock_balance_rounds} {incr round} {
+  set latencies {}
+  for {set column 0} {$column < $tile_columns} {incr column} { lappend latencies [column_latency $column] }
+  if {!$round} { set target [tcl::mathfunc::max {*}[concat {*}$latencies]] }
+  puts [format "clock balance round %d: target %.1f ps, tiles/registers %s" $round $target \
+    [join [lmap pair $latencies { format "%.0f/%.0f" {*}$pair }] " "]]
+
+  set inserted 0
+  for {set column 0} {$column < $tile_columns} {incr column} {
+    lassign [lindex $latencies $column] tiles registers
+    if {$tiles < $target - $clock_balance_step / 2} {
+      foreach pin [column_tile_pins $column] {
+        delay_loads clock_delay_tile_[[$pin getInst] getName] [$pin getNet] [list $pin] [location $pin]
+      }
+      incr inserted
+    }
+    if {$registers < $target - $clock_balance_step / 2} {
+      set tap [[ord::get_db_block] findInst clock_tap_$column]
+      delay_loads clock_delay_column_$column [[$tap findITerm A] getNet] [list [$tap findITerm A]] [location [$tap findITerm A]]
+      incr inserted
+    }
+  }
+  if {!$inserted} break
+  estimate_parasitics -placement
+}
