@@ -14,31 +14,28 @@ module erasure_counters (
 
   logic [STREAMS-1:0][31:0] count;
   logic [STREAMS-1:0][31:0] next_count;
-  logic [STREAMS-1:0][1:0]  increment;
-  logic [32:0]              loaded_sum;
-  logic [31:0]              loaded;
 
   // Stream s owns steps s and s+16. A read or write served at an edge still
   // adds that edge's flags, so no flag is lost or counted twice.
-  for (genvar s = 0; s < STREAMS; s++) begin : flags
-    assign increment[s] = 2'(erasure[s]) + 2'(erasure[s + STREAMS]);
-  end
-
-  // The served request comes late from the register port, so every next
-  // value is formed without it and the request only steers the last select.
-  // The index and write data are held for the whole request.
-  assign loaded_sum = 33'(write_data) + 33'(increment[index]);
-  assign loaded = loaded_sum[32] ? '1 : loaded_sum[31:0];
-
+  // The served request comes late from the register port, and the flags
+  // from the far end of the spine, so each stream forms both the counted
+  // and the loaded value and the request only steers the last select. The
+  // index and write data are held for the whole request.
   for (genvar s = 0; s < STREAMS; s++) begin : stream
     logic        selected;
+    logic [1:0]  increment;
     logic [32:0] counted_sum;
+    logic [32:0] loaded_sum;
     logic [31:0] counted;
+    logic [31:0] loaded;
 
     assign selected = index == 4'(s);
-    assign counted_sum = 33'(count[s]) + 33'(increment[s]);
+    assign increment = 2'(erasure[s]) + 2'(erasure[s + STREAMS]);
+    assign counted_sum = 33'(count[s]) + 33'(increment);
     assign counted = counted_sum[32] ? '1 : counted_sum[31:0];
-    assign next_count[s] = (selected && write) ? loaded : (selected && read) ? 32'(increment[s]) : counted;
+    assign loaded_sum = 33'(write_data) + 33'(increment);
+    assign loaded = loaded_sum[32] ? '1 : loaded_sum[31:0];
+    assign next_count[s] = (selected && write) ? loaded : (selected && read) ? 32'(increment) : counted;
   end
 
   always_ff @(posedge clk) begin
