@@ -28,7 +28,7 @@ tile_views := $(TILE_VIEWS)/decoder_tile.lef $(foreach corner,SS FF,$(TILE_VIEWS
 level_views := $(if $(filter decoder_top,$(LEVEL)),$(tile_views))
 level_files = $(wildcard flow/$(LEVEL)/*.tcl)
 
-.PHONY: synth floorplan pdn place cts grt route finish gds views images ci-place check-floorplan clean-level
+.PHONY: synth floorplan pdn place cts grt route finish gds views images ci-place check-floorplan clean-level signoff
 
 synth: $(OUT)/1_synth.v
 floorplan: $(OUT)/2_floorplan.odb
@@ -100,5 +100,21 @@ check-floorplan:
 
 clean-level:
 	rm -rf $(OUT)
+
+# Every level from RTL to GDS, its sign-off run and the project's own checks.
+# Each step runs even when an earlier one fails, so one run lists every miss.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_OUT := build/signoff
+
+signoff:
+	failed=""; \
+	run() { echo "== $$1"; shift; "$$@" || failed="$$failed $$step"; }; \
+	step=tile-flow; run "decoder_tile to GDS and views" $(MAKE) --no-print-directory gds views LEVEL=decoder_tile OUT=build/decoder_tile; \
+	step=tile-signoff; run "signoff decoder_tile" signoff run signoff/decoder_tile.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/decoder_tile; \
+	step=top-flow; run "decoder_top to GDS and views" $(MAKE) --no-print-directory gds views LEVEL=decoder_top OUT=build/decoder_top; \
+	step=top-signoff; run "signoff decoder_top" signoff run signoff/decoder_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/decoder_top; \
+	step=own-checks; run "own checks" $(MAKE) --no-print-directory own-checks flat-timing clock-pairs; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
 
 include ci.mk

@@ -9,8 +9,9 @@
 # because their own insertion delay is longer than a tap's tree. The input
 # port registers have a tap of their own on column 0's trunk branch, so
 # they are clocked ahead of the others: their hold budget at the in_* pins
-# counts from the mean clock arrival. reg_clk gets an ordinary tree at the
-# register port.
+# counts from the mean clock arrival. The erasure counters have one too, so
+# they are balanced as one group and not split between two columns' trees.
+# reg_clk gets an ordinary tree at the register port.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -35,6 +36,7 @@ set north_y [expr {double([$die yMax]) / $dbu - 2.0}]
 set clock_net [[$block findBTerm clk] getNet]
 set input_registers [registers_after [port_nets in_*] 2]
 set input_sinks {}
+set counter_sinks {}
 set taps {}
 set tiles {}
 for {set column 0} {$column < $tile_columns} {incr column} {
@@ -54,6 +56,8 @@ foreach iterm [$clock_net getITerms] {
     dict lappend tiles $nearest $iterm
   } elseif {[$iterm getInst] in $input_registers} {
     lappend input_sinks $iterm
+  } elseif {[string match counters.* [[$iterm getInst] getName]]} {
+    lappend counter_sinks $iterm
   } else {
     dict lappend taps $nearest $iterm
   }
@@ -116,6 +120,17 @@ set input_x [expr {[tcl::mathfunc::min {*}[lmap iterm $input_sinks { lindex [$it
 set input_tap [trunk_buffer clock_tap_input $clock_tap_cell $input_x $spine_y [dict get $column_nets 0]]
 move_sinks $input_sinks $input_tap
 puts [format "clock input port tap at %.1f um: %d registers" $input_x [llength $input_sinks]]
+
+set counter_xs [lmap iterm $counter_sinks { lindex [$iterm getAvgXY] 1 }]
+set counter_x [expr {([tcl::mathfunc::min {*}$counter_xs] + [tcl::mathfunc::max {*}$counter_xs]) / 2.0 / $dbu}]
+set nearest 0
+for {set column 1} {$column < $tile_columns} {incr column} {
+  if {abs($counter_x - [lindex $column_x $column]) < abs($counter_x - [lindex $column_x $nearest])} { set nearest $column }
+}
+set counter_tap [trunk_buffer clock_tap_counters $clock_tap_cell $counter_x $spine_y [dict get $column_nets $nearest]]
+move_sinks $counter_sinks $counter_tap
+dict set tap_nets counters $counter_tap
+puts [format "clock counter tap at %.1f um on column %d: %d registers" $counter_x $nearest [llength $counter_sinks]]
 for {set column 0} {$column < $tile_columns} {incr column} {
   move_sinks [dict get $tiles $column] [dict get $column_nets $column]
   move_sinks [dict get $taps $column] [dict get $tap_nets $column]
@@ -141,7 +156,9 @@ clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -sink_cluster
 # with more registers get deeper trees. Delay buffers in front of each
 # tap's tree, and in front of the tiles of the columns nearest the trunk's
 # root, bring every column's registers and tile registers to within half a
-# buffer of the latest of them, judged at SS on placement parasitics.
+# buffer of the latest of them, judged at SS on placement parasitics. A tap
+# may be given an offset from that target (clock_tap_offsets) as useful
+# skew.
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
@@ -183,11 +200,14 @@ proc column_tile_pins {column} {
   }
 }
 
-# Latest tile register and median register of a column
-proc column_latency {column} {
-  set tiles [lmap pin [column_tile_pins $column] { expr {[late_arrival $pin] + $::insertion} }]
-  set registers [lsort -real [lmap iterm [clock_sinks [[ord::get_db_block] findNet clock_tap_$column]] { late_arrival $iterm }]]
-  list [tcl::mathfunc::max {*}$tiles] [lindex $registers [expr {[llength $registers] / 2}]]
+# Latest tile register of a column, and median register of a tap
+proc tile_latency {column} {
+  tcl::mathfunc::max {*}[lmap pin [column_tile_pins $column] { expr {[late_arrival $pin] + $::insertion} }]
+}
+
+proc tap_latency {tap} {
+  set registers [lsort -real [lmap iterm [clock_sinks [[ord::get_db_block] findNet clock_tap_$tap]] { late_arrival $iterm }]]
+  lindex $registers [expr {[llength $registers] / 2}]
 }
 
 # Inserts one delay buffer in front of the given loads of a net, at a
@@ -205,25 +225,30 @@ proc location {iterm} {
   list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
 }
 
+set balanced_taps [dict keys $tap_nets]
 for {set round 0} {$round < $clock_balance_rounds} {incr round} {
-  set latencies {}
-  for {set column 0} {$column < $tile_columns} {incr column} { lappend latencies [column_latency $column] }
-  if {!$round} { set target [tcl::mathfunc::max {*}[concat {*}$latencies]] }
-  puts [format "clock balance round %d: target %.1f ps, tiles/registers %s" $round $target \
-    [join [lmap pair $latencies { format "%.0f/%.0f" {*}$pair }] " "]]
+  set tiles {}
+  for {set column 0} {$column < $tile_columns} {incr column} { lappend tiles [tile_latency $column] }
+  set registers [lmap tap $balanced_taps { tap_latency $tap }]
+  if {!$round} { set target [tcl::mathfunc::max {*}$tiles {*}$registers] }
+  puts [format "clock balance round %d: target %.1f ps, tiles %s, registers %s" $round $target \
+    [join [lmap latency $tiles { format %.0f $latency }] " "] \
+    [join [lmap tap $balanced_taps latency $registers { format "%s %.0f" $tap $latency }] ", "]]
 
   set inserted 0
   for {set column 0} {$column < $tile_columns} {incr column} {
-    lassign [lindex $latencies $column] tiles registers
-    if {$tiles < $target - $clock_balance_step / 2} {
+    if {[lindex $tiles $column] < $target - $clock_balance_step / 2} {
       foreach pin [column_tile_pins $column] {
         delay_loads clock_delay_tile_[[$pin getInst] getName] [$pin getNet] [list $pin] [location $pin]
       }
       incr inserted
     }
-    if {$registers < $target - $clock_balance_step / 2} {
-      set tap [[ord::get_db_block] findInst clock_tap_$column]
-      delay_loads clock_delay_column_$column [[$tap findITerm A] getNet] [list [$tap findITerm A]] [location [$tap findITerm A]]
+  }
+  foreach tap $balanced_taps latency $registers {
+    set offset [expr {[dict exists $clock_tap_offsets $tap] ? [dict get $clock_tap_offsets $tap] : 0.0}]
+    if {$latency < $target + $offset - $clock_balance_step / 2} {
+      set input [[[ord::get_db_block] findInst clock_tap_$tap] findITerm A]
+      delay_loads clock_delay_$tap [$input getNet] [list $input] [location $input]
       incr inserted
     }
   }

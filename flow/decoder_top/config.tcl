@@ -8,7 +8,7 @@ set tile_instance {stream\[%d\].tile}
 set tile_views build/decoder_tile
 if {[info exists ::env(TILE_VIEWS)]} { set tile_views $::env(TILE_VIEWS) }
 set tile_lef $tile_views/decoder_tile.lef
-set tile_libs [dict create SS $tile_views/decoder_tile_SS.lib FF $tile_views/decoder_tile_FF.lib]
+set tile_libs [dict create SS $tile_views/decoder_tile_SS.lib TT $tile_views/decoder_tile_TT.lib FF $tile_views/decoder_tile_FF.lib]
 
 # Synthesis
 set vt_flavors {LVT}
@@ -59,11 +59,19 @@ set clock_tap_cell BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_delay_cell BUFx2_ASAP7_75t_L
 set clock_balance_step 20.0
-set clock_balance_rounds 8
+set clock_balance_rounds 10
+# The erasure counters are clocked later than the rest. Their inputs, the
+# flags from the output port and the served request from the register port,
+# are the longest paths of the spine, and their only output, the read value,
+# has over 200 ps to spare.
+set clock_tap_offsets {counters 40.0}
 set hold_margin 10
 
 # Routing
 set signal_layers M2-M7
-set layer_adjustment 0.25
+# The spine is crowded only at its west end, where the input pins, the input
+# port registers and their hold buffers meet: the tile's 0.25 left 93 gcells
+# over there after the clock tree, and 0.15 none.
+set layer_adjustment 0.15
 set clock_layers M4-M7
 set clock_wire_layer M5

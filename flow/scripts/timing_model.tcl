@@ -9,7 +9,7 @@ source flow/scripts/settings.tcl
 set corner $::env(VIEW_CORNER)
 source $platform/liberty_suppressions.tcl
 define_corners $corner
-foreach lib [kit_libs $corner] { read_liberty -corner $corner $lib }
+foreach lib [concat [kit_libs $corner] [level_libs $corner]] { read_liberty -corner $corner $lib }
 read_db $out/final.odb
 setup_design
 set ::clock_tree_built 1
