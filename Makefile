@@ -117,4 +117,4 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
-include ci.mk
+include ci.mk checks.mk flat.mk

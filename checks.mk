@@ -1,0 +1,39 @@
+# Own checks beside the sign-off command: scan shift, four-state simulation and level figures
+
+CHECKS_OUT ?= build/checks
+
+.PHONY: scan-shift four-state level-figures own-checks
+
+# Routed netlist of LEVEL against its chain report; the top also reads the tile's from TILE_VIEWS
+scan-shift:
+	mkdir -p $(CHECKS_OUT)
+	CHECK_OUT=$(CHECKS_OUT)/scan_shift_$(LEVEL) tclsh scripts/scan_shift.tcl 2>&1 | tee $(CHECKS_OUT)/scan_shift_$(LEVEL).log
+
+# The top's RTL in Icarus; FOUR_STATE_ARGS passes plusargs to the bench
+four-state:
+	mkdir -p $(CHECKS_OUT)
+	CHECK_OUT=$(CHECKS_OUT)/four_state DESIGN_JSON=design.json \
+	  tclsh scripts/four_state.tcl $(FOUR_STATE_ARGS) 2>&1 | tee $(CHECKS_OUT)/four_state.log
+
+# LEVEL's final database, with the IR drop from its sign-off report
+level-figures:
+	mkdir -p $(CHECKS_OUT)
+	$(OPENROAD) -exit -no_init -threads 1 scripts/level_figures.tcl 2>&1 | tee $(CHECKS_OUT)/level_figures_$(LEVEL).log
+
+# Every check at both levels, each level from its own build folder. All run,
+# and the target fails when any of them failed.
+own_checks := \
+  "scan-shift LEVEL=decoder_tile OUT=build/decoder_tile" \
+  "scan-shift LEVEL=decoder_top OUT=build/decoder_top" \
+  "four-state" \
+  "level-figures LEVEL=decoder_tile OUT=build/decoder_tile" \
+  "level-figures LEVEL=decoder_top OUT=build/decoder_top"
+
+own-checks:
+	failed=0; \
+	for check in $(own_checks); do \
+	  if $(MAKE) --no-print-directory $$check; then echo "own checks: $$check passed"; \
+	  else failed=$$((failed + 1)); echo "own checks: $$check FAILED"; fi; \
+	done; \
+	echo "own checks: $$failed failed"; \
+	test $$failed -eq 0
