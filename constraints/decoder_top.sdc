@@ -50,6 +50,12 @@ if {![info exists ::flow_timing_model]} {
 }
 set_load 4 [all_outputs]
 
+# Transition limit
+# The tiles' timing views carry no limit on their pins, so the kit's 320 ps
+# is set on the whole design. Long wires into the tiles are then repaired
+# like any other, where one scan input reached its tile at 1.55 ns.
+set_max_transition 320 [current_design]
+
 source [file join [file dirname [file dirname [exec readlink -f [auto_execok signoff]]]] sdc.tcl]
 set core [at_mean_arrival clk]
 set host [at_mean_arrival reg_clk]

@@ -407,9 +407,11 @@ from the west, between the register port and the output port, because at the
 east end the counter update after a served request missed setup by 36 ps at
 placement (the top's first placement record). The soft input bus narrows by 96 bits at
 each column and the output bus widens by 48. The transit bus crosses the whole
-width on M6 over the north row, which the tiles leave free because they stop
-at M5, with its repeaters in the channels and M7 only for its drops to stages
-A and B. M7 is vertical in this kit and carries no east-west bus.
+width. The plan put it on M6 over the north row, which the tiles leave free
+because they stop at M5. OpenROAD's global router takes no layer range or
+region for a single net, so the bus is routed with the others in the spine,
+which still routes without overflow. M7 is vertical in this kit and carries
+no east-west bus.
 
 The sizes follow from the first synthesis. With a tile of about 5,000 um2
 (its cells at 52% utilization), channels of 10 um, a spine of 52 um and 5 um
@@ -444,12 +446,25 @@ reg_clk   reg_clk  5.0 ns in func, 10 ns in shift      host side of the
 
 The two clocks are asynchronous. ``clk`` enters on the north edge at the
 centre of the die and runs down the channel between columns 3 and 4 to the
-spine's centre. From there a balanced trunk splits west and east to the eight
-column centres, and each column tap drives the two tiles' clock pins and the
-column's registers. Registers on paths between the spine and a tile sit within
-about 20 um of each other, and the top's tree is balanced to the tile's
-insertion delay from its timing model. ``reg_clk`` is a small local tree at
-the register port.
+spine's centre. From there a balanced binary trunk splits west and east,
+halving at each level, to the eight column centres. The trunk's last level
+drives each column's two tile clock pins directly and one tap buffer in the
+spine, whose tree clocks the column's registers and the other spine registers
+nearest to it. The tiles hang on the trunk because their own insertion delay
+(about 210 ps at SS in their timing view) is longer than a tap's tree.
+Registers on paths between the spine and a tile sit within about 20 um of
+each other.
+
+The taps are balanced by hand after the tree is built. Delay buffers in front
+of each tap's tree, and in front of the tiles of the columns nearest the
+root, bring every column's median register and its tile registers (tile pin
+arrival plus the tile's insertion delay) to the latest of them at SS. Two
+groups have taps of their own. The input port registers are clocked ahead of
+the rest, because their hold budget at the ``in_*`` pins counts from the
+mean clock arrival and their data arrives a few ps after the pin. The
+erasure counters are clocked 40 ps after the rest, because their inputs are
+the spine's longest paths and their only output, the read value, has over
+200 ps to spare. ``reg_clk`` is a small local tree at the register port.
 
 Scan
 ~~~~

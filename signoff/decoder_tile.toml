@@ -27,3 +27,12 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flip-flop for its scan twin and stitches the two chains after placement"
+
+# Two survivor bits hold a constant once the store has advanced: column 1's
+# copy of a row's newest decoded bit is the row's own state bit t0 after an
+# exchange and t2 after an identity step, and both are 1 in rows 5 and 7.
+# Synthesis folds them, and nothing resets them in the RTL, so they have no
+# partner in the netlist.
+[[retimed]]
+registers = ["store.column_store[1].entries[117]", "store.column_store[1].entries[161]"]
+reason = "survivor bits that are constant 1 after the first store advance, folded by synthesis"

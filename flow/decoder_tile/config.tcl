@@ -33,6 +33,10 @@ set place_density 0.62
 # Clock tree and repair
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set hold_margin 10
+# Setup margin of the repairs after the tree and at global route. The
+# first routed tile lost 33 ps from global route to extraction on the
+# store's select nets and missed by 11 ps.
+set setup_margin 40
 
 # Add-compare-select path-metric registers, reported as a loop of their own
 set loop_registers {path_metric*_reg}

@@ -66,6 +66,8 @@ set clock_balance_rounds 10
 # has over 200 ps to spare.
 set clock_tap_offsets {counters 40.0}
 set hold_margin 10
+# Setup margin of the repairs after the tree and at global route
+set setup_margin 20
 
 # Routing
 set signal_layers M2-M7

@@ -22,7 +22,7 @@ report_clock_skew -setup -corner SS
 report_clock_skew -hold -corner FF
 
 # Repair
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 run_hook cts
 detailed_placement

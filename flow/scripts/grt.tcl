@@ -22,7 +22,7 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 
 # Timing repair
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 run_hook grt
 global_route -start_incremental
