@@ -12,4 +12,10 @@ that the stage does not give.
 2   decoder_tile  detailed route, GDS  +72    0      +8     0         0      2,815     02_tile_first_route.rst
 3   decoder_tile  whole sign-off run   +118   0      +8     0         0      2,815     02_tile_first_route.rst
 4   decoder_top   placement            +14.8  0      -18.5  --        --     --        03_top_first_place.rst
+5   both levels   synthesis, frozen    --     --     --     --        --     --        04_second_review.rst
+                  RTL
+6   decoder_top   clock tree, global   +23.3  0      +9.3   0         --     --        05_top_clock_tree.rst
+                  route (trial views)
+7   decoder_tile  whole sign-off run   -11.1  -71.1  +7.9   0         0      3,015     06_tile_route_frozen_rtl.rst
+8   decoder_tile  whole sign-off run   +18.3  0      +6.4   0         0      3,014     06_tile_route_frozen_rtl.rst
 ==  ============  ==================  =====  =====  =====  ========  =====  ========  ==========================

@@ -12,33 +12,41 @@ and a 24-step register-exchange survivor store. The control top
 and counters, a request-and-acknowledge register port on its own clock, and a
 two-stage transit pipeline for the transmit direction.
 
-![decoder_top after placement: sixteen tiles around the spine](doc/images/decoder_top_placed.png)
+![decoder_tile after routing: one of the sixteen tiles, pins on its south edge](doc/images/decoder_tile_routed.png)
 
-The design is **not signed off yet**. The tile gives SIGNOFF PASS in a whole
-`signoff` run (figures in runs/signoff.csv); the top is placed but not yet
-routed, and has had no whole run.
+The design is **not signed off**. The tile, at the frozen RTL, passes every
+sign-off check but one in a whole `signoff` run: the slew on its scan enable
+tree is over the limit at 49 pins (see Open items). The top is routed with
+its designed clock trunk; its whole sign-off run is recorded in runs/.
+
+The RTL is frozen at commit 74028e2. A later RTL change needs a reason from
+a report, a review or a failing test, stated in its commit.
 
 ## Targets and results
 
+Figures name the run that made them (runs/README.rst has the table).
+
 | target | specification | measured | where |
 |---|---|---|---|
-| clock, tile | 1.0 GHz at SS, hold at FF, 5% OCV | setup +118 ps, hold +8 ps after extraction | tile `signoff run`, runs/signoff.csv |
-| add-compare-select loop, tile | no negative slack | +171 ps worst, path metric to path metric | tile flow report build/decoder_tile/reports/final.txt |
-| clock, top (own logic, placed) | 1.0 GHz at SS | setup +14.8 ps, hold -18.5 ps before the clock tree | top placement report |
+| clock, tile | 1.0 GHz at SS, hold at FF, 5% OCV | setup +18.3 ps, hold +6.4 ps after extraction | tile `signoff run`, run 8 |
+| add-compare-select loop, tile | no negative slack | +136 ps, path metric to path metric | tile flow report, run 8 |
+| slew, capacitance, fanout | kit limits | tile: 49 scan enable pins over (0.357 ns at FF) | tile `signoff run`, run 8 |
 | throughput | at least 121.4 GBd | 121.6 GBd | bench `test=workload` |
-| latency at the planned depth | at most 24 cycles | 22 at 24 steps, 18 against the plan's depth | bench `test=workload` |
-| tile cells | planned 22,000 | 18,672 (synthesis) | runs/01_first_synthesis.rst |
-| top cells (own logic) | planned 12,000 | 12,176 (synthesis) | top synthesis statistics |
-| SLVT share | at most 25% per level | 0% in the tile | scripts/check_floorplan.tcl |
-| static IR drop | tile 1%, top 2% | tile passes `ir` | tile `signoff run` |
-| tile DRC and LVS | clean | `drc` and `lvs` pass | tile `signoff run` |
+| latency at the planned depth | at most 24 cycles | 28 at 24 steps, so 24 at the plan's depth | bench `test=workload` |
+| tile cells | planned 22,000 | 19,657 (synthesis) | run 5 |
+| top cells (own logic) | planned 12,000 | 13,275 (synthesis) | run 5 |
+| SLVT share | at most 25% per level | 0% in the tile | `make level-figures`, run 8 |
+| static IR drop | tile 1%, top 2% | tile 0.24% | tile `signoff run`, run 8 |
+| tile DRC and LVS | clean | `drc` and `lvs` pass | tile `signoff run`, run 8 |
+| coverage | 90% of lines and branches | 100% and 100% | `signoff run --only coverage`, CI |
+| mutants | 85% (all), 70% (control) | top 100% and 100%; tile 96.7% and 85% | CI and tile `signoff run` |
 
 ## Using it
 
 The project needs these tools on the path: `signoff` (the sign-off command,
-which judges everything built here), `yosys` with `read_slang`, `openroad`,
-`verilator`, `klayout`, `jq` and GNU make, and the ASAP7 platform under
-`$FLOW_HOME`.
+which judges everything built here), `yosys` with `read_slang`, `openroad`
+and `sta`, `verilator`, `iverilog`, `klayout`, `jq`, `tclsh` and GNU make,
+and the ASAP7 platform under `$FLOW_HOME`.
 
 The test command, which CI runs, is
 
@@ -49,13 +57,25 @@ placement with its floorplan and scan check, and runs `signoff run --early` on
 the placed tile and on the top's synthesized netlist.
 
 The flow runs one stage a target, each saving a database under
-build/LEVEL/:
+build/LEVEL/. A level's own stage scripts in flow/LEVEL/ replace the
+generic ones in flow/scripts/, and its hooks there add to them:
 
     make synth floorplan pdn place cts grt route finish gds views LEVEL=decoder_tile
-    signoff run signoff/decoder_tile.toml
+    make gds views LEVEL=decoder_top
+    signoff run signoff/decoder_tile.toml --out build/signoff/decoder_tile
+    signoff run signoff/decoder_top.toml --out build/signoff/decoder_top
 
-The top is built by its own stage scripts in flow/decoder_top/, on the tile's
-views.
+`make signoff` does all of this from a clean checkout and then runs the
+project's own checks; it takes a few hours and runs outside CI. The own
+checks are also targets of their own:
+
+| target | check |
+|---|---|
+| `make scan-shift LEVEL=...` | shifts a pattern through every scan chain of the routed netlist (Verilator) |
+| `make four-state` | no unknown value on out_valid, csr_ack or tx_out_valid after both resets (Icarus, RTL) |
+| `make level-figures LEVEL=...` | SLVT share, utilization, channels and spine, IR drop against each level's share |
+| `make flat-timing` | both levels' netlists and SPEF in one sta session, func and shift at SS and FF, and the add-compare-select loop report of all sixteen tiles |
+| `make clock-pairs` | clock arrival and skew at the spine-to-tile register pairs |
 
 ## Layout of the repository
 
@@ -66,7 +86,7 @@ views.
 | tb/ | the top-level testbench |
 | constraints/ | SDC for both levels, func and shift modes |
 | flow/ | Yosys and OpenROAD stage scripts and each level's settings |
-| scripts/ | own checks (floorplan and scan targets) |
+| scripts/ | own checks: floorplan and scan targets, scan shift, four-state, level figures, flat timing, clock pairs |
 | signoff/ | sign-off configurations and the locked limits |
 | doc/ | specification, interface, design review |
 | runs/ | run table and records |
@@ -78,9 +98,13 @@ every cycle with the model. Its runs are `test=workload` (19 valid words in
 20, noisy symbols), `test=full_rate`, `test=idle` (idle words at every
 position, bursts, a stopped stream), `test=extreme` (-32 and +31, metric
 wrap), `test=registers`, `test=core_reset`, `test=reg_reset`,
-`test=core_reset_csr` (rst_n in each cycle of a read) and `test=both_resets`
-(from a random start). The tile is tested where it stands, through the top's
-bench.
+`test=core_reset_csr` (rst_n in each cycle of a read), `test=both_resets`
+(from a random start), `test=reliability` (two paths that tie after
+differing in one coded bit), `test=gap` (gaps of 8 idle words at 19 in 20,
+long gaps, checked for latency and decision depth at the ports) and
+`test=reg_reset_write` (reg_rst_n in each cycle of a write, with a host that
+clears its outputs skewed). The tile is tested where it stands, through the
+top's bench.
 
 ## Open items
 
