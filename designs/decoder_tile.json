@@ -40,7 +40,8 @@
     "seconds": 6,
     "instance": "dut.stream[0].tile",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=gap"
     ]
   },
   "spec": "doc/specification.rst",

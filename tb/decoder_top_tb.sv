@@ -262,6 +262,10 @@ module decoder_top_tb;
   int depth_full_words = 0;
   int depth_short_words = 0;
 
+  // Words of the hold patterns, by serial number, each of which must wait exactly HOLD_LIMIT holds
+  bit hold_pattern_words[int];
+  int hold_words_checked = 0;
+
   // Sent data of valid words, by serial number, for the decoding check
   bit [223:0] sent_data[int];
   bit sent_clean[int];
@@ -636,6 +640,13 @@ module decoder_top_tb;
           fail($sformatf("edge %0d word %0d left after %0d cycles, expected %0d after %0d holds", index,
                          word.serial, measured, latency + exit_holds[word.serial], exit_holds[word.serial]));
         if (exit_holds.exists(word.serial)) exit_holds.delete(word.serial);
+        if (hold_pattern_words.exists(word.serial)) begin
+          if (measured != latency + HOLD_LIMIT)
+            fail($sformatf("edge %0d hold pattern word %0d left after %0d cycles, expected %0d", index, word.serial,
+                           measured, latency + HOLD_LIMIT));
+          hold_pattern_words.delete(word.serial);
+          hold_words_checked++;
+        end
         if (depth_checks) check_depth(word, index);
         check_roles(word.serial);
         check_decoding(word.serial);
@@ -1478,6 +1489,89 @@ module decoder_top_tb;
     if (depth_short_words != GAP_ROUNDS)
       fail($sformatf("%0d words before a gap of %0d checked, expected %0d", depth_short_words, GAP_IDLE, GAP_ROUNDS));
     if (depth_full_words < 4 * GAP_VALID) fail($sformatf("only %0d words checked at full depth", depth_full_words));
+
+    // The depth checks above hold only for gaps further apart than a stay.
+    depth_checks = 0;
+    run_hold_patterns();
+    run_bursts();
+    run_burst_ends();
+  endtask
+
+  // A word reaches each column with each hold count, then a gap empties the store. The word is then the
+  // first column to reach HOLD_LIMIT, so its own count decides when the shifts start. The younger words
+  // hold again once it has left, and every word of the pattern waits exactly HOLD_LIMIT holds.
+  task automatic run_hold_patterns();
+    int columns = survivor_steps / 2;
+    int serial = serial_next;
+    int patterns = 0;
+    noise_mode = NOISE_GAUSSIAN;
+    for (int column = 0; column < columns; column++)
+      for (int holds = 1; holds < HOLD_LIMIT; holds++) begin
+        valid_script.push_back(1);
+        repeat (holds) valid_script.push_back(0);
+        repeat (column) valid_script.push_back(1);
+        repeat (HOLD_LIMIT + columns) valid_script.push_back(0);
+        repeat (1 + column) hold_pattern_words[serial++] = 1;
+        patterns++;
+      end
+    wait_cycles(valid_script.size() + latency_limit);
+    $display("hold patterns: %0d, words checked after %0d holds: %0d", patterns, HOLD_LIMIT, hold_words_checked);
+    if (hold_pattern_words.size() != 0)
+      fail($sformatf("%0d words of the hold patterns not checked", hold_pattern_words.size()));
+  endtask
+
+  localparam int BURSTS = 60;
+  localparam int BURST_ENDS = 24;
+  localparam int NEAR_TIE = 3;
+
+  // Random bursts of 1 to 12 valid words and gaps of 1 to 10 idle words
+  task automatic run_bursts();
+    noise_mode = NOISE_GAUSSIAN;
+    repeat (BURSTS) begin
+      repeat (1 + random_below(12)) valid_script.push_back(1);
+      repeat (1 + random_below(10)) valid_script.push_back(0);
+    end
+    wait_cycles(valid_script.size() + 2);
+  endtask
+
+  // Pairs of a best state and another state at most NEAR_TIE above it, seen at the end of a burst
+  bit close_pairs[STATES][STATES];
+
+  function automatic void cover_close_pairs();
+    foreach (model.streams[stream]) begin
+      int best = model.streams[stream].best_state;
+      for (int state = 0; state < STATES; state++)
+        if (state != best && metric_difference(model.streams[stream].path_metric[state],
+                                               model.streams[stream].path_metric[best]) <= NEAR_TIE)
+          close_pairs[best][state] = 1;
+    end
+  endfunction
+
+  // Bursts that end in two words of uniform noise, then a gap that empties the store. The last words leave
+  // through empty-column shifts with few or no later steps, so their rows have not merged and the best state
+  // of the last word decides what leaves.
+  task automatic run_burst_ends();
+    int columns = survivor_steps / 2;
+    int covered = 0;
+    repeat (BURST_ENDS) begin
+      noise_mode = NOISE_GAUSSIAN;
+      repeat (2 + random_below(9)) valid_script.push_back(1);
+      wait_cycles(valid_script.size());
+      noise_mode = NOISE_UNIFORM;
+      repeat (2) valid_script.push_back(1);
+      wait_cycles(2);
+      cover_close_pairs();
+      noise_mode = NOISE_GAUSSIAN;
+      repeat (HOLD_LIMIT + columns) valid_script.push_back(0);
+      wait_cycles(valid_script.size());
+    end
+    drain();
+
+    foreach (close_pairs[best, state]) covered += close_pairs[best][state];
+    $display("burst ends: %0d of %0d pairs of best state and a state at most %0d above it", covered,
+             STATES * (STATES - 1), NEAR_TIE);
+    if (covered != STATES * (STATES - 1))
+      fail($sformatf("only %0d pairs of best state and a close state at the end of a burst", covered));
   endtask
 
   // reg_rst_n falls in each clk cycle between the acceptance of a write and its earliest acknowledge, while
