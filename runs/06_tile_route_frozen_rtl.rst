@@ -56,9 +56,13 @@ the random runs for the rest.
 Other figures of the passing run: 3,014 um2 of cells in a 78.2 x 69.1 um
 die (59.7% of the core), 15.6 mW on the workload at TT, IR drop 0.24% (the
 tile's share is 1%), DRC and LVS clean, coverage 100% of lines and
-branches, mutants 29 of 30 and 17 of 20 in control logic. The survivors are
+branches, mutants 29 of 30 and 17 of 20 in control logic. The survivors were
 a path-metric bit of the best-state compare, two hold-count bits of columns
-6 and 7, and the reset value of column 4's hold count; the last cannot be
-observed because an untagged column never counts. The scan shift
+6 and 7, and the reset value of column 4's hold count. The tile's bench had
+run only ``test=workload``. With ``test=gap`` extended (hold patterns,
+random bursts, noisy burst ends) and added to the tile's runs, a later
+``signoff run --only bench,mutants`` caught 30 of 30 and 19 of 20; the reset
+value of column 4's count survives and cannot be observed, because an
+untagged column never counts. The scan shift
 simulation passes both chains of the routed netlist (1,439 and 1,440
 flip-flops). The picture is doc/images/decoder_tile_routed.png.

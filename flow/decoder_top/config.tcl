@@ -70,6 +70,11 @@ set hold_margin 10
 set setup_margin 20
 
 # Routing
+# Detailed routing stops after three passes. Uncapped, it left 10,355,
+# 9,889, 6,653 and 5,629 markers after passes 1 to 4, about ten minutes
+# each, so the first full pass takes a routed database with its markers
+# listed rather than wait for convergence.
+set route_end_iteration 3
 set signal_layers M2-M7
 # The spine is crowded only at its west end, where the input pins, the input
 # port registers and their hold buffers meet: the tile's 0.25 left 93 gcells

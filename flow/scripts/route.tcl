@@ -7,7 +7,9 @@ if {![grt::have_routes]} { error "route: the database holds no global routes" }
 file mkdir $out/reports
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-detailed_route -output_drc $out/reports/route_drc.rpt -verbose 1
+set route_args {}
+if {[info exists route_end_iteration]} { lappend route_args -droute_end_iter $route_end_iteration }
+detailed_route -output_drc $out/reports/route_drc.rpt -verbose 1 {*}$route_args
 run_hook route
 
 save_stage 7_route

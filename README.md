@@ -39,7 +39,7 @@ Figures name the run that made them (runs/README.rst has the table).
 | static IR drop | tile 1%, top 2% | tile 0.24% | tile `signoff run`, run 8 |
 | tile DRC and LVS | clean | `drc` and `lvs` pass | tile `signoff run`, run 8 |
 | coverage | 90% of lines and branches | 100% and 100% | `signoff run --only coverage`, CI |
-| mutants | 85% (all), 70% (control) | top 100% and 100%; tile 96.7% and 85% | CI and tile `signoff run` |
+| mutants | 85% (all), 70% (control) | top 100% and 100%; tile 100% and 95% | CI, and the tile's `--only bench,mutants` run after run 8 |
 
 ## Using it
 
@@ -108,16 +108,18 @@ top's bench.
 
 ## Open items
 
-- The top has no clock tree, routing or GDS yet, and no whole `signoff` run.
-  Its hold misses at placement (-18.5 ps) are left to repair after the tree.
-- Own checks still to write: the scan shift simulation through every chain,
-  the four-state Icarus simulation of control outputs after reset, flat
-  timing across the hierarchy, and the per-instance add-compare-select loop
-  report.
-- Three mutants survive at the tile (the bars pass). Two are enables and a
-  reset that no legal stimulus can observe: the best-state enable, since the
-  metrics hold on idle words, and the tag reset, since the store drains while
-  a reset of the minimum length lasts. The third is a path-metric bit in the
-  best-state compare; with a 24-step store the survivor paths have nearly
-  always merged, so the best-state choice rarely changes an output. A bench
-  run that ends words inside short windows is the next test for it.
+- The tile's scan enable tree is over the slew limit at 49 pins (worst
+  0.357 ns at FF against 0.32), listed in signoff/pending. A buffering ECO
+  on the routed tile did not converge in detailed routing and LVT swaps
+  changed nothing (runs/06); the next tile run repairs slew with a margin at
+  global route.
+- The transit bus is routed in the spine with the other buses, not on M6
+  over the north row as planned, because OpenROAD's global router takes no
+  layer range or region for one net. The spine still routes without
+  overflow.
+- One mutant survives at the tile: the reset value of column 4's hold count.
+  It cannot be observed, since an untagged column never counts and its
+  count leaves the store unread. Three others survived the run of the
+  whole tile sign-off (run 8), which ran only `test=workload`; with
+  `test=gap` added to the tile's runs they are caught (30 of 30 and 19 of 20
+  in control logic, `signoff run --only bench,mutants` after run 8).
