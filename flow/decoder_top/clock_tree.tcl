@@ -64,7 +64,8 @@ foreach iterm [$clock_net getITerms] {
 }
 
 # Trunk buffers
-# Each buffer is placed at its point and drives a net of its own. The
+# Each buffer is placed at its point and drives a net of its own, named
+# apart from the buffer, since a netlist cannot give both one name. The
 # branches are built top down, so a driver always exists before its loads,
 # and the legalization after the tree moves each onto the nearest free site.
 proc trunk_buffer {name cell x y input} {
@@ -75,7 +76,7 @@ proc trunk_buffer {name cell x y input} {
   $inst setLocation [expr {round($x * $dbu - [$master getWidth] / 2)}] [expr {round($y * $dbu - [$master getHeight] / 2)}]
   $inst setPlacementStatus PLACED
   odb::dbITerm_connect [$inst findITerm A] $input
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_out]
   odb::dbITerm_connect [$inst findITerm Y] $output
   return $output
 }
@@ -206,7 +207,7 @@ proc tile_latency {column} {
 }
 
 proc tap_latency {tap} {
-  set registers [lsort -real [lmap iterm [clock_sinks [[ord::get_db_block] findNet clock_tap_$tap]] { late_arrival $iterm }]]
+  set registers [lsort -real [lmap iterm [clock_sinks [[ord::get_db_block] findNet clock_tap_${tap}_out]] { late_arrival $iterm }]]
   lindex $registers [expr {[llength $registers] / 2}]
 }
 
@@ -215,7 +216,7 @@ proc tap_latency {tap} {
 proc delay_loads {name net loads point} {
   set pins [lmap iterm $loads { timing_pin $iterm }]
   set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $::clock_delay_cell -net [$net getName] \
-    -load_pins $pins -location $point -buffer_name $name -net_name $name]]
+    -load_pins $pins -location $point -buffer_name $name -net_name ${name}_out]]
   [[$buffer findITerm Y] getNet] setSigType CLOCK
 }
 
