@@ -71,6 +71,7 @@ $(OUT)/final.odb $(OUT)/final.def $(OUT)/final.v $(OUT)/final.spef &: $(OUT)/7_r
 $(OUT)/final.gds: $(OUT)/final.def flow/scripts/gds.py $(if $(level_views),$(TILE_VIEWS)/final.gds)
 	$(KLAYOUT) -zz -rd out=$(OUT) -rd flow_home=$(FLOW_HOME) -rd level=$(LEVEL) \
 	  -rd macros="$(if $(level_views),$(TILE_VIEWS)/final.gds)" \
+	  -rd macro_lefs="$(if $(level_views),$(TILE_VIEWS)/decoder_tile.lef)" \
 	  -r flow/scripts/gds.py 2>&1 | tee $(OUT)/gds.log
 
 # Views for the top, each corner in a session of its own

@@ -18,4 +18,7 @@ that the stage does not give.
                   route (trial views)
 7   decoder_tile  whole sign-off run   -11.1  -71.1  +7.9   0         0      3,015     06_tile_route_frozen_rtl.rst
 8   decoder_tile  whole sign-off run   +18.3  0      +6.4   0         0      3,014     06_tile_route_frozen_rtl.rst
+9   decoder_top   whole sign-off run   +43.5  --     -7.6   0         --     4,328     07_top_route.rst
+                  (netlist unreadable)
+10  decoder_top   whole sign-off run   +63.5  --     -1.2   0         37,608 4,328     07_top_route.rst
 ==  ============  ==================  =====  =====  =====  ========  =====  ========  ==========================

@@ -2,15 +2,32 @@ name,figure,value
 decoder_tile,bench_latency_cycles,28
 decoder_tile,bench_survivor_steps,24
 decoder_tile,bench_throughput_gbaud,121.6
-decoder_tile,cell_area_um2,3014.40042
-decoder_tile,core_area_um2,5091.10272
-decoder_tile,die_area_um2,5404.63104
+decoder_tile,cell_area_um2,3014.4
+decoder_tile,core_area_um2,5091.1
+decoder_tile,die_area_um2,5404.63
 decoder_tile,excepted_endpoints,0
 decoder_tile,exceptions,1
 decoder_tile,hold_slack_ns,0.006367
 decoder_tile,period_ns,1
-decoder_tile,power_mw,15.621292787729418
+decoder_tile,power_mw,15.6213
 decoder_tile,setup_slack_ns,0.018267
 decoder_tile,synth_cells,19657
 decoder_tile,timed_endpoints,14499
-decoder_tile,wire_length_um,139066.432
+decoder_tile,wire_length_um,139066
+decoder_top,bench_latency_cycles,28
+decoder_top,bench_survivor_steps,24
+decoder_top,bench_throughput_gbaud,121.6
+decoder_top,cell_area_um2,4328
+decoder_top,core_area_um2,139493
+decoder_top,die_area_um2,142702
+decoder_top,excepted_endpoints,2352
+decoder_top,exceptions,7
+decoder_top,hold_slack_ns,-0.001237
+decoder_top,latency_at_planned_depth,24
+decoder_top,max_delays_ns,3
+decoder_top,period_ns,1
+decoder_top,power_mw,291.29
+decoder_top,setup_slack_ns,0.063524
+decoder_top,synth_cells,13259
+decoder_top,timed_endpoints,20873
+decoder_top,wire_length_um,946014

@@ -23,6 +23,9 @@ name = "shift"
 sdc = ["constraints/decoder_top.sdc"]
 
 # Crossings
+# Synthesis names some of the register port's flip-flops after the nets
+# they drive: the captured write data is counter_data and the low address
+# bits are counter_index.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
@@ -30,23 +33,29 @@ modes = ["func"]
 reason = "outside pins, asserted asynchronously and released through two-flop synchronizers"
 
 [[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "the same two-flop synchronizers, which are left out of scan; both resets are held inactive while the chains shift"
+
+[[crossing]]
 scheme = "synchroniser"
-from = ["registers.request"]
+from = ["registers.request_reg"]
 reason = "the registered csr_req level crosses into clk through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["registers.done"]
+from = ["registers.done_reg"]
 reason = "the done level crosses back into reg_clk through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["registers.request_write", "registers.request_address", "registers.request_data"]
-reason = "held by the host side while the synchronized request is high; loaded at the edge on which the request rises"
+from = ["registers.request_write_reg", "registers.request_address[*]_reg", "counter_index[*]_reg", "counter_data[*]_reg"]
+reason = "loaded on reg_clk at the edge on which the request is accepted and held until the next acceptance; the core reads them only once the synchronized request is high"
 
 [[crossing]]
 scheme = "qualified"
-from = ["registers.read_hold"]
+from = ["registers.read_hold[*]_reg"]
 reason = "loaded before done rises and held until the request falls; read into csr_rdata when the synchronized done rises"
 
 [[inserted]]

@@ -1,5 +1,6 @@
 # Streams final.def with the kit's cell layouts into final.gds (klayout -zz -r)
 import glob
+import os
 import sys
 
 import pya
@@ -11,9 +12,12 @@ technology.load(platform + "/KLayout/asap7.lyt")
 options = technology.load_layout_options
 
 # The LEF files are named in full, because the technology file's own list
-# counts from the DEF's folder and a miss there only drops the vias with a warning
+# counts from the DEF's folder and a miss there only drops the vias with a
+# warning. A hardened block's LEF is needed too: without it the reader makes
+# an empty stand-in, and a mirrored instance then lands one block height off.
 options.lefdef_config.lef_files = [platform + "/lef/asap7_tech_1x_201209.lef"] + sorted(
-    glob.glob(platform + "/lef/asap7sc7p5t_28_*_1x_220121a.lef"))
+    glob.glob(platform + "/lef/asap7sc7p5t_28_*_1x_220121a.lef")) + [
+    os.path.abspath(lef) for lef in globals().get("macro_lefs", "").split()]
 options.lefdef_config.read_lef_with_def = False
 
 layout = pya.Layout()

@@ -12,12 +12,15 @@ and a 24-step register-exchange survivor store. The control top
 and counters, a request-and-acknowledge register port on its own clock, and a
 two-stage transit pipeline for the transmit direction.
 
-![decoder_tile after routing: one of the sixteen tiles, pins on its south edge](doc/images/decoder_tile_routed.png)
+![decoder_top after routing: sixteen tiles around the spine](doc/images/decoder_top_routed.png)
 
 The design is **not signed off**. The tile, at the frozen RTL, passes every
 sign-off check but one in a whole `signoff` run: the slew on its scan enable
-tree is over the limit at 49 pins (see Open items). The top is routed with
-its designed clock trunk; its whole sign-off run is recorded in runs/.
+tree is over the limit at 49 pins. The top is routed with its designed clock
+trunk. Its second whole `signoff` run (run 10) fails on the
+routing of a detailed route capped at four passes, IR drop, port clock skew,
+slew and 1.2 ps of hold; every miss stands in signoff/pending and runs/07
+records it.
 
 The RTL is frozen at commit 74028e2. A later RTL change needs a reason from
 a report, a review or a failing test, stated in its commit.
@@ -35,9 +38,15 @@ Figures name the run that made them (runs/README.rst has the table).
 | latency at the planned depth | at most 24 cycles | 28 at 24 steps, so 24 at the plan's depth | bench `test=workload` |
 | tile cells | planned 22,000 | 19,657 (synthesis) | run 5 |
 | top cells (own logic) | planned 12,000 | 13,275 (synthesis) | run 5 |
-| SLVT share | at most 25% per level | 0% in the tile | `make level-figures`, run 8 |
+| SLVT share | at most 25% per level | 0% in the tile and in the top | `make level-figures`, runs 8 and 10 |
 | static IR drop | tile 1%, top 2% | tile 0.24% | tile `signoff run`, run 8 |
 | tile DRC and LVS | clean | `drc` and `lvs` pass | tile `signoff run`, run 8 |
+| clock, top | 1.0 GHz at SS, hold at FF, 5% OCV | setup +63.5 ps, hold -1.2 ps (one endpoint) | top `signoff run`, run 10 |
+| add-compare-select loop, all 16 tiles | no negative slack | +136.4 ps in every instance, flat | `make flat-timing`, after run 10 |
+| top routing and DRC | clean | 6,600 router markers after a capped route; 37,608 DRC markers, 36,850 of them V6 spacing in the grid | top `signoff run`, run 10 |
+| static IR drop, top | 2% | VDD 3.43%, VSS 3.00% | top `signoff run`, run 10 |
+| scan chains | every chain shifts | 2 of 2 (tile), 36 of 36 (top) | `make scan-shift` |
+| control outputs after reset | never unknown | no X in 1,291 clk and 256 reg_clk edges | `make four-state` |
 | coverage | 90% of lines and branches | 100% and 100% | `signoff run --only coverage`, CI |
 | mutants | 85% (all), 70% (control) | top 100% and 100%; tile 100% and 95% | CI, and the tile's `--only bench,mutants` run after run 8 |
 
@@ -108,6 +117,12 @@ top's bench.
 
 ## Open items
 
+- The top's misses from run 10 (signoff/pending): detailed routing did not
+  converge and was capped (6,600 markers, 258 shorted nets in LVS), V6
+  spacing in the grid's M2-to-M7 via stacks (36,850 DRC markers),
+  IR drop over the 2% share on both rails, port clock skew up to 89 ps from
+  the input port and counter taps' useful skew, 39 slew pins, and one hold
+  endpoint at -1.2 ps. runs/07 gives the causes and the next steps.
 - The tile's scan enable tree is over the slew limit at 49 pins (worst
   0.357 ns at FF against 0.32), listed in signoff/pending. A buffering ECO
   on the routed tile did not converge in detailed routing and LVT swaps
