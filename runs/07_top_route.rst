@@ -89,8 +89,16 @@ Each miss stands in signoff/pending. Causes and next steps:
 - IR drop is fed over the 22 M9 pin shapes of the mesh (32.4 um pitch);
   the top's 2% share needs a denser mesh or more pins.
 
-Flat timing of both levels' netlists and SPEF (``make flat-timing``) gives
-the add-compare-select loop at +136.4 ps in every one of the sixteen tiles,
+Flat timing of both levels' netlists and SPEF (``make flat-timing``, after
+the rename) gives setup +12.9 ps and hold -2.4 ps at SS (-0.4 ps at FF),
+with every driver annotated, and the add-compare-select loop at +136.4 ps
+in every one of the sixteen tiles,
 and the scan shift simulation passes all 36 chains of the routed top
 (tile chains 1,439 and 1,440 flip-flops, top chains 1,158 and 75). The
 picture is doc/images/decoder_top_routed.png.
+
+``make clock-pairs`` reads the same flat session for the register pairs
+across each tile's boundary: the column registers and the tile's own first
+and last registers are within 26 ps of each other at SS (largest -26.0 ps,
+stream[11].tile's output register to its column register) and 22 ps at
+FF, the balance that runs/05 aimed at.

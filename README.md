@@ -45,6 +45,7 @@ Figures name the run that made them (runs/README.rst has the table).
 | add-compare-select loop, all 16 tiles | no negative slack | +136.4 ps in every instance, flat | `make flat-timing`, after run 10 |
 | top routing and DRC | clean | 6,600 router markers after a capped route; 37,608 DRC markers, 36,850 of them V6 spacing in the grid | top `signoff run`, run 10 |
 | static IR drop, top | 2% | VDD 3.43%, VSS 3.00% | top `signoff run`, run 10 |
+| clock at the spine-to-tile register pairs | registers within about 20 um, tree balanced to the tile | skew within 26 ps at SS, 22 ps at FF, all 16 tiles | `make clock-pairs`, after run 10 |
 | scan chains | every chain shifts | 2 of 2 (tile), 36 of 36 (top) | `make scan-shift` |
 | control outputs after reset | never unknown | no X in 1,291 clk and 256 reg_clk edges | `make four-state` |
 | coverage | 90% of lines and branches | 100% and 100% | `signoff run --only coverage`, CI |
