@@ -70,7 +70,7 @@ set hold_margin 10
 set setup_margin 20
 
 # Routing
-# Detailed routing stops after three passes. Uncapped, it left 10,355,
+# Detailed routing stops after pass 3, its fourth. Uncapped, it left 10,355,
 # 9,889, 6,653 and 5,629 markers after passes 1 to 4, about ten minutes
 # each, so the first full pass takes a routed database with its markers
 # listed rather than wait for convergence.
