@@ -56,8 +56,8 @@
       "+test=idle",
       "+test=extreme",
       "+test=registers",
-      "+test=core_reset",
-      "+test=reg_reset",
+      "+test=core_reset +verilator+rand+reset+2",
+      "+test=reg_reset +verilator+rand+reset+2",
       "+test=core_reset_csr",
       "+test=both_resets +verilator+rand+reset+2",
       "+test=reliability",

@@ -50,7 +50,7 @@ testbench section of the README).
      - high
      - csr_req is registered on reg_clk in a flop that the register-port
        reset clears, and that flop crosses, not the pin.
-     - ``test=port_reset``: reg_rst_n alone with a read and a write raised
+     - ``test=reg_reset``: reg_rst_n alone with a read and a write raised
        during it; no counter is cleared and no write applied. ``test=both_resets``
        at minimum length.
    * - R4
@@ -61,7 +61,7 @@ testbench section of the README).
      - The core side of the handshake is cleared only by the register-port
        reset synchronized into clk. The core reset only keeps a new request
        from starting.
-     - ``test=reset_in_read``: rst_n asserted in each clk cycle of a read with
+     - ``test=core_reset_csr``: rst_n asserted in each clk cycle of a read with
        csr_req held; exactly one acknowledge per request and csr_rdata stable
        under it.
    * - R5
@@ -141,7 +141,8 @@ a directed bench run before anything was changed.
      - Each exchange also lowers the reliabilities of columns 1 and 2 of the
        new row (the two previous words) to the margin of the decision. This
        covers the shortest error events. It is defined in the specification
-       and the model.
+       and the model. R14 found the positions wrong after empty-column shifts
+       and replaced them by the two most recent tagged columns.
      - ``test=reliability`` builds the tie and checks that the early steps
        come out with reliability 0 and are erased at THRESHOLD 4.
    * - R12
@@ -172,3 +173,50 @@ a directed bench run before anything was changed.
      - ``test=gap`` checks the latency of every word and its decision depth
        from the port timing alone, and compares with the model.
 
+Review of the changes
+---------------------
+
+The changes for R11 and R13 were read again against the specification. One
+more case came out, and a directed bench run showed it on the design before
+anything was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R14
+     - The lowering of R11 went by position, and R13's empty-column shifts
+       move the older words away from columns 1 and 2. At 24 steps and
+       THRESHOLD 4, let word A be the last of 152 valid words, followed by 8
+       idle words: six holds, then two shifts put A in column 2. Word B
+       arrives, and two paths that differ only in A's coded bit meet after B
+       and tie. The exchange lowered columns 1 and 2 of the new row, both
+       untagged, while A lay in column 3 and the word before it in column 4,
+       so A left with reliability 4 and was not erased. With 7 idle words the
+       word before A was missed instead. The model lowered by position too,
+       so the bench agreed with the design. The specification also said that
+       a THRESHOLD of 4 or less erases the lowered steps, which is wrong for
+       THRESHOLD 0.
+     - high
+     - Each exchange lowers the two tagged columns of the new row nearest to
+       column 0, found from the tags, in the specification, the model and the
+       tile. The tile keeps the reliabilities in a store of their own that
+       moves only with exchanges, so those two words always sit at its ranks
+       1 and 2, and the output select reads the oldest word at its rank,
+       given by a register that counts the tagged columns. Taking the margin
+       after selecting the winner's compare differences pays for the read,
+       so the tile synthesizes to 19,648 cells against 19,657 before. The
+       specification now states that a word which has left the store before
+       the next valid word cannot be lowered, and that THRESHOLD 0 erases
+       nothing.
+     - ``test=reliability`` builds the tie with 0 and 1 idle words between A
+       and B and with gaps of 7, 8 and more idle words, up to gaps after
+       which A has left the store, and checks which words come out with
+       reliability 0 and erased at THRESHOLD 4 and which are kept. On the
+       design before the change it misses the word before A at 7 idle words
+       and both words at 8 and more.

@@ -9,40 +9,37 @@ metrics.
 Ports
 -----
 
-=================  =====  ========  =====  ====================================
-port               dir    clock     edge   function
-=================  =====  ========  =====  ====================================
-clk                in     --        north  core clock, 1.0 GHz
-rst_n              in     --        north  core reset, active low, asserts
-                                           asynchronously
-reg_clk            in     --        north  register port clock, 200 MHz,
-                                           asynchronous to clk
-reg_rst_n          in     --        north  register port reset, active low,
-                                           asserts asynchronously
-in_valid           in     clk       west   the word on in_symbols is valid
-in_symbols[767:0]  in     clk       west   128 soft symbols of 6 bits
-out_valid          out    clk       east   the decoded word is valid
-out_data[223:0]    out    clk       east   32 steps of 7 data bits
-out_reliability    out    clk       east   32 steps of 4 reliability bits
-[127:0]
-out_erasure[31:0]  out    clk       east   one erasure flag per step
-tx_in_valid        in     clk       east   transit valid from the host side
-tx_in_data[255:0]  in     clk       east   transit symbols from the host side
-tx_out_valid       out    clk       west   transit valid to the line driver
-tx_out_data[255:0] out    clk       west   transit symbols to the line driver
-csr_req            in     reg_clk   north  register request
-csr_write          in     reg_clk   north  1 for a write, 0 for a read
-csr_addr[7:0]      in     reg_clk   north  byte address
-csr_wdata[31:0]    in     reg_clk   north  write data
-csr_ack            out    reg_clk   north  register acknowledge
-csr_rdata[31:0]    out    reg_clk   north  read data, valid while csr_ack is
-                                           high
-scan_en            in     --        north  scan shift enable, 0 in function
-scan_in[35:0]      in     clk,      north  scan chain inputs
-                          reg_clk
-scan_out[35:0]     out    clk,      north  scan chain outputs
-                          reg_clk
-=================  =====  ========  =====  ====================================
+======================  =====  ============  =====  ====================================
+port                    dir    clock         edge   function
+======================  =====  ============  =====  ====================================
+clk                     in     --            north  core clock, 1.0 GHz
+rst_n                   in     --            north  core reset, active low, asserts
+                                                    asynchronously
+reg_clk                 in     --            north  register port clock, 200 MHz,
+                                                    asynchronous to clk
+reg_rst_n               in     --            north  register port reset, active low,
+                                                    asserts asynchronously
+in_valid                in     clk           west   the word on in_symbols is valid
+in_symbols[767:0]       in     clk           west   128 soft symbols of 6 bits
+out_valid               out    clk           east   the decoded word is valid
+out_data[223:0]         out    clk           east   32 steps of 7 data bits
+out_reliability[127:0]  out    clk           east   32 steps of 4 reliability bits
+out_erasure[31:0]       out    clk           east   one erasure flag per step
+tx_in_valid             in     clk           east   transit valid from the host side
+tx_in_data[255:0]       in     clk           east   transit symbols from the host side
+tx_out_valid            out    clk           west   transit valid to the line driver
+tx_out_data[255:0]      out    clk           west   transit symbols to the line driver
+csr_req                 in     reg_clk       north  register request
+csr_write               in     reg_clk       north  1 for a write, 0 for a read
+csr_addr[7:0]           in     reg_clk       north  byte address
+csr_wdata[31:0]         in     reg_clk       north  write data
+csr_ack                 out    reg_clk       north  register acknowledge
+csr_rdata[31:0]         out    reg_clk       north  read data, valid while csr_ack is
+                                                    high
+scan_en                 in     --            north  scan shift enable, 0 in function
+scan_in[35:0]           in     clk, reg_clk  north  scan chain inputs
+scan_out[35:0]          out    clk, reg_clk  north  scan chain outputs
+======================  =====  ============  =====  ====================================
 
 Port timing budgets, counted from the mean clock arrival at the port
 registers:
@@ -111,17 +108,17 @@ cycles after power-up.
 Registers
 ---------
 
-=======  =============  ===========  ===============================================
-address  register       access       contents
-=======  =============  ===========  ===============================================
-0x00     ID             read         ``0x5644_01NN``: "VD", version 1, and
-                                     ``NN`` = SURVIVOR_STEPS (0x18 at 24 steps)
-0x04     THRESHOLD      read, write  bits 3:0; a step is erased when its
-                                     reliability is below it; reads 0 above bit 3
-0x40+4s  ERASURES(s)    read clears, erasure flags of stream ``s`` (steps ``s`` and
-         s = 0..15      write loads  ``s+16``) on valid words, 32 bits, saturating
-                                     at 0xFFFF_FFFF
-=======  =============  ===========  ===============================================
+=======  =============  ============  ===============================================
+address  register       access        contents
+=======  =============  ============  ===============================================
+0x00     ID             read          ``0x5644_01NN``: "VD", version 1, and
+                                      ``NN`` = SURVIVOR_STEPS (0x18 at 24 steps)
+0x04     THRESHOLD      read, write   bits 3:0. A step is erased when its
+                                      reliability is below it. Bits 31:4 read 0.
+0x40+4s  ERASURES(s)    read clears,  erasure flags of stream ``s`` (steps ``s`` and
+         s = 0..15      write loads   ``s+16``) on valid words, 32 bits, saturating
+                                      at 0xFFFF_FFFF
+=======  =============  ============  ===============================================
 
 All other addresses, including those that are not a multiple of 4, read zero
 and ignore writes, and are acknowledged. A write to ID is ignored. A write
@@ -141,14 +138,23 @@ and the sum of all reads of a stream since reset equals the flags of that
 stream seen at ``out_erasure`` since then, once the last read follows the last
 flag.
 
+The edge that serves a request cannot be seen at the ports. A write served at
+one edge gives the same counts as a write served at the next edge without the
+first edge's increment, so a testbench can check a write only as the written
+value plus the flags from some edge between the sample of ``csr_req`` and the
+rise of ``csr_ack``. Reads are checked exactly, through the sum above.
+
 THRESHOLD
 ~~~~~~~~~
 
-A write of THRESHOLD is served at one edge of clk. Each stream's erasure
-compare reads its own copy of the register, which follows one edge later, so
-the compare uses the new value from the second edge on. Seen at the ports, the change falls between
-two output words: every output word up to some word uses the old value and
-every later one the new. Every word at the output ports before ``csr_req``
+A write of THRESHOLD is served at one edge of clk, ``s``. Each stream's
+erasure compare reads its own copy of the register, which follows one edge
+later, and sits in the column register, two edges before the output port
+register. The output ports therefore show flags formed with the new value
+from edge ``s + 3`` on, and a word is flagged with the value that stands as
+it passes the column register, however long before the write it entered.
+Seen at the ports, the change falls between two output words: every output
+word up to some word uses the old value and every later one the new. Every word at the output ports before ``csr_req``
 rises uses the old value, and every word after ``csr_ack`` rises uses the new
 one. Between the two the switching word is not specified.
 
@@ -225,9 +231,10 @@ Register port reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 From the first edge of reg_clk after ``reg_rst_n`` falls, and while it is
-low, ``csr_ack`` and ``csr_rdata`` are 0 and no request is taken: a request raised during the reset and dropped before it ends
-has no effect. A request raised before ``reg_rst_n`` falls may or may not have
-been served, and is not acknowledged. If it is served, it is served exactly
+low, ``csr_ack`` and ``csr_rdata`` are 0 and no request is taken. A request
+raised during the reset and dropped before it ends has no effect. A request
+raised before ``reg_rst_n`` falls may or may not have been served, and is
+not acknowledged before the reset. If it is served, it is served exactly
 as the host gave it, even when the host's outputs change while the reset
 starts, because the address, data and direction are taken into registers on
 reg_clk when the request is accepted, and the reset does not clear them.
@@ -236,15 +243,102 @@ Otherwise the datapath, THRESHOLD and the counters are not touched.
 Let ``f0`` be the first edge of reg_clk that samples ``reg_rst_n`` high. The
 register port first samples ``csr_req`` at edge ``f0 + 2``. A request that
 is high at that edge is served once, provided the core reset has also ended.
+This holds for a request that the host raises during the reset, and also
+for one that it raised before the reset and still holds. The port takes the
+held request as a new one and acknowledges it once, but it may already have
+been served before the reset. A clearing read then returns only the flags
+counted since that first service, and a counter load loses the flags
+between the two services. A host that is not reset by ``reg_rst_n`` should
+therefore drop ``csr_req`` while ``reg_rst_n`` is low.
 
 Both resets
 ~~~~~~~~~~~
 
 Each reset acts as described for it alone, in either order and with any
-overlap. The transit pipeline runs on. In simulation the synchronizers take
-exactly two edges. In silicon they can take one edge more, so a sender should
-wait at least 8 clk edges after ``rst_n`` rises and 4 reg_clk edges after
-``reg_rst_n`` rises.
+overlap. The transit pipeline runs on.
+
+In simulation the synchronizers take exactly two edges. In silicon they can
+take one edge more, so a sender should wait at least 8 clk edges after
+``rst_n`` rises and 4 reg_clk edges after ``reg_rst_n`` rises.
+
+At power-up both resets must be applied, in either order, with both clocks
+running. Until ``reg_rst_n`` has been asserted the register port can hold any
+state, so ``csr_ack`` can pulse and ``csr_rdata`` can hold any value. A
+register request that such a state serves is undone by the core reset,
+provided ``rst_n`` ends at least one reg_clk edge and two clk edges after
+both clocks start.
+
+Requests that meet
+------------------
+
+The register port serves one request at a time, so two requests never meet
+each other. They do meet the erasure flags, words in flight and the resets.
+The table gives the outcome in each such case and the bench run
+(``+test=NAME``) that checks it. Edge ``s`` is the clk edge that serves a
+request. It cannot be seen at the ports, so a testbench allows every edge
+from the one that samples ``csr_req`` to the rise of ``csr_ack``, and ``k``,
+``e0`` and ``f0`` are the edges defined under Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - what meets
+     - outcome
+     - bench run
+   * - erasure flags and a clearing read of the same counter at ``s``
+     - The read returns the count before ``s``, and the counter restarts
+       from the flags of ``s`` (0, 1 or 2), so every flag is counted once.
+     - ``full_rate``, ``registers``
+   * - erasure flags and a write of the same counter at ``s``
+     - The counter takes the written value plus the flags of ``s``,
+       saturating, so a load of 0xFFFF_FFFE at full traffic reads back
+       0xFFFF_FFFF.
+     - ``full_rate``, ``registers``
+   * - a THRESHOLD write and flags of words already in flight
+     - The flags switch to the new value once, between two output words,
+       from edge ``s + 3`` on. Words that entered before the write can leave
+       with the new value.
+     - ``full_rate``, ``registers``
+   * - a request and the start of a core reset
+     - A request served at ``k + 2`` or earlier stands, and the reset clears
+       at ``k + 3`` the THRESHOLD or counter that it wrote. A request not yet
+       served waits and is served once, at ``e0 + 5`` or later. An
+       acknowledge already given stays high until ``csr_req`` falls, with
+       ``csr_rdata`` unchanged.
+     - ``core_reset_csr``
+   * - input words and a register request in the first cycles after a core
+       reset
+     - The input port ignores ``in_valid`` up to ``e0 + 4`` and takes the
+       word at ``e0 + 5``. A request raised as ``rst_n`` rises, or in the
+       next reg_clk cycle, is served once, at ``e0 + 5`` or later.
+     - ``core_reset``
+   * - a request raised and dropped while ``reg_rst_n`` is low
+     - Nothing is served, and ``csr_ack`` and ``csr_rdata`` stay 0.
+     - ``reg_reset``
+   * - ``reg_rst_n`` falls during a request that the host then drops
+     - The request is served as given or not at all, and is not
+       acknowledged. A clearing read served before the reset loses the
+       count that it read.
+     - ``reg_reset``, ``reg_reset_write``
+   * - ``reg_rst_n`` falls during a request that the host holds through it
+     - The port takes the request again at ``f0 + 2`` and serves and
+       acknowledges it once more, as described under the register port
+       reset.
+     - ``reg_reset``
+   * - a request raised as ``reg_rst_n`` rises or in the reg_clk cycle after
+       ``f0``
+     - It is sampled first at ``f0 + 2`` and served once, provided the core
+       reset has ended.
+     - ``reg_reset``
+   * - both resets during a request
+     - Each reset acts as it does alone.
+     - ``both_resets``
+   * - input and transit words while either reset is low
+     - ``reg_rst_n`` leaves the datapath and the transit pipeline alone.
+       ``rst_n`` discards the words in flight and leaves the transit
+       pipeline alone.
+     - ``reg_reset``, ``core_reset``, ``both_resets``
 
 Scan
 ----

@@ -206,19 +206,37 @@ The decision of state ``t`` also judges older steps. The four candidates
 differ in ``x1``, the coded bit of the first step of the previous valid word,
 and in ``x0``, that of the second step of the word before it, so a small
 margin makes those steps doubtful as well. When the store takes the exchange
-of a word, each of the four reliabilities in columns 1 and 2 of the new row
+of a word, each of the four reliabilities of those two words in the new row
 ``t`` is therefore lowered to ``M[t]`` where it is larger,
-``r = min(r, M[t])``. This covers the shortest error events, in which the
-two paths part in one of those two words. Paths that part earlier keep the
-reliabilities they were given. The lowering applies to columns 1 and 2
-whatever their tags, so after an empty-column shift (below) one of the two
-older valid words can lie in column 3 and is then not lowered.
+``r = min(r, M[t])``. The two words are the two tagged columns of the new
+row nearest to column 0, which holds the new word itself. They are found
+from the tags and not by position, because empty-column shifts (see the
+survivor store) put untagged columns between valid words. This covers the
+shortest error events, in which the two paths part in one of those two
+words. Paths that part earlier keep the reliabilities they were given.
 
 For example, let word A (steps 1 and 2) be followed by word B (steps 3 and
 4), and let two paths differ only in the coded bit of step 1, meet after B
 and tie. Steps 3 and 4 take reliability 0 from the tie, and steps 1 and 2,
-which may have been recorded with 4, are lowered to 0 as well, so a
-THRESHOLD of 4 or less erases them.
+which may have been recorded with 4, are lowered to 0 as well. A step is
+erased when its reliability is below THRESHOLD, so every THRESHOLD from 1
+to 15 erases all four steps, while without the lowering a THRESHOLD of 4 or
+less would keep steps 1 and 2. A THRESHOLD of 0 erases nothing.
+
+Idle words between A and B move A further from column 0, but A is still
+lowered. If A is the last of 152 valid words and 8 idle words follow, the
+store holds 6 times and then shifts twice. After B's exchange, A lies in
+column 3 of the new row and the word before it in column 4, behind two
+untagged columns, and these two columns are lowered.
+
+Only a word that is still in the store can be lowered. A word that has left
+before the next valid word arrives keeps its reliability, and so does a word
+in column ``D-1`` at that time, since the output select reads it as the store
+advances. When no stored word has waited a hold before the gap, as after a
+burst of at least ``D`` valid words, the last word of the burst lies in
+column ``k`` after ``6 + k`` idle words. At ``D = 12`` it is therefore
+lowered after gaps of up to 16 idle words, and the word before it after
+gaps of up to 15.
 
 Note that the reliability never exceeds 8. Per symbol ``abs(mA - mB)`` is at
 most 4, and the second-nearest product of a subset differs from the nearest
@@ -238,7 +256,7 @@ entry bits) by the first synthesis, as the budgets section explains.
 In a cycle in which a valid word arrives, the store takes its exchange:
 column 0 of row ``t`` takes the entry of ``t``, column ``k`` of row ``t``
 takes column ``k-1`` of row ``{t0, x*[t]}`` (with the lowering above in
-columns 1 and 2), and the tag of column 0 is set.
+the two tagged columns nearest to column 0), and the tag of column 0 is set.
 
 In a cycle in which an idle word arrives, the store holds. No column moves,
 and the path metrics, decisions and best state hold as well, so a gap in the
@@ -271,6 +289,15 @@ evenly at 1 in 20 no empty-column shift occurs. After 152 valid words and 8
 idle words (exactly 19 in 20) the store holds for 6 cycles and then shifts
 twice, so the last word before the gap is decided on 18 later steps.
 
+The tile keeps the reliabilities apart from the data, in a store of ``D``
+columns of its own that moves only with the exchanges, so an empty-column
+shift leaves it in place. A word's reliabilities therefore sit at its rank,
+the number of tagged columns in front of it, and the two words that an
+exchange lowers are always in columns 1 and 2 of that store, whatever empty
+columns lie between them. The oldest tagged column has every other tagged
+column in front of it, so the output select reads its reliabilities at the
+number of tagged columns less one, which a register counts.
+
 Erasures
 ~~~~~~~~
 
@@ -290,9 +317,10 @@ The front of a tile (stages 1 to 5) advances only on valid words. The valid
 bits run in a free-running shift register beside it, which only the reset
 clears. The data registers of stage ``k`` sit behind a clock gate whose enable
 is the valid bit of the word arriving at stage ``k``, or'ed with the reset
-where those registers have one. The survivor store's entries sit behind one
-clock gate per column, all enabled when the store advances, so no gate drives
-more than a column's 176 flip-flops. The output stages run every cycle.
+where those registers have one. The survivor store's data sit behind one
+clock gate per column, enabled when the store advances, and its reliabilities
+behind one more per column, enabled by valid words, so no gate drives more
+than a column's 112 data flip-flops. The output stages run every cycle.
 
 =====  ==================  =================================================
 stage  unit                work
@@ -308,7 +336,8 @@ stage  unit                work
 6      survivor store      column 0 with margin, reliabilities and entries;
                            best state with the exchange
 7..13  survivor store      columns 1 to 7
-14     output select       column D-1 of the best state's row, tag and zeroing
+14     output select       column D-1 of the best state's row with its
+                           reliabilities by rank, tag and zeroing
 15     output              registers 14 data, 8 reliability bits and valid at
                            the pins
 =====  ==================  =================================================
@@ -367,6 +396,47 @@ Under the core reset the valid bits, the path metrics, the erasure counters,
 THRESHOLD and the output port registers are cleared. The other data registers
 have no reset: they are loaded under valid before they are read, and the
 output select zeroes every column whose tag is clear.
+
+The testbench holds every reset for exactly its minimum length (16 clk cycles
+for ``rst_n``, 4 reg_clk cycles for ``reg_rst_n``). In a run with a random
+start every register begins with a random value. ``test=core_reset`` and
+``test=reg_reset`` apply their own reset first and alone, while the other
+domain has not been reset yet, and the other reset after it. The table gives
+the bench run for each reset case, with ``e0`` and ``f0`` as in the interface
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - case
+     - bench run
+   * - rst_n alone in mid-traffic
+     - ``test=core_reset``
+   * - reg_rst_n alone in mid-traffic
+     - ``test=reg_reset``
+   * - input words from ``e0 + 1``, and a register request raised as rst_n
+       rises or one reg_clk cycle later
+     - ``test=core_reset``
+   * - a register request raised as reg_rst_n rises or in the reg_clk cycle
+       after ``f0``
+     - ``test=reg_reset``
+   * - rst_n alone at minimum length, from a random start
+     - ``test=core_reset``
+   * - reg_rst_n alone at minimum length, from a random start
+     - ``test=reg_reset``
+   * - both together at minimum length, from a random start
+     - ``test=both_resets``
+   * - rst_n in each clk cycle of a read and of a write
+     - ``test=core_reset_csr``
+   * - reg_rst_n in each reg_clk cycle of a read, and during a request that
+       the host holds through it
+     - ``test=reg_reset``
+   * - reg_rst_n in each clk cycle of a write, with the host's outputs
+       cleared unevenly
+     - ``test=reg_reset_write``
+   * - both together in each clk cycle of a write and of a read
+     - ``test=both_resets``
 
 Physical plan
 -------------
@@ -484,13 +554,11 @@ Budgets
 =================  ========  ================================================
 item               estimate  basis
 =================  ========  ================================================
-tile cells         22,000    survivor store and its five-input selects about
-                             7,000, add-compare-select about 2,500, branch
-                             metrics and look-ahead about 3,000, the rest
-                             pipeline, clock gates and buffers
+tile cells         19,650    the tile's synthesis at 24 steps, the largest
+                             accepted depth, which gives 19,648 cells
 top cells          12,000    about 3,500 flip-flops, 16 counters, the read
                              multiplexer, repeaters on about 1,500 long wires
-whole block        364,000   16 tiles and the top
+whole block        326,400   16 tiles and the top
 ACS loop at SS     800 ps    1,000 ps less 30 ps uncertainty, scan flip-flop
                              overhead, 5% OCV and local skew
 SLVT               25%       at most, at each level; LVT is the first choice
@@ -501,8 +569,18 @@ nearest 22,000 cells a tile. A deeper store is more decoding depth, not
 padding. The first synthesis gave 15,087 cells at 16 steps, 16,900 at 20,
 17,992 at 22 and 18,672 at 24, so the store is 24 steps deep. Holding the
 store on idle words (hold counts and one clock gate per column) and the
-reliability lowering later brought the tile to 19,657 cells. The tile stays
-about 10% under its estimate because the compare differences are kept as
-4-bit clipped values, the adders map to majority cells, and the five-input
-selects map to about 3.5 cells a bit instead of 5. Nothing was added to reach
-the estimate.
+reliability lowering later brought the tile to 19,657 cells.
+
+The plan estimated 22,000 cells a tile: the survivor store and its
+five-input selects about 7,000, add-compare-select about 2,500, branch
+metrics and look-ahead about 3,000, and the rest pipeline, clock gates and
+buffers. At the largest accepted depth the tile stays about 11% under it,
+because the compare differences are kept as 4-bit clipped values, the adders
+map to majority cells, and the five-input selects map to about 3.5 cells a
+bit instead of 5. The estimate is therefore corrected to the tile's
+synthesis after the lowering by rank (R14 in the design review), which gives
+19,648 cells. That change adds the reliability store's clock gates, the
+count of tagged columns and the read at the oldest word's rank. It saves
+about as much by selecting the winner's three compare differences before
+taking their minimum, in place of taking all four candidates' margins first.
+Nothing was added to reach the estimate.

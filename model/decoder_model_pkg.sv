@@ -257,6 +257,7 @@ package decoder_model_pkg;
       int entry_reliability[STATES * 2];
       int old_data[];
       int old_reliability[];
+      int lowered;
 
       first = step_metrics(first_symbols);
       second = step_metrics(second_symbols);
@@ -320,12 +321,16 @@ package decoder_model_pkg;
       end
       shift_tags(1);
 
-      // The margin also judges the two words before, whatever their tags
-      for (int column = 1; column <= 2 && column < columns; column++)
+      // The margin also judges the two valid words before, wherever empty columns have put them
+      lowered = 0;
+      for (int column = 1; column < columns && lowered < 2; column++) begin
+        if (!store_tag[column]) continue;
+        lowered++;
         for (int state = 0; state < STATES; state++)
           for (int step = 0; step < 2; step++)
             store_reliability[slot(column, state, step)] = smallest(store_reliability[slot(column, state, step)],
                                                                      margin[state]);
+      end
 
       // Metrics and best state of this word
       path_metric = next_metric;

@@ -16,11 +16,11 @@ package decoder_pkg;
   // Subset record: {product margin, point bits of symbols 3..0, product index}
   localparam int POINT_BITS = GAP_BITS + 4 + 2;
 
-  // Holds that a tagged survivor column can wait, and the columns that an
-  // exchange lowers to the new margin
+  // Holds that a tagged survivor column can wait, and the ranks of the
+  // reliability store that an exchange lowers to the new margin
   localparam int MAX_HOLDS = 6;
   localparam int HOLD_BITS = 3;
-  localparam int LOWERED_COLUMNS = 2;
+  localparam int LOWERED_RANKS = 2;
 
   // Pairs of four candidates, in the order (0,1) (0,2) (0,3) (1,2) (1,3) (2,3)
   function automatic logic [1:0] pair_first(input int pair);

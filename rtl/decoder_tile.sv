@@ -163,10 +163,9 @@ module decoder_tile #(
   end
 
   // Stages 6 to 5 + COLUMNS: survivor store
-  logic                       store_advance;
-  logic [7:0][ENTRY_BITS-1:0] oldest_column;
-  logic                       oldest_valid;
-  logic [2:0]                 best_state;
+  logic                  store_advance;
+  logic [ENTRY_BITS-1:0] oldest_entry;
+  logic                  oldest_valid;
 
   survivor_store #(
     .COLUMNS(COLUMNS)
@@ -181,9 +180,8 @@ module decoder_tile #(
     .first_points(decision_first_points),
     .second_points(decision_second_points),
     .advance(store_advance),
-    .oldest_column(oldest_column),
-    .oldest_valid(oldest_valid),
-    .best_state(best_state)
+    .oldest_entry(oldest_entry),
+    .oldest_valid(oldest_valid)
   );
 
   // Last two stages: output select and output register
@@ -191,9 +189,8 @@ module decoder_tile #(
     .clk(clk),
     .reset(reset),
     .advance(store_advance),
-    .oldest_column(oldest_column),
+    .oldest_entry(oldest_entry),
     .oldest_valid(oldest_valid),
-    .best_state(best_state),
     .out_valid(out_valid),
     .out_data(out_data),
     .out_reliability(out_reliability)

@@ -1,4 +1,4 @@
-// Oldest survivor column of the best state as the store advances, then the
+// Oldest survivor entry of the best state as the store advances, then the
 // tile's output register. A hold cycle gives an idle word.
 module output_select
   import decoder_pkg::*;
@@ -6,9 +6,8 @@ module output_select
   input  logic                                  clk,
   input  logic                                  reset,
   input  logic                                  advance,
-  input  logic [7:0][ENTRY_BITS-1:0]            oldest_column,
+  input  logic [ENTRY_BITS-1:0]                 oldest_entry,
   input  logic                                  oldest_valid,
-  input  logic [2:0]                            best_state,
   output logic                                  out_valid,
   output logic [2*STEP_DATA_BITS-1:0]           out_data,
   output logic [2*GAP_BITS-1:0]                 out_reliability
@@ -18,7 +17,7 @@ module output_select
   logic                  select_valid;
   logic [ENTRY_BITS-1:0] select_entry;
 
-  // The oldest column is read as it stands before the advance.
+  // The oldest entry is read as it stands before the advance.
   assign leaving = advance & oldest_valid;
 
   // Both stages clear under reset, so data stays zero whenever valid is low,
@@ -29,7 +28,7 @@ module output_select
       select_entry <= '0;
     end else begin
       select_valid <= leaving;
-      select_entry <= leaving ? oldest_column[best_state] : '0;
+      select_entry <= leaving ? oldest_entry : '0;
     end
   end
 

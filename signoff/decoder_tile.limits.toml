@@ -21,3 +21,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: the tile's cells at 52% starting utilization (78.2 x 69.1 um)
+[[goal]]
+figure = "die_area_um2"
+max = 5500

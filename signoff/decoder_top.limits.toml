@@ -77,3 +77,8 @@ min = 121.4
 figure = "latency_at_planned_depth"
 value = "bench_latency_cycles - (bench_survivor_steps - 16) / 2"
 max = 24
+
+# Outline at RTL freeze: sixteen tiles, channels of at most 12 um and the spine (about 700 x 204 um, 3.5:1)
+[[goal]]
+figure = "die_area_um2"
+max = 146000

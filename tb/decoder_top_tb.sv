@@ -311,6 +311,8 @@ module decoder_top_tb;
 
   directed_t directed[STREAMS][$];
   roles_t word_roles[int];
+  string role_labels[STREAMS][$];
+  int role_misses[string];
   int role_threshold = 0;
   int roles_expected = 0;
   int roles_checked = 0;
@@ -328,9 +330,12 @@ module decoder_top_tb;
   int window_end = NEVER;
   int window_words = 0;
 
-  // Register hypotheses: every value of THRESHOLD or of a counter that the port history allows
+  // Register hypotheses: every value of THRESHOLD or of a counter that the port history allows. The erasure
+  // flags follow a served THRESHOLD write a few edges late, and never if a core reset clears it first, so each
+  // hypothesis also keeps the value that the flags at the ports use.
   typedef struct {
     longint value;
+    longint visible;
     bit pending;
     bit has_read;
     longint read_value;
@@ -343,6 +348,7 @@ module decoder_top_tb;
     function new(longint value);
       hypothesis_t state;
       state.value = value;
+      state.visible = value;
       state.pending = 0;
       state.has_read = 0;
       state.read_value = 0;
@@ -359,7 +365,8 @@ module decoder_top_tb;
       foreach (states[i]) begin
         int found = -1;
         foreach (merged[j])
-          if (merged[j].value == states[i].value && merged[j].pending == states[i].pending
+          if (merged[j].value == states[i].value && merged[j].visible == states[i].visible
+              && merged[j].pending == states[i].pending
               && merged[j].has_read == states[i].has_read
               && (!states[i].has_read || merged[j].read_value == states[i].read_value))
             found = j;
@@ -393,6 +400,16 @@ module decoder_top_tb;
         if (reset) state.value = 0;
         next.push_back(state);
       end
+
+      // Counters are seen as they are. THRESHOLD reaches the flags at this edge or a later one.
+      foreach (next[i])
+        if (counter || reset) begin
+          next[i].visible = next[i].value;
+        end else if (next[i].visible != next[i].value) begin
+          hypothesis_t seen = next[i];
+          seen.visible = seen.value;
+          next.push_back(seen);
+        end
       states = next;
       if (serve || states.size() > 1) merge();
     endfunction
@@ -405,11 +422,11 @@ module decoder_top_tb;
       merge();
     endfunction
 
-    // Keep what the acknowledge allows: served before it, with the data that it returned
+    // Keep what the acknowledge allows: served before it, with the data that it returned, and seen at the ports
     function bit resolve(bit write, longint result, realtime ack_time);
       hypothesis_t kept[$];
       foreach (states[i])
-        if (!states[i].pending && states[i].serve_time < ack_time
+        if (!states[i].pending && states[i].serve_time < ack_time && states[i].visible == states[i].value
             && (write || (states[i].has_read && states[i].read_value == result))) begin
           hypothesis_t state = states[i];
           state.has_read = 0;
@@ -614,7 +631,7 @@ module decoder_top_tb;
 
     // Erasure flags under every THRESHOLD the port history allows
     foreach (threshold.states[i])
-      if (out_erasure === erasure_flags(out_valid, out_reliability, int'(threshold.states[i].value)))
+      if (out_erasure === erasure_flags(out_valid, out_reliability, int'(threshold.states[i].visible)))
         kept.push_back(threshold.states[i]);
     if (kept.size() == 0)
       fail($sformatf("edge %0d out_erasure %08h, THRESHOLD may be%s", index, out_erasure, threshold.describe()));
@@ -659,16 +676,25 @@ module decoder_top_tb;
     if (!word_roles.exists(serial)) return;
     for (int stream = 0; stream < STREAMS; stream++) begin
       int role = int'(word_roles[serial][stream]);
+      string label = "";
       if (role == ROLE_NONE) continue;
+      if (role_labels[stream].size() > 0) label = role_labels[stream].pop_front();
+      if (!role_misses.exists(label)) role_misses[label] = 0;
       for (int half = 0; half < 2; half++) begin
         int step = stream + STREAMS * half;
         int reliability = int'(out_reliability[4 * step +: 4]);
-        if (role == ROLE_ERASED && (reliability != 0 || out_erasure[step] !== 1'b1))
-          fail($sformatf("word %0d step %0d reliability %0d erasure %0b, expected 0 and erased", serial, step,
-                         reliability, out_erasure[step]));
-        if (role == ROLE_KEPT && (reliability < role_threshold || out_erasure[step] !== 1'b0))
-          fail($sformatf("word %0d step %0d reliability %0d erasure %0b, expected %0d or more and kept", serial,
-                         step, reliability, out_erasure[step], role_threshold));
+        bit miss = 0;
+        if (role == ROLE_ERASED && (reliability != 0 || out_erasure[step] !== 1'b1)) begin
+          fail($sformatf("word %0d step %0d (%s) reliability %0d erasure %0b, expected 0 and erased", serial,
+                         step, label, reliability, out_erasure[step]));
+          miss = 1;
+        end
+        if (role == ROLE_KEPT && (reliability < role_threshold || out_erasure[step] !== 1'b0)) begin
+          fail($sformatf("word %0d step %0d (%s) reliability %0d erasure %0b, expected %0d or more and kept",
+                         serial, step, label, reliability, out_erasure[step], role_threshold));
+          miss = 1;
+        end
+        role_misses[label] += miss;
       end
       roles_checked++;
     end
@@ -892,14 +918,13 @@ module decoder_top_tb;
                             output bit [31:0] rdata, output bit completed);
     @(negedge reg_clk);
     while (csr_ack !== 1'b0 || host_state != HOST_IDLE) @(negedge reg_clk);
+    csr_transfer(write, address, data, hold, rdata, completed);
+  endtask
 
-    csr_write = write;
-    csr_addr = 8'(address);
-    csr_wdata = write ? data : random64();
-    csr_req = 1;
+  // A request that csr_req has held high since before it was sampled, as the core side may serve it
+  function automatic void open_request(input bit write, input int address, input bit [31:0] data);
     host_aborted = 0;
     host_state = HOST_WAIT_ACK;
-
     request_write = write;
     request_address = address;
     request_data = data;
@@ -911,7 +936,20 @@ module decoder_top_tb;
     if (target_states() != null) target_states().open();
     request_live = 1;
     host_find_sample_edge();
+  endfunction
 
+  // Raises csr_req at once, between reg_clk edges, and completes the handshake
+  task automatic csr_transfer(input bit write, input int address, input bit [31:0] data, input int hold,
+                              output bit [31:0] rdata, output bit completed);
+    csr_write = write;
+    csr_addr = 8'(address);
+    csr_wdata = write ? data : random64();
+    csr_req = 1;
+    open_request(write, address, data);
+    csr_complete(hold, rdata, completed);
+  endtask
+
+  task automatic csr_complete(input int hold, output bit [31:0] rdata, output bit completed);
     while (host_state == HOST_WAIT_ACK && !host_aborted) begin
       @(negedge reg_clk);
       host_find_sample_edge();
@@ -1026,10 +1064,25 @@ module decoder_top_tb;
       fail($sformatf("model parallel distance %0d, expected 8", code.parallel_distance()));
     if (code.free_distance() != 8) fail($sformatf("model free distance %0d, expected 8", code.free_distance()));
 
-    fork
-      core_reset(CORE_RESET_CYCLES);
-      reg_reset(REG_RESET_CYCLES);
-    join
+    // Resets at their minimum lengths from the start state. test=core_reset and test=reg_reset apply them one
+    // at a time, their own first, so that each acts alone on logic that no reset has cleared yet.
+    case (test_name)
+      "core_reset": begin
+        core_reset(CORE_RESET_CYCLES);
+        wait_cycles(8);
+        reg_reset(REG_RESET_CYCLES);
+      end
+      "reg_reset": begin
+        reg_reset(REG_RESET_CYCLES);
+        wait_cycles(8);
+        core_reset(CORE_RESET_CYCLES);
+      end
+      default:
+        fork
+          core_reset(CORE_RESET_CYCLES);
+          reg_reset(REG_RESET_CYCLES);
+        join
+    endcase
     wait_reg_ready();
     csr_read(ADDRESS_ID, id);
     survivor_steps = id[7:0];
@@ -1081,9 +1134,28 @@ module decoder_top_tb;
     noise_sigma_tenths = 50;
     wait_cycles(400);
     csr_read(ADDRESS_ERASURES + 4 * 7, value);
+
+    // THRESHOLD 9 erases every valid step, so every counter gains 2 at every edge, and each served read or
+    // write of a counter meets an increment at its own edge
+    for (int stream = 1; stream < STREAMS; stream += 5) begin
+      csr_store(ADDRESS_ERASURES + 4 * stream, 32'h0100_0000 * stream);
+      csr_read(ADDRESS_ERASURES + 4 * stream, value);
+      csr_read(ADDRESS_ERASURES + 4 * stream, value);
+    end
+    csr_store(ADDRESS_ERASURES + 4 * 4, 32'hFFFF_FFFE);
+    csr_read(ADDRESS_ERASURES + 4 * 4, value);
+    if (value != 32'hFFFF_FFFF) fail($sformatf("ERASURES(4) read %08h after loading FFFFFFFE", value));
+
+    // THRESHOLD 0 flags nothing and 9 every step, so each output word shows which value it was flagged with
+    for (int round = 0; round < 4; round++) begin
+      csr_store(ADDRESS_THRESHOLD, (round % 2) ? 9 : 0);
+      wait_cycles(3 + round);
+    end
+
     noise_mode = NOISE_LOW;
     wait_cycles(200);
     drain();
+    for (int stream = 0; stream < STREAMS; stream++) csr_read(ADDRESS_ERASURES + 4 * stream, value);
   endtask
 
   task automatic run_idle();
@@ -1237,16 +1309,33 @@ module decoder_top_tb;
     valid_mode = VALID_ALL;
     noise_mode = NOISE_GAUSSIAN;
     noise_sigma_tenths = 45;
+    // Each round starts at another phase of reg_clk. A THRESHOLD write is raised as rst_n rises, or at the
+    // next falling reg_clk edge, and must wait until e0 + 5.
     for (int round = 0; round < 6; round++) begin
+      bit completed;
       wait_cycles(30 + 7 * round);
-      core_reset(CORE_RESET_CYCLES);
-      // Words at e0 + 1 onwards; e0 + 4 must be refused and e0 + 5 taken
-      if (round % 2) begin
-        valid_script = '{0, 0, 0, 1, 1, 0, 1};
-        valid_mode = VALID_PERIODIC;
-      end
+      fork
+        begin
+          core_reset(CORE_RESET_CYCLES);
+          // Words at e0 + 1 onwards; e0 + 4 must be refused and e0 + 5 taken
+          if (round % 2) begin
+            valid_script = '{0, 0, 0, 1, 1, 0, 1};
+            valid_mode = VALID_PERIODIC;
+          end
+        end
+        begin
+          @(posedge rst_n);
+          if (round >= 3) @(negedge reg_clk);
+          csr_transfer(1, ADDRESS_THRESHOLD, 32'(1 + round), 0, value, completed);
+          if (!completed)
+            fail($sformatf("THRESHOLD write raised after a core reset in round %0d not completed", round));
+        end
+      join
       wait_cycles(latency + 10);
       csr_read(ADDRESS_THRESHOLD, value);
+      if (value != 1 + round)
+        fail($sformatf("THRESHOLD read %0d after a write raised as the core reset ended, expected %0d", value,
+                       1 + round));
       csr_read(ADDRESS_ERASURES + 4 * round, value);
       csr_store(ADDRESS_THRESHOLD, 12);
       valid_mode = VALID_ALL;
@@ -1316,12 +1405,61 @@ module decoder_top_tb;
       csr_read(ADDRESS_ERASURES + 4 * (offset % STREAMS), value);
       wait_cycles(5);
     end
+
+    // Requests raised as reg_rst_n rises, or at the falling reg_clk edge after f0, at five phases of reg_clk.
+    // Either is sampled first at f0 + 2.
+    for (int round = 0; round < 10; round++) begin
+      int kind = round % 3;
+      int address = (kind == 1) ? ADDRESS_THRESHOLD : ADDRESS_ERASURES + 4 * ((5 * round) % STREAMS);
+      wait_cycles(1 + round % 5);
+      fork
+        reg_reset(REG_RESET_CYCLES);
+        begin
+          int first_high;
+          @(posedge reg_rst_n);
+          first_high = reg_edge_count + 1;
+          if (round >= 5)
+            do @(negedge reg_clk); while (reg_edge_count < first_high);
+          csr_transfer(kind != 0, address, (kind == 1) ? 32'(8 + round % 5) : 32'h0000_1000 * round, 0, value,
+                       completed);
+          if (!completed) fail($sformatf("request raised after a register port reset in round %0d not completed",
+                                         round));
+        end
+      join
+      wait_cycles(5);
+    end
+    csr_read(ADDRESS_THRESHOLD, value);
+
+    // A host outside reg_rst_n holds its request through the reset. The port takes it again at f0 + 2 as a new
+    // request, so it can be served twice, and it is acknowledged once.
+    for (int round = 0; round < 6; round++) begin
+      bit write = round % 2;
+      int address = ADDRESS_ERASURES + 4 * (write ? 2 : 8);
+      bit [31:0] data = 32'h0000_0100 * round;
+      @(negedge reg_clk);
+      while (csr_ack !== 1'b0 || host_state != HOST_IDLE) @(negedge reg_clk);
+      csr_write = write;
+      csr_addr = 8'(address);
+      csr_wdata = data;
+      csr_req = 1;
+      open_request(write, address, data);
+      repeat (4 * (round / 2)) @(negedge clk);
+      reg_reset(REG_RESET_CYCLES);
+      while (request_live) @(negedge clk);
+      open_request(write, address, data);
+      csr_complete(0, value, completed);
+      if (!completed)
+        fail($sformatf("request held through a register port reset in round %0d not completed", round));
+    end
     drain();
     for (int stream = 0; stream < STREAMS; stream += 3) csr_read(ADDRESS_ERASURES + 4 * stream, value);
+    csr_read(ADDRESS_ERASURES + 4 * 2, value);
+    csr_read(ADDRESS_ERASURES + 4 * 8, value);
   endtask
 
   // Length of one read in clk cycles, with the given hold
   int transfer_cycles = 0;
+  string transfer_names[2] = '{"read", "write"};
 
   task automatic measure_transfer(int hold);
     bit [31:0] value;
@@ -1340,21 +1478,26 @@ module decoder_top_tb;
     noise_mode = NOISE_GAUSSIAN;
     noise_sigma_tenths = 50;
     measure_transfer(3);
-    $display("core reset at each of %0d clk cycles of a read", transfer_cycles);
-    for (int offset = 0; offset < transfer_cycles; offset++) begin
-      csr_store(ADDRESS_THRESHOLD, 15);
-      wait_cycles(8);
-      fork
-        csr_access(0, (offset % 3 == 2) ? ADDRESS_THRESHOLD : ADDRESS_ERASURES + 4 * (offset % STREAMS), '0, 3,
-                   value, completed);
-        begin
-          while (host_state != HOST_WAIT_ACK) @(negedge clk);
-          wait_cycles(offset);
-          core_reset(CORE_RESET_CYCLES);
-        end
-      join
-      if (!completed) fail($sformatf("read with a core reset at offset %0d was not completed", offset));
-      wait_core_ready();
+    for (int write = 0; write < 2; write++) begin
+      string kind = transfer_names[write];
+      $display("core reset at each of %0d clk cycles of a %s", transfer_cycles, kind);
+      for (int offset = 0; offset < transfer_cycles; offset++) begin
+        int address = (offset % 3 == 2) ? ADDRESS_THRESHOLD : ADDRESS_ERASURES + 4 * (offset % STREAMS);
+        csr_store(ADDRESS_THRESHOLD, 15);
+        wait_cycles(8);
+        fork
+          csr_access(write, address, (offset % 3 == 2) ? 32'h7 : 32'h0002_0000 + offset, 3, value, completed);
+          begin
+            while (host_state != HOST_WAIT_ACK) @(negedge clk);
+            wait_cycles(offset);
+            core_reset(CORE_RESET_CYCLES);
+          end
+        join
+        if (!completed) fail($sformatf("%s with a core reset at offset %0d was not completed", kind, offset));
+        wait_core_ready();
+        // A write served before the reset took hold was cleared by it
+        if (write) csr_read(address, value);
+      end
     end
     wait_cycles(latency);
     for (int stream = 0; stream < STREAMS; stream += 5) csr_read(ADDRESS_ERASURES + 4 * stream, value);
@@ -1368,22 +1511,25 @@ module decoder_top_tb;
     noise_mode = NOISE_GAUSSIAN;
     noise_sigma_tenths = 50;
     measure_transfer(0);
-    $display("both resets at each of %0d clk cycles of a write", transfer_cycles);
-    for (int offset = 0; offset < transfer_cycles; offset++) begin
-      bit threshold = offset % 2;
-      int address = threshold ? ADDRESS_THRESHOLD : ADDRESS_ERASURES + 4 * (offset % STREAMS);
-      fork
-        csr_access(1, address, threshold ? 32'h9 : 32'h0001_0000 + offset, 0, value, completed);
-        begin
-          while (host_state != HOST_WAIT_ACK) @(negedge clk);
-          wait_cycles(offset);
-          both_resets();
-        end
-      join
-      wait_reg_ready();
-      csr_read(address, value);
-      wait_core_ready();
-      wait_cycles(3);
+    for (int write = 1; write >= 0; write--) begin
+      $display("both resets at each of %0d clk cycles of a %s", transfer_cycles, transfer_names[write]);
+      for (int offset = 0; offset < transfer_cycles; offset++) begin
+        bit threshold = offset % 2;
+        int address = threshold ? ADDRESS_THRESHOLD : ADDRESS_ERASURES + 4 * (offset % STREAMS);
+        if (!write) csr_store(ADDRESS_THRESHOLD, 9);
+        fork
+          csr_access(write, address, threshold ? 32'h9 : 32'h0001_0000 + offset, 0, value, completed);
+          begin
+            while (host_state != HOST_WAIT_ACK) @(negedge clk);
+            wait_cycles(offset);
+            both_resets();
+          end
+        join
+        wait_reg_ready();
+        csr_read(address, value);
+        wait_core_ready();
+        wait_cycles(3);
+      end
     end
     csr_store(ADDRESS_THRESHOLD, 10);
     wait_cycles(latency + 40);
@@ -1394,8 +1540,8 @@ module decoder_top_tb;
   // Two paths that differ only in one coded bit, of the first step of word A or of the second step of the word
   // P before it, meet after the next valid word B and tie. Next to the all-zero path the other path's nearest
   // label patterns put the symbols marked below in subset B. Those symbols sit at -16, halfway between -24 and
-  // -8, so both paths cost 10 and the exchange of B lowers columns 1 and 2 (A and P) to 0. Without the lowering
-  // A and P keep 4 or more, which THRESHOLD 4 does not erase.
+  // -8, so both paths cost 10 and the exchange of B lowers the two most recent tagged columns (A and P) to 0.
+  // Without the lowering A and P keep 4 or more, which THRESHOLD 4 does not erase.
   localparam int LEAD_IN = 14;
   localparam int FLIP_FIRST_OF_A = 0;
   localparam int FLIP_SECOND_OF_P = 1;
@@ -1406,7 +1552,18 @@ module decoder_top_tb;
     '{'{4'b0000, 4'b1000}, '{4'b1010, 4'b0010}, '{4'b1000, 4'b0000}}
   };
 
+  // B's exchange lowers the word that lies the given number of valid words before B when it is one of the two
+  // most recent tagged columns of the new row. The lead-in leaves no hold counted before the gap, so every idle
+  // word after the sixth is an empty-column shift. After B's exchange A lies in column idle - 6 + 1 and P one
+  // further, and a word that would lie past column D - 1 has left unlowered.
+  function automatic int tie_role(int words_before, int idle_between);
+    int shifts = (idle_between > HOLD_LIMIT) ? idle_between - HOLD_LIMIT : 0;
+    if (words_before > 2) return ROLE_KEPT;
+    return (shifts + words_before <= survivor_steps / 2 - 1) ? ROLE_ERASED : ROLE_KEPT;
+  endfunction
+
   task automatic schedule_tie(int stream, int flipped, int idle_between);
+    string names[5] = '{"word before P", "P", "A", "B", "word after B"};
     directed_t entry;
     entry.first_halfway = '0;
     entry.second_halfway = '0;
@@ -1418,8 +1575,7 @@ module decoder_top_tb;
     for (int word = 0; word < 3; word++) begin
       entry.first_halfway = HALFWAY[flipped][word][0];
       entry.second_halfway = HALFWAY[flipped][word][1];
-      // P lies in column 3 when B arrives after an empty-column shift
-      entry.role = (word == 0 && idle_between > HOLD_LIMIT) ? ROLE_KEPT : ROLE_ERASED;
+      entry.role = tie_role(2 - word, idle_between);
       directed[stream].push_back(entry);
     end
 
@@ -1430,10 +1586,14 @@ module decoder_top_tb;
     entry.role = ROLE_NONE;
     repeat (4) directed[stream].push_back(entry);
     roles_expected += 5;
+
+    foreach (names[word])
+      role_labels[stream].push_back($sformatf("%s, %s flipped, %0d idle words before B", names[word],
+                                              flipped == FLIP_FIRST_OF_A ? "A" : "P", idle_between));
   endtask
 
   task automatic run_reliability();
-    int idle_between[3] = '{0, 1, HOLD_LIMIT + 1};
+    int idle_between[8] = '{0, 1, HOLD_LIMIT + 1, HOLD_LIMIT + 2, HOLD_LIMIT + 3, 12, 16, 17};
     bit [31:0] value;
 
     role_threshold = 4;
@@ -1442,10 +1602,11 @@ module decoder_top_tb;
     noise_mode = NOISE_LOW;
     wait_cycles(30);
 
-    // Each round on streams of its own, the idle words between A and B
-    for (int round = 0; round < 6; round++) begin
+    // Each round on streams of its own, the idle words between A and B. At 16 idle words P leaves as B arrives,
+    // and at 17 so does A.
+    for (int round = 0; round < 2 * $size(idle_between); round++) begin
       int idle = idle_between[round / 2];
-      for (int stream = round; stream < STREAMS; stream += 6) schedule_tie(stream, round % 2, idle);
+      for (int stream = round % 6; stream < STREAMS; stream += 6) schedule_tie(stream, round % 2, idle);
       repeat (LEAD_IN + 2) valid_script.push_back(1);
       repeat (idle) valid_script.push_back(0);
       wait_cycles(LEAD_IN + 2 + idle + 10 + latency_limit);
@@ -1456,6 +1617,8 @@ module decoder_top_tb;
     if (roles_checked != roles_expected)
       fail($sformatf("%0d of %0d directed words checked", roles_checked, roles_expected));
     $display("directed words around a tie checked: %0d", roles_checked);
+    foreach (role_misses[label])
+      if (role_misses[label] != 0) $display("tie case missed: %s, %0d steps", label, role_misses[label]);
   endtask
 
   task automatic run_gap();
