@@ -13,6 +13,8 @@ OPENROAD ?= openroad
 KLAYOUT ?= klayout
 export LEVEL THREADS DESIGN_JSON OUT
 
+SIGNOFF_OUT := build/signoff
+
 # Flow inputs
 RTL := $(shell jq -r '.files[]' $(DESIGN_JSON))
 SDC := constraints/$(LEVEL).sdc
@@ -28,7 +30,7 @@ tile_views := $(TILE_VIEWS)/decoder_tile.lef $(foreach corner,SS FF,$(TILE_VIEWS
 level_views := $(if $(filter decoder_top,$(LEVEL)),$(tile_views))
 level_files = $(wildcard flow/$(LEVEL)/*.tcl)
 
-.PHONY: synth floorplan pdn place cts grt route finish gds views images ci-place check-floorplan clean-level signoff
+.PHONY: synth floorplan pdn place cts grt route eco finish gds views images ci-place check-floorplan clean-level signoff grid-drc
 
 synth: $(OUT)/1_synth.v
 floorplan: $(OUT)/2_floorplan.odb
@@ -37,6 +39,7 @@ place: $(OUT)/4_place.odb
 cts: $(OUT)/5_cts.odb
 grt: $(OUT)/6_grt.odb
 route: $(OUT)/7_route.odb
+eco: $(OUT)/8_eco.odb
 finish: $(OUT)/final.odb
 gds: $(OUT)/final.gds
 views: $(OUT)/$(LEVEL).lef $(foreach corner,SS TT FF,$(OUT)/$(LEVEL)_$(corner).lib)
@@ -50,7 +53,7 @@ $(OUT)/1_synth.v: $(RTL) $(DESIGN_JSON) $(call stage_script,synth) $(SETTINGS)
 $(OUT)/2_floorplan.odb: $(OUT)/1_synth.v $(call stage_script,floorplan) flow/scripts/scan.tcl $(SDC) $(SETTINGS) $(level_files) $(level_views)
 	$(call openroad,floorplan)
 
-$(OUT)/3_pdn.odb: $(OUT)/2_floorplan.odb flow/scripts/pdn.tcl $(SETTINGS) $(call hooks,grid)
+$(OUT)/3_pdn.odb: $(OUT)/2_floorplan.odb flow/scripts/pdn.tcl $(SETTINGS) $(call hooks,grid grid_ir finish)
 	$(call openroad,pdn)
 
 $(OUT)/4_place.odb $(OUT)/4_place.def &: $(OUT)/3_pdn.odb $(call stage_script,place) flow/scripts/scan.tcl $(SDC) $(SETTINGS) $(level_files)
@@ -65,7 +68,13 @@ $(OUT)/6_grt.odb: $(OUT)/5_cts.odb flow/scripts/grt.tcl $(SDC) $(SETTINGS) $(cal
 $(OUT)/7_route.odb: $(OUT)/6_grt.odb flow/scripts/route.tcl $(SETTINGS) $(call hooks,route)
 	$(call openroad,route)
 
-$(OUT)/final.odb $(OUT)/final.def $(OUT)/final.v $(OUT)/final.spef &: $(OUT)/7_route.odb flow/scripts/finish.tcl $(SDC) $(SETTINGS) $(call hooks,finish session report)
+$(OUT)/7_route.spef: $(OUT)/7_route.odb flow/scripts/extract.tcl $(SETTINGS)
+	$(call openroad,extract)
+
+$(OUT)/8_eco.odb: $(OUT)/7_route.odb $(OUT)/7_route.spef flow/scripts/eco.tcl $(SDC) $(SETTINGS) $(call hooks,session report)
+	$(call openroad,eco)
+
+$(OUT)/final.odb $(OUT)/final.def $(OUT)/final.v $(OUT)/final.spef &: $(OUT)/8_eco.odb flow/scripts/finish.tcl $(SDC) $(SETTINGS) $(call hooks,finish session report)
 	$(call openroad,finish)
 
 $(OUT)/final.gds: $(OUT)/final.def flow/scripts/gds.py $(if $(level_views),$(TILE_VIEWS)/final.gds)
@@ -73,6 +82,24 @@ $(OUT)/final.gds: $(OUT)/final.def flow/scripts/gds.py $(if $(level_views),$(TIL
 	  -rd macros="$(if $(level_views),$(TILE_VIEWS)/final.gds)" \
 	  -rd macro_lefs="$(if $(level_views),$(TILE_VIEWS)/decoder_tile.lef)" \
 	  -r flow/scripts/gds.py 2>&1 | tee $(OUT)/gds.log
+
+# The power grid alone, streamed from the grid stage with the tiles' GDS
+# and judged by sign-off's DRC before anything is placed. The netlist's
+# cells, not yet placed, are left out of that database.
+GRID_OUT = $(OUT)/grid_only
+grid_only = read_db $(OUT)/3_pdn.odb; \
+  foreach inst [[ord::get_db_block] getInsts] { if {![$$inst isPlaced]} { odb::dbInst_destroy $$inst } }; \
+  write_db $(GRID_OUT)/final.odb; write_def $(GRID_OUT)/final.def
+
+grid-drc: $(OUT)/3_pdn.odb flow/scripts/gds.py
+	mkdir -p $(GRID_OUT)
+	$(OPENROAD) -exit -no_init <(echo '$(grid_only)')
+	$(KLAYOUT) -zz -rd out=$(GRID_OUT) -rd flow_home=$(FLOW_HOME) -rd level=$(LEVEL) \
+	  -rd macros="$(if $(level_views),$(TILE_VIEWS)/final.gds)" \
+	  -rd macro_lefs="$(if $(level_views),$(TILE_VIEWS)/decoder_tile.lef)" \
+	  -r flow/scripts/gds.py 2>&1 | tee $(GRID_OUT)/gds.log
+	signoff run signoff/$(LEVEL).toml -D build=$(OUT) -D layout=$(GRID_OUT) --only drc -j $(THREADS) \
+	  --out $(SIGNOFF_OUT)/$(LEVEL)_grid
 
 # Views for the top, each corner in a session of its own
 $(OUT)/$(LEVEL).lef: $(OUT)/final.odb flow/scripts/abstract.tcl $(SETTINGS)
@@ -105,7 +132,6 @@ clean-level:
 # Every level from RTL to GDS, its sign-off run and the project's own checks.
 # Each step runs even when an earlier one fails, so one run lists every miss.
 SIGNOFF_JOBS ?= 8
-SIGNOFF_OUT := build/signoff
 
 signoff:
 	failed=""; \
@@ -118,4 +144,4 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
-include ci.mk checks.mk flat.mk
+include ci.mk checks.mk flat.mk views.mk

@@ -26,13 +26,16 @@ if {$mode eq "func" && ![info exists ::flow_free_scan_enable]} {
 }
 
 # Port drivers and loads
-# The Liberty views are written without a driver on clk, because the timing
-# model would otherwise count that driver into every arc (flow_timing_model).
+# The Liberty views are written with a fixed transition on every input
+# instead of a driver (flow_timing_model), because the timing model would
+# count the driver's delay into its arcs and the top then adds its own. The
+# 60 ps is the clock-pin slew limit, a typical edge at the tile's pins.
 set inputs [get_ports {rst in_valid in_symbols[*] scan_en scan_in[*]}]
 set outputs [get_ports {out_valid out_data[*] out_reliability[*] scan_out[*]}]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $inputs
-if {![info exists ::flow_timing_model]} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+if {[info exists ::flow_timing_model]} {
+  set_input_transition 60 [concat $inputs [get_ports clk]]
+} else {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [concat $inputs [get_ports clk]]
 }
 set_load 4 $outputs
 

@@ -41,12 +41,14 @@ if {$mode eq "func" && ![info exists ::flow_free_scan_enable]} {
 }
 
 # Drivers and loads
-# The Liberty views are written without a driver on the clocks, because the
-# timing model would otherwise count that driver into every arc.
+# The Liberty views are written with a fixed transition on every input
+# instead of a driver, because the timing model would count the driver's
+# delay into its arcs and the parent then adds its own.
 set data_inputs [get_ports {in_* tx_in_* csr_req csr_write csr_addr* csr_wdata* scan_en scan_in* rst_n reg_rst_n}]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
-if {![info exists ::flow_timing_model]} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk reg_clk}]
+if {[info exists ::flow_timing_model]} {
+  set_input_transition 60 [concat $data_inputs [get_ports {clk reg_clk}]]
+} else {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [concat $data_inputs [get_ports {clk reg_clk}]]
 }
 set_load 4 [all_outputs]
 

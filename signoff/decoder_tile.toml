@@ -1,10 +1,14 @@
 include = "signoff/decoder_tile.limits.toml"
 design = "designs/decoder_tile.json"
 
+# The tile's build folder
+[vars]
+build = "build/decoder_tile"
+
 [files]
-synth = "build/decoder_tile/1_synth.v"
-odb = "build/decoder_tile/final.odb"
-gds = "build/decoder_tile/final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"

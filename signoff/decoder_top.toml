@@ -2,10 +2,16 @@ include = "signoff/decoder_top.limits.toml"
 design = "design.json"
 patience = 4
 
+# The top's build folder, and the folder of its layout; make grid-drc
+# points the layout at the grid stage alone
+[vars]
+build = "build/decoder_top"
+layout = "build/decoder_top"
+
 [files]
-synth = "build/decoder_top/1_synth.v"
-odb = "build/decoder_top/final.odb"
-gds = "build/decoder_top/final.gds"
+synth = "$build/1_synth.v"
+odb = "$layout/final.odb"
+gds = "$layout/final.gds"
 
 [[macro]]
 name = "decoder_tile"

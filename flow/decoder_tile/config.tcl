@@ -26,6 +26,8 @@ set scan_chains 2
 set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
+set scan_enable_cells {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set scan_enable_loads 16
 
 # Placement
 set place_density 0.62
@@ -37,6 +39,10 @@ set hold_margin 10
 # first routed tile lost 33 ps from global route to extraction on the
 # store's select nets and missed by 11 ps.
 set setup_margin 40
+# Slew and capacitance margin of the repair at global route, in percent.
+# The routed scan enable came out 12% over the slew limit that global
+# route's estimate had met.
+set slew_margin 20
 
 # Add-compare-select path-metric registers, reported as a loop of their own
 set loop_registers {path_metric*_reg}

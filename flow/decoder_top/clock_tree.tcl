@@ -6,12 +6,10 @@
 # feeds each column's two tiles directly and one tap buffer in the spine at
 # the column's centre, which drives every clk register of the top that lies
 # nearest to it through a tree of its own. The tiles hang on the trunk
-# because their own insertion delay is longer than a tap's tree. The input
-# port registers have a tap of their own on column 0's trunk branch, so
-# they are clocked ahead of the others: their hold budget at the in_* pins
-# counts from the mean clock arrival. The erasure counters have one too, so
-# they are balanced as one group and not split between two columns' trees.
-# reg_clk gets an ordinary tree at the register port.
+# because their own insertion delay is longer than a tap's tree. Every tap
+# is balanced to one target, since sign-off holds each port register within
+# 50 ps of the mean arrival. reg_clk gets an ordinary tree at the register
+# port.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -32,11 +30,8 @@ for {set column 0} {$column < $tile_columns} {incr column} {
 set spine_y [expr {($spine_top + $spine_bottom) / 2.0 / $dbu}]
 set north_y [expr {double([$die yMax]) / $dbu - 2.0}]
 
-# Sinks of clk: tiles by column, input port registers, the other registers by nearest tap
+# Sinks of clk: tiles by column, registers by nearest tap
 set clock_net [[$block findBTerm clk] getNet]
-set input_registers [registers_after [port_nets in_*] 2]
-set input_sinks {}
-set counter_sinks {}
 set taps {}
 set tiles {}
 for {set column 0} {$column < $tile_columns} {incr column} {
@@ -54,10 +49,6 @@ foreach iterm [$clock_net getITerms] {
   }
   if {[[[$iterm getInst] getMaster] isBlock]} {
     dict lappend tiles $nearest $iterm
-  } elseif {[$iterm getInst] in $input_registers} {
-    lappend input_sinks $iterm
-  } elseif {[string match counters.* [[$iterm getInst] getName]]} {
-    lappend counter_sinks $iterm
   } else {
     dict lappend taps $nearest $iterm
   }
@@ -117,21 +108,6 @@ proc move_sinks {iterms net} {
     odb::dbITerm_connect $iterm $net
   }
 }
-set input_x [expr {[tcl::mathfunc::min {*}[lmap iterm $input_sinks { lindex [$iterm getAvgXY] 1 }]] / double($dbu)}]
-set input_tap [trunk_buffer clock_tap_input $clock_tap_cell $input_x $spine_y [dict get $column_nets 0]]
-move_sinks $input_sinks $input_tap
-puts [format "clock input port tap at %.1f um: %d registers" $input_x [llength $input_sinks]]
-
-set counter_xs [lmap iterm $counter_sinks { lindex [$iterm getAvgXY] 1 }]
-set counter_x [expr {([tcl::mathfunc::min {*}$counter_xs] + [tcl::mathfunc::max {*}$counter_xs]) / 2.0 / $dbu}]
-set nearest 0
-for {set column 1} {$column < $tile_columns} {incr column} {
-  if {abs($counter_x - [lindex $column_x $column]) < abs($counter_x - [lindex $column_x $nearest])} { set nearest $column }
-}
-set counter_tap [trunk_buffer clock_tap_counters $clock_tap_cell $counter_x $spine_y [dict get $column_nets $nearest]]
-move_sinks $counter_sinks $counter_tap
-dict set tap_nets counters $counter_tap
-puts [format "clock counter tap at %.1f um on column %d: %d registers" $counter_x $nearest [llength $counter_sinks]]
 for {set column 0} {$column < $tile_columns} {incr column} {
   move_sinks [dict get $tiles $column] [dict get $column_nets $column]
   move_sinks [dict get $taps $column] [dict get $tap_nets $column]
@@ -145,10 +121,10 @@ foreach net $trunk_nets {
   $net setSigType CLOCK
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
-foreach net [concat [dict values $tap_nets] $input_tap] { $net setSigType CLOCK }
+foreach net [dict values $tap_nets] { $net setSigType CLOCK }
 
 # Trees below the taps, and at the register port
-set tree_nets [concat [lmap net [concat [dict values $tap_nets] $input_tap] { $net getName }] \
+set tree_nets [concat [lmap net [dict values $tap_nets] { $net getName }] \
   [[[$block findBTerm reg_clk] getNet] getName]]
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -sink_clustering_enable -repair_clock_nets
 
@@ -157,9 +133,7 @@ clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -sink_cluster
 # with more registers get deeper trees. Delay buffers in front of each
 # tap's tree, and in front of the tiles of the columns nearest the trunk's
 # root, bring every column's registers and tile registers to within half a
-# buffer of the latest of them, judged at SS on placement parasitics. A tap
-# may be given an offset from that target (clock_tap_offsets) as useful
-# skew.
+# buffer of the latest of them, judged at SS on placement parasitics.
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
@@ -246,8 +220,7 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
     }
   }
   foreach tap $balanced_taps latency $registers {
-    set offset [expr {[dict exists $clock_tap_offsets $tap] ? [dict get $clock_tap_offsets $tap] : 0.0}]
-    if {$latency < $target + $offset - $clock_balance_step / 2} {
+    if {$latency < $target - $clock_balance_step / 2} {
       set input [[[ord::get_db_block] findInst clock_tap_$tap] findITerm A]
       delay_loads clock_delay_$tap [$input getNet] [list $input] [location $input]
       incr inserted

@@ -19,6 +19,7 @@ set tile_columns 8
 set channel_width 10.0
 set spine_height 52.0
 set edge_margin 5.0
+set edge_margin_x 10.0
 set core_margin 1.08
 set tile_halo 1.0
 set pin_layers_spine {M4 M6}
@@ -28,9 +29,13 @@ set pin_layer_north M7
 # Placement regions, in the spine
 set region_density 0.35
 set column_band 8.0
-set register_port_band 16.0
-set transit_band 12.0
 set counter_position 0.75
+set counter_density 0.2
+set register_port_band 16.0
+# North-row channels of the transit stages, by the tile column west of each
+set transit_channel_a 4
+set transit_channel_b 2
+set transit_repeater_cell BUFx4f_ASAP7_75t_L
 
 # Power grid
 set rail_width 0.018
@@ -39,9 +44,13 @@ set strap_spacing_m6 0.096
 set strap_pitch_m6 4.32
 set strap_width_m7 0.544
 set strap_spacing_m7 0.256
+set edge_strap_inset 0.5
 set mesh_width 1.6
 set mesh_spacing 1.6
-set mesh_pitch 32.4
+set mesh_pitch 10.8
+# Power of each tile in the drop analysis at the grid stage: the tile's
+# workload power from its sign-off run
+set tile_power_mw 15.6
 
 # Scan
 set scan_enable_port scan_en
@@ -52,6 +61,9 @@ set scan_host_chain 35
 
 # Placement
 set place_density 0.55
+# Repeaters on the transit bus land over the north row's tiles, and the
+# nearest free site can be a channel 40 um away
+set detail_place_args {-max_displacement {1000 200}}
 
 # Clock tree
 set clock_trunk_cell BUFx16f_ASAP7_75t_L
@@ -60,21 +72,19 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_delay_cell BUFx2_ASAP7_75t_L
 set clock_balance_step 20.0
 set clock_balance_rounds 10
-# The erasure counters are clocked later than the rest. Their inputs, the
-# flags from the output port and the served request from the register port,
-# are the longest paths of the spine, and their only output, the read value,
-# has over 200 ps to spare.
-set clock_tap_offsets {counters 40.0}
 set hold_margin 10
+# The input ports' hold budget counts from the mean clock arrival, and 5%
+# of derate on each side of a 300 ps tree leaves every input about 40 ps
+# short at FF. Four or five BUFx2 an input made 4,100 hold buffers, so hold
+# repair may use the kit's delay cells.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 # Setup margin of the repairs after the tree and at global route
 set setup_margin 20
+# Slew and capacitance margin of the repair at global route, in percent:
+# 39 long spine nets came out over the slew limit after extraction.
+set slew_margin 20
 
 # Routing
-# Detailed routing stops after pass 3, its fourth. Uncapped, it left 10,355,
-# 9,889, 6,653 and 5,629 markers after passes 1 to 4, about ten minutes
-# each, so the first full pass takes a routed database with its markers
-# listed rather than wait for convergence.
-set route_end_iteration 3
 set signal_layers M2-M7
 # The spine is crowded only at its west end, where the input pins, the input
 # port registers and their hold buffers meet: the tile's 0.25 left 93 gcells

@@ -29,14 +29,20 @@ set strap_offset_m7 [expr {fmod($channel_centre - $pair_width / 2 - $core_left, 
 add_pdn_stripe -grid top -layer M7 -width $strap_width_m7 -spacing $strap_spacing_m7 \
   -pitch $strap_pitch_m7 -offset $strap_offset_m7
 
+# One more pair just inside each end of the core, since the pin buffers
+# there were 6 um of rail from the first strap and saw the worst drop
+set core_width [expr {double([[$block getCoreArea] dx]) / $dbu}]
+add_pdn_stripe -grid top -layer M7 -width $strap_width_m7 -spacing $strap_spacing_m7 \
+  -pitch [expr {$core_width - $pair_width - 2 * $edge_strap_inset}] -offset $edge_strap_inset -number_of_straps 2
+
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 4.0
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 4.0
 
 # Connections
 # The kit's default via arrays break cut spacing on V6 and V8, so those
-# connections get an explicit cut pitch.
+# connections get an explicit cut pitch, the rails' stacks up to M7 too.
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 

@@ -73,8 +73,9 @@ proc fence {name x0 y0 x1 y1 members} {
 }
 
 # The free side of a group's box at the region density, in whole rows or sites
-proc span {members across grid} {
-  set length [expr {[cell_area $members] / $::region_density / $across}]
+proc span {members across grid {density ""}} {
+  if {$density eq ""} { set density $::region_density }
+  set length [expr {[cell_area $members] / $density / $across}]
   expr {ceil($length / $grid) * $grid}
 }
 
@@ -126,26 +127,32 @@ fence output_port $x0 $middle_bottom $x1 $middle_top $members
 
 # Erasure counters in the east half, midway between the register port and
 # the output port, because they close a cycle with each: the served request
-# from the one and the erasure flags from the other
+# from the one and the erasure flags from the other. Their fence is filled
+# more thinly than the others, since at the common density the router
+# crowded there.
 set members [with_neighbours [named_registers counters.*]]
-set width [span $members [expr {$middle_top - $middle_bottom}] 0.216]
+set width [span $members [expr {$middle_top - $middle_bottom}] 0.216 $counter_density]
 set x [expr {$die_width * $counter_position}]
 fence erasure_counters [expr {$x - $width / 2}] $middle_bottom [expr {$x + $width / 2}] $middle_top $members
 
-# Register port at the centre, under its north-edge pins
-set members [with_neighbours [concat [named_registers registers.*] [registers_before [port_nets csr_*] 2]]]
+# Register port at the centre, under its north-edge pins, with the core's
+# reset synchronizer. Left free, that went to the rst_n pin on the north
+# edge, 80 um from the nearest clock leaf.
+set members [with_neighbours [concat [named_registers registers.*] [registers_before [port_nets csr_*] 2] \
+  [named_registers core_reset_synchronizer.*]]]
 set width [span $members $register_port_band 0.216]
 fence register_port [expr {$centre - $width / 2}] [expr {$middle_top - $register_port_band}] \
   [expr {$centre + $width / 2}] $middle_top $members
 
-# Transit stages at two thirds and one third of the width, under the bus
-# that crosses over the north row
-foreach {name fraction registers} [list \
-    transit_a 0.667 [registers_after [port_nets tx_in_*] 1] \
-    transit_b 0.333 [registers_before [port_nets tx_out_*] 1]] {
-  set members [with_neighbours $registers]
-  set width [span $members $transit_band 0.216]
-  set x [expr {$die_width * $fraction}]
-  fence $name [expr {$x - $width / 2}] [expr {$middle_top - $transit_band}] \
-    [expr {$x + $width / 2}] $middle_top $members
+# Transit stages in the north row's channels near two thirds and one third
+# of the width. The bus then runs on M6 over the north row, which the tiles
+# leave free, from the east pins through both stages to the west pins, in
+# the pins' track order, and stays out of the spine.
+foreach {name channel registers} [list \
+    transit_a $transit_channel_a [registers_after [port_nets tx_in_*] 1] \
+    transit_b $transit_channel_b [registers_before [port_nets tx_out_*] 1]] {
+  set west [[$block findInst [format $tile_instance $channel]] getBBox]
+  set east [[$block findInst [format $tile_instance [expr {$channel + 1}]]] getBBox]
+  fence $name [expr {double([$west xMax]) / $dbu + $tile_halo}] [expr {double([$west yMin]) / $dbu}] \
+    [expr {double([$east xMin]) / $dbu - $tile_halo}] [expr {double([$west yMax]) / $dbu}] [with_neighbours $registers]
 }

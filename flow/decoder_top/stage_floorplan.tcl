@@ -25,7 +25,7 @@ set tile_height [expr {double([$tile getHeight]) / $dbu}]
 
 proc snap_up {value grid} { expr {ceil($value / $grid - 1e-6) * $grid} }
 
-set margin_x [snap_up $edge_margin 0.432]
+set margin_x [snap_up $edge_margin_x 0.432]
 set margin_y [snap_up $edge_margin 0.54]
 set column_pitch [snap_up [expr {$tile_width + $channel_width}] 0.432]
 set south_y $margin_y
@@ -37,9 +37,9 @@ set die_height [snap_up [expr {$north_y + $tile_height + $margin_y}] 0.54]
 puts [format "floorplan: tile %.3f x %.3f um, channel %.3f um, spine %.3f um, die %.3f x %.3f um" \
   $tile_width $tile_height [expr {$column_pitch - $tile_width}] [expr {$spine_top - $spine_bottom}] $die_width $die_height]
 
-# The core stops at the tiles' halo on the west and east, so no row is left
-# in a strip beside a tile that no strap would cross
-set core_x [expr {$margin_x - $tile_halo}]
+# The strips at the west and east ends hold the pin buffers of the transit
+# bus and the spine, and a strap pair of the grid runs down each
+set core_x $core_margin
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_x $core_margin [expr {$die_width - $core_x}] [expr {$die_height - $core_margin}]]
@@ -65,8 +65,33 @@ foreach inst [$block getInsts] {
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $tile_halo -halo_width_y $tile_halo
 
+# The strips beside the south row's end tiles hold nothing of their own.
+# A cell there leaves only through the spine or on M6, and hold buffers
+# that spilled into them crowded the west end, so their rows and taps go.
+# A placement blockage would not do: the placer counts every blockage into
+# each fence's fixed area.
+set strip_top [expr {round(($spine_bottom + $tile_halo) * $dbu)}]
+set west_end [expr {round(($margin_x - $tile_halo) * $dbu)}]
+set east_end [expr {round(($die_width - $margin_x + $tile_halo) * $dbu)}]
+set strip_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] > $strip_top || ([$box xMax] > $west_end && [$box xMin] < $east_end)} continue
+  foreach inst [$block getInsts] {
+    set cell [$inst getBBox]
+    if {[$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax] && [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  odb::dbRow_destroy $row
+  incr strip_rows
+}
+puts "floorplan: $strip_rows rows removed beside the south row's end tiles"
+
 # Pins and placement regions
 source $level_dir/pins.tcl
 source $level_dir/regions.tcl
+source $level_dir/transit.tcl
+
 
 save_stage 2_floorplan

@@ -27,7 +27,7 @@ repair_design -buffer_gain 4.0
 repair_timing -setup
 
 # Legalization
-detailed_placement
+detailed_placement {*}$detail_place_args
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

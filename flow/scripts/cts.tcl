@@ -12,7 +12,7 @@ if {[file exists $level_dir/clock_tree.tcl]} {
 } else {
   clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_enable -repair_clock_nets
 }
-detailed_placement
+detailed_placement {*}$detail_place_args
 
 # Port delays now count from the mean clock arrival at the registers
 set ::clock_tree_built 1
@@ -23,9 +23,9 @@ report_clock_skew -hold -corner FF
 
 # Repair
 repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 run_hook cts
-detailed_placement
+detailed_placement {*}$detail_place_args
 check_placement -verbose
 estimate_parasitics -placement
 

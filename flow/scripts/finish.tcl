@@ -2,7 +2,7 @@
 source flow/scripts/settings.tcl
 
 set ::clock_tree_built 1
-load_stage $out/7_route.odb
+load_stage $out/8_eco.odb
 
 # Fill
 filler_placement $fill_cells

@@ -15,18 +15,18 @@ estimate_parasitics -global_routing
 # Electrical repair
 # Each repair is legalized and its nets rerouted incrementally, since the
 # resizer itself must not run inside an incremental routing session.
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 global_route -start_incremental
-detailed_placement
+detailed_placement {*}$detail_place_args
 global_route -end_incremental
 estimate_parasitics -global_routing
 
 # Timing repair
 repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 run_hook grt
 global_route -start_incremental
-detailed_placement
+detailed_placement {*}$detail_place_args
 global_route -end_incremental -verbose -congestion_report_file $out/reports/congestion_repair.rpt
 check_placement -verbose
 estimate_parasitics -global_routing

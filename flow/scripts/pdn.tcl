@@ -17,5 +17,6 @@ pdngen
 check_supply_pins
 check_power_grid -net VDD
 check_power_grid -net VSS
+run_hook grid_ir
 
 save_stage 3_pdn

@@ -11,6 +11,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -skip_io -density $place_density
 scan_stitch $scan_chains 2.16 $out/scan_chains.txt
 
+# Scan enable tree, ahead of the timing-driven placement and its buffering
+if {[info exists scan_enable_cells]} { scan_enable_tree $scan_enable_cells $scan_enable_loads }
+
 # Global placement
 global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
@@ -18,7 +21,7 @@ estimate_parasitics -placement
 # Electrical repair
 buffer_ports
 repair_design
-detailed_placement
+detailed_placement {*}$detail_place_args
 estimate_parasitics -placement
 
 # Setup repair
@@ -26,7 +29,7 @@ repair_timing -setup -skip_last_gasp
 run_hook place
 
 # Legalization
-detailed_placement
+detailed_placement {*}$detail_place_args
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

@@ -87,3 +87,71 @@ proc scan_stitch {chains band file} {
   }
   close $handle
 }
+
+# Scan enable tree
+#
+# Left to repair_design, the scan enable became a chain of buffers, each
+# driving the next and twenty-odd flops over boxes up to 60 um, and its
+# extracted slew broke the limit at the far end. We plan it instead: the
+# loads are split by recursive bisection into compact groups of at most
+# max_loads, each group gets a buffer at its centre, and the buffers are
+# grouped the same way until the port drives at most max_loads of them.
+# cells names the buffer of each level, leaves first.
+
+proc split_loads {loads max_loads} {
+  if {[llength $loads] <= $max_loads} { return [list $loads] }
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $max_loads] \
+    [split_loads [lrange $sorted $half end] $max_loads]
+}
+
+proc scan_enable_tree {cells max_loads} {
+  set block [ord::get_db_block]
+  set root [[$block findBTerm $::scan_enable_port] getNet]
+  set level 0
+  while 1 {
+    set loads {}
+    foreach iterm [$root getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+      lappend loads [list $iterm $x $y]
+    }
+    if {[llength $loads] <= $max_loads} break
+
+    set cell [lindex $cells [expr {min($level, [llength $cells] - 1)}]]
+    set master [[ord::get_db] findMaster $cell]
+    if {$master eq "NULL"} { error "scan: no master $cell for the scan enable tree" }
+    set groups [split_loads $loads $max_loads]
+    set index 0
+    foreach group $groups {
+      set name scan_enable_${level}_$index
+      set buffer [odb::dbInst_create $block $master $name]
+      set net [odb::dbNet_create $block ${name}_out]
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        lassign $load iterm x y
+        $iterm disconnect
+        $iterm connect $net
+        incr sum_x $x
+        incr sum_y $y
+      }
+      [$buffer findITerm A] connect $root
+      [$buffer findITerm Y] connect $net
+      set count [llength $group]
+      $buffer setLocation [expr {$sum_x / $count - [$master getWidth] / 2}] \
+        [expr {$sum_y / $count - [$master getHeight] / 2}]
+      $buffer setPlacementStatus PLACED
+      incr index
+    }
+    puts "scan: scan enable tree level $level has $index $cell buffers"
+    incr level
+  }
+}

@@ -7,6 +7,7 @@ set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 set level_dir flow/$level
 
 source $level_dir/config.tcl
+if {![info exists detail_place_args]} { set detail_place_args {} }
 
 # Design description
 package require json
@@ -72,6 +73,14 @@ proc run_hook {name} {
     puts "hook: $file"
     uplevel #0 [list source $file]
   }
+}
+
+# Hold repair, with the kit's delay cells where the level frees them
+# (hold_cells). The general list bars them with the other fractional drives.
+proc repair_hold {} {
+  if {[info exists ::hold_cells]} { unset_dont_use $::hold_cells }
+  repair_timing -hold -hold_margin $::hold_margin
+  if {[info exists ::hold_cells]} { set_dont_use $::hold_cells }
 }
 
 proc read_kit_lefs {} {

@@ -1,9 +1,9 @@
 # Liberty view of the finished level at one corner (VIEW_CORNER: SS, TT or FF)
 #
 # Each corner gets a session of its own, since with several corners loaded
-# every view takes the slow corner's clock-to-output. flow_timing_model keeps
-# the SDC's driving cell off the clock, which the model would otherwise count
-# into every arc.
+# every view takes the slow corner's clock-to-output. flow_timing_model has
+# the SDC put a fixed transition on the inputs instead of its driving cell,
+# whose delay the model would otherwise count into every arc.
 source flow/scripts/settings.tcl
 
 set corner $::env(VIEW_CORNER)

@@ -1,0 +1,195 @@
+# Timing and electrical ECO on the routed database
+source flow/scripts/settings.tcl
+
+set ::clock_tree_built 1
+load_stage $out/7_route.odb
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+file mkdir $out/reports
+set block [ord::get_db_block]
+
+# Parasitics extracted from the routed wires in a session of their own
+read_spef -corner SS $out/7_route.spef
+read_spef -corner FF $out/7_route.spef
+
+# Worst slack of one check at one corner, in ps
+proc worst_slack {corner side} {
+  sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]
+}
+
+# Slack and design rule summary into the log, the number of misses returned
+# and the design rule misses kept in rule_misses
+proc eco_summary {label} {
+  set misses 0
+  set ::rule_misses 0
+  foreach corner {SS FF} {
+    set setup [worst_slack $corner max]
+    set hold [worst_slack $corner min]
+    if {$setup < 0} { incr misses }
+    if {$hold < 0} { incr misses }
+
+    sta::redirect_string_begin
+    report_check_types -scenes $corner -max_slew -max_capacitance -max_fanout -violators
+    set text [sta::redirect_string_end]
+    set count [dict create slew 0 capacitance 0 fanout 0]
+    set kind ""
+    foreach line [split $text \n] {
+      if {[regexp {^max (slew|capacitance|fanout)$} $line -> kind]} continue
+      if {[string match *VIOLATED* $line]} {
+        if {$kind eq ""} { error "eco: design rule line outside a section: $line" }
+        dict incr count $kind
+        incr misses
+        incr ::rule_misses
+      }
+    }
+    puts [format "eco: %-6s %s  setup %8.1f ps  hold %8.1f ps  slew %d  capacitance %d  fanout %d" \
+      $label $corner $setup $hold [dict get $count slew] [dict get $count capacitance] [dict get $count fanout]]
+  }
+  return $misses
+}
+
+# Each net as its pins, with the master, place and orientation of their cells
+proc net_signatures {} {
+  set signatures {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] { lappend pins [list port [$bterm getName]] }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+set misses [eco_summary before]
+if {!$misses} {
+  file copy -force $out/7_route.odb $out/8_eco.odb
+  report_stage 8_eco
+  puts "eco: nothing to fix, $out/8_eco.odb is a copy of the routed database"
+  exit
+}
+
+# Starting point of the changes
+set masters {}
+foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+set signatures_before [net_signatures]
+
+global_route -start_incremental
+
+# Slew, capacitance and fanout, with the level's margin of the repair at global route
+if {$rule_misses} {
+  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+}
+
+# Setup, then hold
+if {[worst_slack SS max] < 0 || [worst_slack FF max] < 0} {
+  repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
+}
+if {[worst_slack SS min] < 0 || [worst_slack FF min] < 0} {
+  repair_hold
+
+  # repair_timing can leave a few hold endpoints (RSZ-0064). Each one left
+  # gets the kit's smallest delay cell ahead of its pin.
+  set delay_cell HB1xp67_ASAP7_75t_$primary
+  set added 0
+  foreach corner {SS FF} {
+    set paths [find_timing_paths -path_delay min -corner $corner -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
+    foreach path $paths {
+      insert_buffer -buffer_cell $delay_cell -load_pins [get_property $path endpoint] \
+        -buffer_name eco_hold_$added -net_name eco_hold_net_$added
+      incr added
+    }
+  }
+  puts "eco: $added delay cells added on hold endpoints that repair_timing left"
+}
+
+# Legalize only the new and resized cells
+set locked {}
+set added_cells 0
+set resized_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    incr added_cells
+    continue
+  }
+  if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr resized_cells
+    continue
+  }
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement {*}$detail_place_args
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+global_connect
+check_supply_pins
+
+# Wires of the nets whose pins changed or moved
+set signatures_after [net_signatures]
+set changed 0
+dict for {name pins} $signatures_after {
+  if {[dict exists $signatures_before $name] && [dict get $signatures_before $name] eq $pins} continue
+  incr changed
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+set removed_cells [expr {[dict size $masters] + $added_cells - [llength [$block getInsts]]}]
+puts "eco: $added_cells cells added, $resized_cells resized, $removed_cells removed, $changed nets to route again"
+if {!$changed} {
+  file copy -force $out/7_route.odb $out/8_eco.odb
+  puts "eco: the repairs changed nothing, $out/8_eco.odb is a copy of the routed database"
+  exit
+}
+
+global_route -end_incremental -verbose -congestion_report_file $out/reports/congestion_eco.rpt
+
+# Detailed routing, with the settings of the route stage
+set route_args {}
+if {[info exists route_end_iteration]} { lappend route_args -droute_end_iter $route_end_iteration }
+# The router can stop with DRT-1231 on a pin without an access point, on a
+# net that the ECO did not touch. Those nets, found by the pins and nets that
+# its messages name, lose their wires too and the router runs once more.
+utl::teeStringBegin
+set status [catch {detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1 {*}$route_args} message]
+set route_log [utl::teeStringEnd]
+if {$status} {
+  if {$message ne "DRT-1231"} { error $message }
+  set nets {}
+  foreach line [lsearch -all -inline [split $route_log \n] *DRT-1231*] {
+    foreach token [split $line] {
+      set token [string trim $token ".,:;()'\""]
+      set iterm [$block findITerm $token]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+      set net [$block findNet $token]
+      if {$net ne "NULL"} { lappend nets $net }
+    }
+  }
+  if {![llength $nets]} { error "eco: DRT-1231 names no pin or net of the design" }
+  foreach net [lsort -unique $nets] {
+    puts "eco: [$net getName] loses its wires after DRT-1231"
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1 {*}$route_args
+}
+set markers [drt::detailed_route_num_drvs]
+if {$markers} { error "eco: detailed routing left $markers markers, listed in $out/reports/eco_drc.rpt" }
+
+save_stage 8_eco
+
+# Parasitics of the new wires, after the database is saved since extraction
+# rewrites the wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/8_eco.spef
+read_spef -corner SS $out/8_eco.spef
+read_spef -corner FF $out/8_eco.spef
+eco_summary after
+report_stage 8_eco
