@@ -71,8 +71,19 @@ $(OUT)/7_route.odb: $(OUT)/6_grt.odb flow/scripts/route.tcl $(SETTINGS) $(call h
 $(OUT)/7_route.spef: $(OUT)/7_route.odb flow/scripts/extract.tcl $(SETTINGS)
 	$(call openroad,extract)
 
+# Each ECO round reroutes, which can leave new misses on the extracted
+# wires, so a round that ends with misses is followed by another, up to
+# ECO_ROUNDS. Misses left after the last round stay for sign-off to judge.
+ECO_ROUNDS ?= 3
+
 $(OUT)/8_eco.odb: $(OUT)/7_route.odb $(OUT)/7_route.spef flow/scripts/eco.tcl $(SDC) $(SETTINGS) $(call hooks,session report)
 	$(call openroad,eco)
+	for round in $$(seq 2 $(ECO_ROUNDS)); do \
+	  grep -q '^eco: misses remain' $(OUT)/eco.log || break; \
+	  mv $(OUT)/eco.log $(OUT)/eco_$$((round - 1)).log; \
+	  cp $(OUT)/8_eco.odb $(OUT)/8_eco_in.odb; cp $(OUT)/8_eco.spef $(OUT)/8_eco_in.spef; \
+	  ECO_INPUT=8_eco_in $(OPENROAD) -exit -no_init flow/scripts/eco.tcl 2>&1 | tee $(OUT)/eco.log || exit 1; \
+	done
 
 $(OUT)/final.odb $(OUT)/final.def $(OUT)/final.v $(OUT)/final.spef &: $(OUT)/8_eco.odb flow/scripts/finish.tcl $(SDC) $(SETTINGS) $(call hooks,finish session report)
 	$(call openroad,finish)
@@ -140,7 +151,8 @@ signoff:
 	step=tile-signoff; run "signoff decoder_tile" signoff run signoff/decoder_tile.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/decoder_tile; \
 	step=top-flow; run "decoder_top to GDS and views" $(MAKE) --no-print-directory gds views LEVEL=decoder_top OUT=build/decoder_top; \
 	step=top-signoff; run "signoff decoder_top" signoff run signoff/decoder_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/decoder_top; \
-	step=own-checks; run "own checks" $(MAKE) --no-print-directory own-checks flat-timing clock-pairs; \
+	step=handoff; run "hand-off views" $(MAKE) --no-print-directory handoff; \
+	step=own-checks; run "own checks" $(MAKE) -k --no-print-directory own-checks flat-timing clock-pairs loop-report check-views; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 

@@ -355,16 +355,18 @@ margin is computed in stage 6 from the registered compare differences.
 Top
 ~~~
 
-================  =====================================================  ======
-interface         path                                                   stages
-================  =====================================================  ======
-soft input        input port register at the west edge, column register  2
+================  ==========================================================  ======
+interface         path                                                        stages
+================  ==========================================================  ======
+soft input        input port register at the west edge, column register       2
                   beside each tile pair
-decoded output    column register beside each tile pair, with the        2
-                  erasure compare; output port register at the east edge
-transit           tx_in pins (east) to stage A at two thirds of the      2
-                  width, stage B at one third, tx_out pins (west)
-================  =====================================================  ======
+decoded output    column register beside each tile pair, with the erasure     2
+                  compare; output port register at the east edge
+transit           tx_in pins (east) to stage A in the north row's channel     2
+                  between columns 4 and 5, stage B in the channel between
+                  columns 2 and 3, tx_out pins (west), with one repeater a
+                  bit in each channel between
+================  ==========================================================  ======
 
 The top's pipelines are free-running and carry valid. The transit pipeline has
 no reset and no clock gate, so a core reset never interrupts it.

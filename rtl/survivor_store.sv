@@ -245,15 +245,17 @@ module survivor_store
     assign rank_select[column] = tagged_columns == COUNT_BITS'(column + 1);
   end
 
-  always_comb begin
-    oldest_reliability = '0;
-    for (int column = 0; column < COLUMNS; column++) begin
-      for (int state = 0; state < 8; state++) begin
-        oldest_reliability = oldest_reliability
-                           | ({RELIABILITY_BITS{rank_select[column] & best_row[state]}} & reliability[column][state]);
-      end
+  // An OR chain over constant indices, which every simulator elaborates
+  logic [8*COLUMNS:0][RELIABILITY_BITS-1:0] rank_or;
+
+  assign rank_or[0] = '0;
+  for (genvar column = 0; column < COLUMNS; column++) begin : rank_column
+    for (genvar state = 0; state < 8; state++) begin : rank_state
+      assign rank_or[8*column+state+1] = rank_or[8*column+state]
+                                       | ({RELIABILITY_BITS{rank_select[column] & best_row[state]}} & reliability[column][state]);
     end
   end
+  assign oldest_reliability = rank_or[8*COLUMNS];
 
   assign oldest_entry = {oldest_reliability, survivor[COLUMNS-1][best_state]};
   assign oldest_valid = column_valid[COLUMNS-1];

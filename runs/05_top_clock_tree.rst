@@ -37,13 +37,13 @@ useful skew. Latest tile register and median register per column at SS
     after    tiles 505 501 499 499 513 512 499 514
              taps  506 501 509 500 515 505 504 513, counters 542
 
-===========================  ==========  ============  ===========
-clock structure              setup (ps)  hold buffers  legalized
-===========================  ==========  ============  ===========
-tree builder below taps      -39.9       5,223         no
-tiles on the trunk, balanced  -4.3       1,721         yes
-plus input and counter taps  +23.3       2,115         yes
-===========================  ==========  ============  ===========
+============================  ==========  ============  ===========
+clock structure               setup (ps)  hold buffers  legalized
+============================  ==========  ============  ===========
+tree builder below taps       -39.9       5,223         no
+tiles on the trunk, balanced  -4.3        1,721         yes
+plus input and counter taps   +23.3       2,115         yes
+============================  ==========  ============  ===========
 
 The last row also has the reworked erasure counters (runs/04). Most hold
 buffers remain on two groups whose needs conflict by about 30 ps at FF:

@@ -1,5 +1,5 @@
 Tile at the frozen RTL: route, sign-off and the slew ECO
-=======================================================
+========================================================
 
 The tile was taken from synthesis to GDS at the RTL with the held survivor
 store (19,657 cells), with the flow of the first tile. Its global-route

@@ -1,5 +1,5 @@
 Top at the frozen RTL: clock tree, route and the first whole sign-off run
-========================================================================
+=========================================================================
 
 The top was built from its synthesis (13,275 cells of its own) on the
 frozen tile's abstract and timing views, with the clock structure of

@@ -98,6 +98,41 @@ that a segment crosses (5 and 6 east of stage A, 3 between the stages, 0
 and 1 west of stage B), 1,285 in all, each channel's in a fence that other
 cells may share.
 
+Detailed route of top_d
+-----------------------
+
+top_d went into the uncapped detailed route. Its first four passes left
+18,772, 11,073, 10,372 and 6,959 markers (run 10: 19,263, 10,355, 9,889
+and 6,653), about 18 minutes a pass on eight threads, and the fifth pass
+was killed by the machine's memory limit (17 GB for the router, with two
+other flows and a sign-off run beside it). A first pass of the same
+database in a session of its own wrote its markers: 9,023 of the 18,772
+lay between x = 500 and 550 um, at the erasure counters' fence, and 4,999
+west of x = 50 um, many of them M3 shorts to VDD at x = 2.3 um beside the
+west end straps::
+
+    violation type: Short
+        srcs: net:VDD net:in_symbols[615]
+        bbox = (2.3400, 80.7130) - (2.3580, 80.7470) on Layer M3
+
+Cell area in 10 um slices of the spine explains the first: the placer had
+packed the counters' adders to 40 to 58% just west of their fence and the
+west end's buffers to 48%, while the rest of the spine held 5 to 10%. The
+top's placement density goes from 0.55 to 0.30, and the end strap pairs
+move 3 um into the core, clear of the pins' escape.
+
+Further builds
+--------------
+
+top_e added the planned transit repeaters: after the tree the transit
+groups had +201 (tx_in to stage A), +507 (A to B) and +154 ps (B to
+tx_out), against top_d's -76 ps at global route. Its global route ran with
+M2's capacity cut to 0.5, to move the spine's long wires off the pin
+layer, and was still removing overflow after 22 extra iterations (38
+minutes); we stopped it, and the top keeps one adjustment of 0.15.
+
+top_f places at 0.30 with the moved end straps.
+
 ================================  =======  =======  ========  ===========
 build                             setup    hold     overflow  hold cells
 ================================  =======  =======  ========  ===========
@@ -106,4 +141,7 @@ top_b, clock tree                 +22.3    +9.2     --        4,122
 top_c, clock tree, delay cells    +22.2    +7.7     --        1,621
 top_b, global route               --       --       stopped   --
 top_d, global route               -76.2    +8.7     0         1,373
+top_e, clock tree                 +5.9     +8.4     --        1,546
+top_e, global route, M2 0.5       --       --       stopped   --
+top_f, clock tree                 +21.6    +9.3     --        1,636
 ================================  =======  =======  ========  ===========

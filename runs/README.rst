@@ -5,20 +5,30 @@ One row per run that decided something. Slacks are at SS (setup) and FF
 (hold) with 5% OCV, in ps; area is the placed cell area. A dash is a figure
 that the stage does not give.
 
-==  ============  ==================  =====  =====  =====  ========  =====  ========  ==========================
-#   level         stage reached       WNS    TNS    hold   overflow  DRC    area um2  record
-==  ============  ==================  =====  =====  =====  ========  =====  ========  ==========================
-1   decoder_tile  synthesis, 4 depths  --     --     --     --        --     2,438     01_first_synthesis.rst
-2   decoder_tile  detailed route, GDS  +72    0      +8     0         0      2,815     02_tile_first_route.rst
-3   decoder_tile  whole sign-off run   +118   0      +8     0         0      2,815     02_tile_first_route.rst
-4   decoder_top   placement            +14.8  0      -18.5  --        --     --        03_top_first_place.rst
-5   both levels   synthesis, frozen    --     --     --     --        --     --        04_second_review.rst
-                  RTL
-6   decoder_top   clock tree, global   +23.3  0      +9.3   0         --     --        05_top_clock_tree.rst
+==  ============  ========================  =====  ======  =====  ========  ======  ========  ==============================
+#   level         stage reached             WNS    TNS     hold   overflow  DRC     area um2  record
+==  ============  ========================  =====  ======  =====  ========  ======  ========  ==============================
+1   decoder_tile  synthesis, 4 depths       --     --      --     --        --      2,438     01_first_synthesis.rst
+2   decoder_tile  detailed route, GDS       +72    0       +8     0         0       2,815     02_tile_first_route.rst
+3   decoder_tile  whole sign-off run        +118   0       +8     0         0       2,815     02_tile_first_route.rst
+4   decoder_top   placement                 +14.8  0       -18.5  --        --      --        03_top_first_place.rst
+5   both levels   synthesis, frozen RTL     --     --      --     --        --      --        04_second_review.rst
+6   decoder_top   clock tree, global        +23.3  0       +9.3   0         --      --        05_top_clock_tree.rst
                   route (trial views)
-7   decoder_tile  whole sign-off run   -11.1  -71.1  +7.9   0         0      3,015     06_tile_route_frozen_rtl.rst
-8   decoder_tile  whole sign-off run   +18.3  0      +6.4   0         0      3,014     06_tile_route_frozen_rtl.rst
-9   decoder_top   whole sign-off run   +43.5  --     -7.6   0         --     4,328     07_top_route.rst
+7   decoder_tile  whole sign-off run        -11.1  -71.1   +7.9   0         0       3,015     06_tile_route_frozen_rtl.rst
+8   decoder_tile  whole sign-off run        +18.3  0       +6.4   0         0       3,014     06_tile_route_frozen_rtl.rst
+9   decoder_top   whole sign-off run        +43.5  --      -7.6   0         --      4,328     07_top_route.rst
                   (netlist unreadable)
-10  decoder_top   whole sign-off run   +63.5  --     -1.2   0         37,608 4,328     07_top_route.rst
-==  ============  ==================  =====  =====  =====  ========  =====  ========  ==========================
+10  decoder_top   whole sign-off run        +63.5  --      -1.2   0         37,608  4,328     07_top_route.rst
+11  decoder_tile  whole sign-off run        +66.9  0       +7.4   0         0       3,008     11_tile_r14.rst
+                  (R14, one ECO round)
+12  decoder_tile  whole sign-off run        +66.7  0       +7.4   0         0       3,008     11_tile_r14.rst
+                  (R14, two ECO rounds):
+                  SIGNOFF PASS
+13  decoder_top   grid alone, sign-off DRC  --     --      --     --        0       --        08_top_grid.rst
+14  decoder_top   global route (top_d)      -76.2  -192.3  +8.7   0         --      4,444     10_top_global_route_trials.rst
+15  decoder_top   detailed route, killed    --     --      --     0         6,959   --        10_top_global_route_trials.rst
+                  after 4 passes (top_d)
+16  decoder_top   clock tree (top_e);       +5.9   0       +8.4   --        --      --        10_top_global_route_trials.rst
+                  global route stopped
+==  ============  ========================  =====  ======  =====  ========  ======  ========  ==============================

@@ -32,11 +32,17 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flip-flop for its scan twin and stitches the two chains after placement"
 
-# Two survivor bits hold a constant once the store has advanced: column 1's
-# copy of a row's newest decoded bit is the row's own state bit t0 after an
-# exchange and t2 after an identity step, and both are 1 in rows 5 and 7.
-# Synthesis folds them, and nothing resets them in the RTL, so they have no
-# partner in the netlist.
+# Some survivor bits hold a constant, or the value of another row's bit,
+# once the store has advanced. Column 0 loads each row's own state bits t0
+# and t2, which are 1 in half the rows. Column 1's copy of t2 comes from the
+# predecessor's column 0 after an exchange and from the row's own after an
+# identity step: 1 in rows 5 and 7 either way, and in row 3 the same as
+# another row's. Synthesis folds or merges them, and nothing resets them in
+# the RTL, so they have no partner in the netlist.
 [[retimed]]
-registers = ["store.column_store[1].entries[117]", "store.column_store[1].entries[161]"]
-reason = "survivor bits that are constant 1 after the first store advance, folded by synthesis"
+registers = ["store.column_store[0].entries[28]", "store.column_store[0].entries[42]",
+  "store.column_store[0].entries[63]", "store.column_store[0].entries[77]",
+  "store.column_store[0].entries[84]", "store.column_store[0].entries[98]",
+  "store.column_store[1].entries[49]", "store.column_store[1].entries[77]",
+  "store.column_store[1].entries[105]"]
+reason = "survivor bits that are constant, or equal to another row's, after the first store advance, folded or merged by synthesis"

@@ -44,7 +44,9 @@ set strap_spacing_m6 0.096
 set strap_pitch_m6 4.32
 set strap_width_m7 0.544
 set strap_spacing_m7 0.256
-set edge_strap_inset 0.5
+# Inside the pins' escape at both ends, where the stacks of a pair at 0.5 um
+# shorted with the input wires on M3
+set edge_strap_inset 3.0
 set mesh_width 1.6
 set mesh_spacing 1.6
 set mesh_pitch 10.8
@@ -60,7 +62,11 @@ set scan_core_chains {32 33 34}
 set scan_host_chain 35
 
 # Placement
-set place_density 0.55
+# The spine holds about a tenth of its area in cells. At 0.55 the placer
+# packed the counters' adders to 58% beside their fence and the west end's
+# buffers to 48%, where the first detailed routing pass left 14,000 of its
+# 18,800 markers.
+set place_density 0.30
 # Repeaters on the transit bus land over the north row's tiles, and the
 # nearest free site can be a channel 40 um away
 set detail_place_args {-max_displacement {1000 200}}
@@ -90,5 +96,8 @@ set signal_layers M2-M7
 # port registers and their hold buffers meet: the tile's 0.25 left 93 gcells
 # over there after the clock tree, and 0.15 none.
 set layer_adjustment 0.15
+# A level may cut some layers further (layer_adjustments). M2 at 0.5 on the
+# top, to move the spine's long wires off the pin layer, left global route
+# removing overflow after 22 extra iterations, so the top keeps one value.
 set clock_layers M4-M7
 set clock_wire_layer M5

@@ -1,16 +1,23 @@
 # Timing and electrical ECO on the routed database
+#
+# ECO_INPUT names the database and SPEF of a round: the routed database in
+# the first, the last round's result in the next.
 source flow/scripts/settings.tcl
+source flow/scripts/scan.tcl
 
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "7_route"}]
 set ::clock_tree_built 1
-load_stage $out/7_route.odb
+load_stage $out/$eco_input.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 file mkdir $out/reports
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set slew_split_cell BUFx4f_ASAP7_75t_$primary
 
 # Parasitics extracted from the routed wires in a session of their own
-read_spef -corner SS $out/7_route.spef
-read_spef -corner FF $out/7_route.spef
+read_spef -corner SS $out/$eco_input.spef
+read_spef -corner FF $out/$eco_input.spef
 
 # Worst slack of one check at one corner, in ps
 proc worst_slack {corner side} {
@@ -48,6 +55,25 @@ proc eco_summary {label} {
   return $misses
 }
 
+# Nets with a load pin over the slew limit at either corner, with those pins
+proc slew_misses {} {
+  set misses {}
+  foreach corner {SS FF} {
+    sta::redirect_string_begin
+    report_check_types -scenes $corner -max_slew -violators
+    set text [sta::redirect_string_end]
+    foreach line [split $text \n] {
+      if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+      set iterm [$::block findITerm $name]
+      if {$iterm eq "NULL" || ![$iterm isInputSignal]} continue
+      dict lappend misses [$iterm getNet] $iterm
+    }
+  }
+  return $misses
+}
+
+proc timing_pin {iterm} { sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+
 # Each net as its pins, with the master, place and orientation of their cells
 proc net_signatures {} {
   set signatures {}
@@ -67,9 +93,9 @@ proc net_signatures {} {
 
 set misses [eco_summary before]
 if {!$misses} {
-  file copy -force $out/7_route.odb $out/8_eco.odb
+  file copy -force $out/$eco_input.odb $out/8_eco.odb
   report_stage 8_eco
-  puts "eco: nothing to fix, $out/8_eco.odb is a copy of the routed database"
+  puts "eco: nothing to fix, $out/8_eco.odb is a copy of $eco_input.odb"
   exit
 }
 
@@ -83,6 +109,33 @@ global_route -start_incremental
 # Slew, capacitance and fanout, with the level's margin of the repair at global route
 if {$rule_misses} {
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+
+  # repair_design judges the nets on its own estimate, which can pass a net
+  # that the extracted wires leave over the limit. Each such net gives the
+  # half of its loads that holds most of the misses to a buffer of its own.
+  set split 0
+  foreach {net pins} [slew_misses] {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+    if {[llength $loads] < 2} continue
+    set best {}
+    set best_count -1
+    foreach group [split_loads $loads [expr {([llength $loads] + 1) / 2}]] {
+      set count [llength [lmap load $group { if {[lindex $load 0] ni $pins} continue; set load }]]
+      if {$count > $best_count} { set best $group; set best_count $count }
+    }
+    set x [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap load $best { lindex $load 1 }]]] / [llength $best] / $dbu}]
+    set y [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap load $best { lindex $load 2 }]]] / [llength $best] / $dbu}]
+    insert_buffer -buffer_cell $slew_split_cell -net [$net getName] \
+      -load_pins [lmap load $best { timing_pin [lindex $load 0] }] -location [list $x $y] \
+      -buffer_name eco_slew_$split -net_name eco_slew_net_$split
+    incr split
+  }
+  puts "eco: $split nets split for slew on the extracted wires"
 }
 
 # Setup, then hold
@@ -143,8 +196,8 @@ dict for {name pins} $signatures_after {
 set removed_cells [expr {[dict size $masters] + $added_cells - [llength [$block getInsts]]}]
 puts "eco: $added_cells cells added, $resized_cells resized, $removed_cells removed, $changed nets to route again"
 if {!$changed} {
-  file copy -force $out/7_route.odb $out/8_eco.odb
-  puts "eco: the repairs changed nothing, $out/8_eco.odb is a copy of the routed database"
+  file copy -force $out/$eco_input.odb $out/8_eco.odb
+  puts "eco: the repairs changed nothing, $out/8_eco.odb is a copy of $eco_input.odb"
   exit
 }
 
@@ -191,5 +244,6 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/8_eco.spef
 read_spef -corner SS $out/8_eco.spef
 read_spef -corner FF $out/8_eco.spef
-eco_summary after
+# The next round starts from here if anything is left
+if {[eco_summary after]} { puts "eco: misses remain after this round" }
 report_stage 8_eco

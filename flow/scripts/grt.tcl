@@ -4,7 +4,7 @@ source flow/scripts/settings.tcl
 set ::clock_tree_built 1
 load_stage $out/5_cts.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+set_layer_adjustments
 file mkdir $out/reports
 
 # Route

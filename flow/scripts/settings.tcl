@@ -83,6 +83,15 @@ proc repair_hold {} {
   if {[info exists ::hold_cells]} { set_dont_use $::hold_cells }
 }
 
+# Global routing capacity: one adjustment for every signal layer, and a
+# level's own for some layers (layer_adjustments, layer and value pairs)
+proc set_layer_adjustments {} {
+  set_global_routing_layer_adjustment $::signal_layers $::layer_adjustment
+  if {[info exists ::layer_adjustments]} {
+    foreach {layer value} $::layer_adjustments { set_global_routing_layer_adjustment $layer $value }
+  }
+}
+
 proc read_kit_lefs {} {
   read_lef $::tech_lef
   foreach lef $::cell_lefs { read_lef $lef }

@@ -14,42 +14,54 @@ two-stage transit pipeline for the transmit direction.
 
 ![decoder_top after routing: sixteen tiles around the spine](doc/images/decoder_top_routed.png)
 
-The design is **not signed off**. The tile, at the frozen RTL, passes every
-sign-off check but one in a whole `signoff` run: the slew on its scan enable
-tree is over the limit at 49 pins. The top is routed with its designed clock
-trunk. Its second whole `signoff` run (run 10) fails on the
-routing of a detailed route capped at four passes, IR drop, port clock skew,
-slew and 1.2 ps of hold; every miss stands in signoff/pending and runs/07
-records it.
+The design is **not signed off**. The tile was rebuilt on the R14 RTL with a
+planned scan enable tree and an ECO stage; its whole `signoff` run is
+run 12 (runs/11). The top's last whole `signoff` run is still run 10, which
+fails on a detailed route capped at four passes, IR drop, port clock skew,
+slew and 1.2 ps of hold. Since then the top's grid passes sign-off's DRC on
+its own (runs/08), its clock taps are balanced to one target, hold repair
+uses the kit's delay cells, and the transit bus runs over the north row
+with planned repeaters (runs/10), but its uncapped detailed route has not
+yet converged: the first passes left their markers in the erasure
+counters' region and at the west end, where the placer had packed cells to
+about half the area, and the next placement spreads them. Every open miss
+stands in signoff/pending.
 
-The RTL is frozen at commit 74028e2. A later RTL change needs a reason from
-a report, a review or a failing test, stated in its commit.
+The RTL was frozen at commit 74028e2 and changed once since, at c7f4eaf,
+for the review finding R14 (the reliability lowering after empty-column
+shifts, doc/design_review.rst). A later RTL change needs a reason from a
+report, a review or a failing test, stated in its commit.
 
 ## Targets and results
 
-Figures name the run that made them (runs/README.rst has the table).
+Figures name the run that made them; runs/README.rst has the table, and each
+run's record names its build. Runs 11 to 17 ran at commits 250cdfd to this
+landing's, whose flow scripts produced them.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| clock, tile | 1.0 GHz at SS, hold at FF, 5% OCV | setup +18.3 ps, hold +6.4 ps after extraction | tile `signoff run`, run 8 |
-| add-compare-select loop, tile | no negative slack | +136 ps, path metric to path metric | tile flow report, run 8 |
-| slew, capacitance, fanout | kit limits | tile: 49 scan enable pins over (0.357 ns at FF) | tile `signoff run`, run 8 |
+| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed | tile `signoff run`, run 12 (runs/11) |
+| clock, tile | 1.0 GHz at SS, hold at FF, 5% OCV | setup +66.7 ps, hold +7.4 ps after extraction | tile `signoff run`, run 12 |
+| add-compare-select loop, tile | no negative slack | +136 ps, path metric to path metric | tile flow report, run 8 (before R14) |
+| slew, capacitance, fanout | kit limits | tile: none over (49 scan enable pins in run 8) | tile `signoff run`, run 12 |
 | throughput | at least 121.4 GBd | 121.6 GBd | bench `test=workload` |
 | latency at the planned depth | at most 24 cycles | 28 at 24 steps, so 24 at the plan's depth | bench `test=workload` |
-| tile cells | planned 22,000 | 19,657 (synthesis) | run 5 |
+| tile cells | planned 22,000 | 19,648 (synthesis) | run 12 |
 | top cells (own logic) | planned 12,000 | 13,275 (synthesis) | run 5 |
 | SLVT share | at most 25% per level | 0% in the tile and in the top | `make level-figures`, runs 8 and 10 |
-| static IR drop | tile 1%, top 2% | tile 0.24% | tile `signoff run`, run 8 |
-| tile DRC and LVS | clean | `drc` and `lvs` pass | tile `signoff run`, run 8 |
+| static IR drop | tile 1%, top 2% | tile 0.17% | tile `signoff run`, run 12 |
+| tile DRC and LVS | clean | `drc` and `lvs` pass | tile `signoff run`, run 12 |
+| tile die area | at most 5,500 um2 | 5,404.6 um2 | tile `signoff run`, run 12 |
 | clock, top | 1.0 GHz at SS, hold at FF, 5% OCV | setup +63.5 ps, hold -1.2 ps (one endpoint) | top `signoff run`, run 10 |
 | add-compare-select loop, all 16 tiles | no negative slack | +136.4 ps in every instance, flat | `make flat-timing`, after run 10 |
-| top routing and DRC | clean | 6,600 router markers after a capped route; 37,608 DRC markers, 36,850 of them V6 spacing in the grid | top `signoff run`, run 10 |
-| static IR drop, top | 2% | VDD 3.43%, VSS 3.00% | top `signoff run`, run 10 |
+| top routing and DRC | clean | 6,600 router markers after a capped route; 37,608 DRC markers, 36,850 of them V6 spacing in the grid; the grid alone now passes | top `signoff run`, run 10; `make grid-drc`, run 13 |
+| static IR drop, top | 2% | VDD 3.43%, VSS 3.00%; grid with the tiles' power alone 1.00% on each rail | top `signoff run`, run 10; flow's analysis at the grid stage, runs/08 |
+| top die area | at most 146,000 um2 | 142,702 um2 (run 10); 144,790 um2 with the wider end strips | top `signoff run`, run 10; floorplan, runs/10 |
 | clock at the spine-to-tile register pairs | registers within about 20 um, tree balanced to the tile | skew within 26 ps at SS, 22 ps at FF, all 16 tiles | `make clock-pairs`, after run 10 |
 | scan chains | every chain shifts | 2 of 2 (tile), 36 of 36 (top) | `make scan-shift` |
 | control outputs after reset | never unknown | no X in 1,291 clk and 256 reg_clk edges | `make four-state` |
-| coverage | 90% of lines and branches | 100% and 100% | `signoff run --only coverage`, CI |
-| mutants | 85% (all), 70% (control) | top 100% and 100%; tile 100% and 95% | CI, and the tile's `--only bench,mutants` run after run 8 |
+| coverage | 90% of lines and branches | 100% and 100%, top and tile | CI; tile `signoff run`, run 12 |
+| mutants | 85% (all), 70% (control) | top 100% and 100%; tile 96.7% (29 of 30, one proved equivalent) and 95% | CI; tile `signoff run`, run 12 |
 
 ## Using it
 
@@ -63,17 +75,31 @@ The test command, which CI runs, is
     make ci
 
 It runs the bench, coverage and mutants on the RTL, takes the tile through
-placement with its floorplan and scan check, and runs `signoff run --early` on
-the placed tile and on the top's synthesized netlist.
+placement with its floorplan and scan check, runs `signoff run --early` on
+the placed tile and on the top's synthesized netlist, and takes the top
+through its floorplan, with tile views written from the placed tile, and
+checks it.
 
 The flow runs one stage a target, each saving a database under
 build/LEVEL/. A level's own stage scripts in flow/LEVEL/ replace the
 generic ones in flow/scripts/, and its hooks there add to them:
 
-    make synth floorplan pdn place cts grt route finish gds views LEVEL=decoder_tile
+    make synth floorplan pdn place cts grt route eco finish gds views LEVEL=decoder_tile
     make gds views LEVEL=decoder_top
     signoff run signoff/decoder_tile.toml --out build/signoff/decoder_tile
     signoff run signoff/decoder_top.toml --out build/signoff/decoder_top
+
+The eco stage extracts the routed database and repairs slew, capacitance,
+setup and hold on the extracted wires, in up to `ECO_ROUNDS` (3) rounds,
+each with its own detailed route; with nothing to fix it copies the routed
+database. `make grid-drc LEVEL=decoder_top` streams the top's grid alone
+and runs sign-off's DRC on it.
+
+The hand-off views of `decoder_top` come from `make handoff` after the
+flow, into build/handoff/: the merged GDS, the LEF abstract, Liberty at SS,
+TT and FF, both levels' netlists and SPEF, and a stand-alone SDC for each
+mode. doc/integration.rst tells how to place and connect the block and how
+each view was made and checked.
 
 `make signoff` does all of this from a clean checkout and then runs the
 project's own checks; it takes a few hours and runs outside CI. The own
@@ -86,6 +112,8 @@ checks are also targets of their own:
 | `make level-figures LEVEL=...` | SLVT share, utilization, channels and spine, IR drop against each level's share |
 | `make flat-timing` | both levels' netlists and SPEF in one sta session, func and shift at SS and FF, and the add-compare-select loop report of all sixteen tiles |
 | `make clock-pairs` | clock arrival and skew at the spine-to-tile register pairs |
+| `make loop-report` | the worst add-compare-select loop path of each of the sixteen tiles, flat at SS, into runs/acs_loop.rst |
+| `make check-views` | the top's Liberty views against flat timing at its ports, SS and FF, within 8 ps |
 
 ## Layout of the repository
 
@@ -107,10 +135,11 @@ The self-checking bench drives `decoder_top` and compares every output bit in
 every cycle with the model. Its runs are `test=workload` (19 valid words in
 20, noisy symbols), `test=full_rate`, `test=idle` (idle words at every
 position, bursts, a stopped stream), `test=extreme` (-32 and +31, metric
-wrap), `test=registers`, `test=core_reset`, `test=reg_reset`,
-`test=core_reset_csr` (rst_n in each cycle of a read), `test=both_resets`
+wrap), `test=registers`, `test=core_reset` and `test=reg_reset` (each reset alone
+from a random start, and requests in the first cycles after it),
+`test=core_reset_csr` (rst_n in each cycle of a read and of a write), `test=both_resets`
 (from a random start), `test=reliability` (two paths that tie after
-differing in one coded bit), `test=gap` (gaps of 8 idle words at 19 in 20,
+differing in one coded bit, after gaps of 0 to 17 idle words), `test=gap` (gaps of 8 idle words at 19 in 20,
 long gaps, checked for latency and decision depth at the ports) and
 `test=reg_reset_write` (reg_rst_n in each cycle of a write, with a host that
 clears its outputs skewed). The tile is tested where it stands, through the
@@ -118,24 +147,37 @@ top's bench.
 
 ## Open items
 
-- The top's misses from run 10 (signoff/pending): detailed routing did not
-  converge and was capped (6,600 markers, 258 shorted nets in LVS), V6
-  spacing in the grid's M2-to-M7 via stacks (36,850 DRC markers),
-  IR drop over the 2% share on both rails, port clock skew up to 89 ps from
-  the input port and counter taps' useful skew, 39 slew pins, and one hold
-  endpoint at -1.2 ps. runs/07 gives the causes and the next steps.
-- The tile's scan enable tree is over the slew limit at 49 pins (worst
-  0.357 ns at FF against 0.32), listed in signoff/pending. A buffering ECO
-  on the routed tile did not converge in detailed routing and LVT swaps
-  changed nothing (runs/06); the next tile run repairs slew with a margin at
-  global route.
-- The transit bus is routed in the spine with the other buses, not on M6
-  over the north row as planned, because OpenROAD's global router takes no
-  layer range or region for one net. The spine still routes without
-  overflow.
-- One mutant survives at the tile: the reset value of column 4's hold count.
-  It cannot be observed, since an untagged column never counts and its
-  count leaves the store unread. Three others survived the run of the
-  whole tile sign-off (run 8), which ran only `test=workload`; with
-  `test=gap` added to the tile's runs they are caught (30 of 30 and 19 of 20
-  in control logic, `signoff run --only bench,mutants` after run 8).
+- The top has no whole `signoff` run since run 10, whose misses stand in
+  signoff/pending. The changes since (runs/08 and runs/10) address them at
+  their causes: the grid's via stacks (the grid alone now passes sign-off's
+  DRC on the windows it samples), the mesh and end straps for IR drop (the
+  flow's analysis gives 1.00% on each rail with the tiles' power, before
+  the top's cells), balanced clock taps for port skew, the core reset
+  synchronizer in the spine for clock slew, and delay cells for hold. None
+  of them has yet been judged by sign-off on a routed top.
+- The top's uncapped detailed route does not converge yet. The first four
+  passes on the build with the new floorplan left 18,772, 11,073, 10,372
+  and 6,959 markers, much as run 10's did, and the process was then killed
+  by the machine's memory limit while other runs shared it. Of the first
+  pass's markers, 9,000 lay at the erasure counters' fence and 5,000 at the
+  west end, where placement had packed cells to 58% and 48% of the area
+  while the rest of the spine held 5 to 10%. The next build places the top
+  at a density of 0.30 and moves the end straps clear of the pin escape;
+  it has reached the clock tree (setup +21.6 ps, hold +9.3 ps), and its
+  route is the next step.
+- A global route with M2's capacity cut to 0.5, to move long wires off the
+  pin layer, was still removing overflow after 22 extra iterations and was
+  stopped. The top keeps one adjustment (0.15).
+- The view check (`make check-views`) failed on run 10's views at the tile
+  scan ports (24 to 31 ps off flat timing), because the tile's Liberty
+  views then assumed an ideal clock edge and a BUFx4 driver at every
+  input. The views are now written with a fixed 60 ps transition on every
+  input and no driver; the check has not been run on views written that
+  way.
+- One mutant survives at the tile in run 12: the reset value of column 4's
+  hold count, which cannot be observed. Run 11's draw also left a stuck-at
+  on one input of the margin's three-way minimum, which a tie of the two
+  compared values makes harmless; neither is proved equivalent by the tool.
+- `test=gap` and `test=reliability` measure the store at 24 steps only; the
+  reliability cases' expectations for word B at 12 and 16 idle words
+  assume that depth.
