@@ -23,14 +23,23 @@ hooks = $(wildcard $(addprefix flow/$(LEVEL)/,$(addsuffix .tcl,$(1))))
 stage_script = $(firstword $(wildcard flow/$(LEVEL)/stage_$(1).tcl) flow/scripts/$(1).tcl)
 openroad = $(OPENROAD) -exit -no_init $(call stage_script,$(1)) 2>&1 | tee $(OUT)/$(1).log
 
-# The top reads the tile's abstract and timing views
+# The top reads the tile's abstract and timing views. Its stages up to the
+# detailed route read the early views of the tile's global route
+# (TILE_EARLY), so the top can be built while the tile is routed; its ECO
+# stage and everything after it read the finished tile's views, and the ECO
+# repairs what the difference leaves.
 TILE_VIEWS ?= build/decoder_tile
+ifndef TILE_EARLY
+TILE_EARLY := $(TILE_VIEWS)/early
+endif
 export TILE_VIEWS
-tile_views := $(TILE_VIEWS)/decoder_tile.lef $(foreach corner,SS FF,$(TILE_VIEWS)/decoder_tile_$(corner).lib)
-level_views := $(if $(filter decoder_top,$(LEVEL)),$(tile_views))
+tile_views = $(1)/decoder_tile.lef $(foreach corner,SS FF,$(1)/decoder_tile_$(corner).lib)
+is_top = $(filter decoder_top,$(LEVEL))
+level_views := $(if $(is_top),$(call tile_views,$(TILE_EARLY)))
+final_views := $(if $(is_top),$(call tile_views,$(TILE_VIEWS)))
 level_files = $(wildcard flow/$(LEVEL)/*.tcl)
 
-.PHONY: synth floorplan pdn place cts grt route eco finish gds views images ci-place check-floorplan clean-level signoff grid-drc
+.PHONY: synth floorplan pdn place cts grt route eco finish gds views early-views images ci-place check-floorplan clean-level signoff grid-drc
 
 synth: $(OUT)/1_synth.v
 floorplan: $(OUT)/2_floorplan.odb
@@ -43,6 +52,11 @@ eco: $(OUT)/8_eco.odb
 finish: $(OUT)/final.odb
 gds: $(OUT)/final.gds
 views: $(OUT)/$(LEVEL).lef $(foreach corner,SS TT FF,$(OUT)/$(LEVEL)_$(corner).lib)
+early-views: $(OUT)/early/$(LEVEL).lef $(foreach corner,SS TT FF,$(OUT)/early/$(LEVEL)_$(corner).lib)
+
+ifneq ($(is_top),)
+$(addprefix $(OUT)/,2_floorplan.odb 3_pdn.odb 4_place.odb 4_place.def 5_cts.odb 6_grt.odb 7_route.odb 7_route.spef): override TILE_VIEWS := $(TILE_EARLY)
+endif
 
 # Stages
 $(OUT)/1_synth.v: $(RTL) $(DESIGN_JSON) $(call stage_script,synth) $(SETTINGS)
@@ -76,7 +90,7 @@ $(OUT)/7_route.spef: $(OUT)/7_route.odb flow/scripts/extract.tcl $(SETTINGS)
 # ECO_ROUNDS. Misses left after the last round stay for sign-off to judge.
 ECO_ROUNDS ?= 3
 
-$(OUT)/8_eco.odb: $(OUT)/7_route.odb $(OUT)/7_route.spef flow/scripts/eco.tcl $(SDC) $(SETTINGS) $(call hooks,session report)
+$(OUT)/8_eco.odb: $(OUT)/7_route.odb $(OUT)/7_route.spef flow/scripts/eco.tcl $(SDC) $(SETTINGS) $(call hooks,session report) $(final_views)
 	$(call openroad,eco)
 	for round in $$(seq 2 $(ECO_ROUNDS)); do \
 	  grep -q '^eco: misses remain' $(OUT)/eco.log || break; \
@@ -119,6 +133,15 @@ $(OUT)/$(LEVEL).lef: $(OUT)/final.odb flow/scripts/abstract.tcl $(SETTINGS)
 $(OUT)/$(LEVEL)_%.lib: $(OUT)/final.odb flow/scripts/timing_model.tcl $(SDC) $(SETTINGS)
 	VIEW_CORNER=$* $(OPENROAD) -exit -no_init flow/scripts/timing_model.tcl 2>&1 | tee $(OUT)/timing_model_$*.log
 
+# Early views of the globally routed level, each corner in a session of its own
+$(OUT)/early/$(LEVEL).lef: $(OUT)/6_grt.odb flow/scripts/abstract.tcl $(SETTINGS)
+	mkdir -p $(OUT)/early
+	VIEW_SOURCE=6_grt $(OPENROAD) -exit -no_init flow/scripts/abstract.tcl 2>&1 | tee $(OUT)/early/abstract.log
+
+$(OUT)/early/$(LEVEL)_%.lib: $(OUT)/6_grt.odb flow/scripts/timing_model.tcl $(SDC) $(SETTINGS)
+	mkdir -p $(OUT)/early
+	VIEW_SOURCE=6_grt VIEW_CORNER=$* $(OPENROAD) -exit -no_init flow/scripts/timing_model.tcl 2>&1 | tee $(OUT)/early/timing_model_$*.log
+
 # Layout pictures
 images: $(OUT)/4_place.png $(patsubst %.def,%.png,$(wildcard $(OUT)/final.def))
 
@@ -142,14 +165,23 @@ clean-level:
 
 # Every level from RTL to GDS, its sign-off run and the project's own checks.
 # Each step runs even when an earlier one fails, so one run lists every miss.
+# The tile's detailed route and the top's stages up to its detailed route run
+# side by side, the top on the tile's early views; then the tile's sign-off
+# run beside the top's ECO, finish and views.
 SIGNOFF_JOBS ?= 8
 
 signoff:
-	failed=""; \
+	mkdir -p $(SIGNOFF_OUT); failed=""; \
 	run() { echo "== $$1"; shift; "$$@" || failed="$$failed $$step"; }; \
-	step=tile-flow; run "decoder_tile to GDS and views" $(MAKE) --no-print-directory gds views LEVEL=decoder_tile OUT=build/decoder_tile; \
-	step=tile-signoff; run "signoff decoder_tile" signoff run signoff/decoder_tile.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/decoder_tile; \
+	beside() { echo "== $$2 (beside, log in $(SIGNOFF_OUT)/$$1.log)"; shift 2; { "$$@" > $(SIGNOFF_OUT)/$$step.log 2>&1; echo $$? > $(SIGNOFF_OUT)/$$step.rc; } & }; \
+	joined() { wait; for done in "$$@"; do tail -5 $(SIGNOFF_OUT)/$$done.log; [ "$$(cat $(SIGNOFF_OUT)/$$done.rc)" = 0 ] || failed="$$failed $$done"; done; }; \
+	step=tile-early; run "decoder_tile to global route and early views" $(MAKE) --no-print-directory early-views LEVEL=decoder_tile OUT=build/decoder_tile; \
+	step=tile-flow; beside tile-flow "decoder_tile to GDS and views" $(MAKE) --no-print-directory gds views LEVEL=decoder_tile OUT=build/decoder_tile; \
+	step=top-route; run "decoder_top to detailed route on the tile's early views" $(MAKE) --no-print-directory route LEVEL=decoder_top OUT=build/decoder_top; \
+	joined tile-flow; \
+	step=tile-signoff; beside tile-signoff "signoff decoder_tile" signoff run signoff/decoder_tile.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/decoder_tile; \
 	step=top-flow; run "decoder_top to GDS and views" $(MAKE) --no-print-directory gds views LEVEL=decoder_top OUT=build/decoder_top; \
+	joined tile-signoff; \
 	step=top-signoff; run "signoff decoder_top" signoff run signoff/decoder_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/decoder_top; \
 	step=handoff; run "hand-off views" $(MAKE) --no-print-directory handoff; \
 	step=own-checks; run "own checks" $(MAKE) -k --no-print-directory own-checks flat-timing clock-pairs loop-report check-views; \

@@ -51,6 +51,6 @@ ci-top-floorplan:
 	done
 	cp $(CI_TOP)/1_synth.v $(ci_top_floorplan)/1_synth.v
 	$(MAKE) --no-print-directory floorplan LEVEL=decoder_top DESIGN_JSON=design.json \
-	  OUT=$(ci_top_floorplan) TILE_VIEWS=$(ci_tile_views)
+	  OUT=$(ci_top_floorplan) TILE_VIEWS=$(ci_tile_views) TILE_EARLY=$(ci_tile_views)
 	$(MAKE) --no-print-directory check-floorplan LEVEL=decoder_top DESIGN_JSON=design.json \
 	  OUT=$(ci_top_floorplan) STAGE=floorplan

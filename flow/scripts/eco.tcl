@@ -94,6 +94,8 @@ proc net_signatures {} {
 set misses [eco_summary before]
 if {!$misses} {
   file copy -force $out/$eco_input.odb $out/8_eco.odb
+  # A copy keeps its source's date, and make would run the stage again
+  file mtime $out/8_eco.odb [clock seconds]
   report_stage 8_eco
   puts "eco: nothing to fix, $out/8_eco.odb is a copy of $eco_input.odb"
   exit
@@ -197,6 +199,7 @@ set removed_cells [expr {[dict size $masters] + $added_cells - [llength [$block 
 puts "eco: $added_cells cells added, $resized_cells resized, $removed_cells removed, $changed nets to route again"
 if {!$changed} {
   file copy -force $out/$eco_input.odb $out/8_eco.odb
+  file mtime $out/8_eco.odb [clock seconds]
   puts "eco: the repairs changed nothing, $out/8_eco.odb is a copy of $eco_input.odb"
   exit
 }
