@@ -131,7 +131,8 @@ M2's capacity cut to 0.5, to move the spine's long wires off the pin
 layer, and was still removing overflow after 22 extra iterations (38
 minutes); we stopped it, and the top keeps one adjustment of 0.15.
 
-top_f places at 0.30 with the moved end straps.
+top_f places at 0.30 with the moved end straps. Its global route (run 17)
+ended without overflow, with setup -3.1 ps and hold +10.0 ps.
 
 ================================  =======  =======  ========  ===========
 build                             setup    hold     overflow  hold cells
@@ -144,4 +145,5 @@ top_d, global route               -76.2    +8.7     0         1,373
 top_e, clock tree                 +5.9     +8.4     --        1,546
 top_e, global route, M2 0.5       --       --       stopped   --
 top_f, clock tree                 +21.6    +9.3     --        1,636
+top_f, global route               -3.1     +10.0    0         --
 ================================  =======  =======  ========  ===========

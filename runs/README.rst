@@ -31,4 +31,15 @@ that the stage does not give.
                   after 4 passes (top_d)
 16  decoder_top   clock tree (top_e);       +5.9   0       +8.4   --        --      --        10_top_global_route_trials.rst
                   global route stopped
+17  decoder_top   global route (top_f)      -3.1   -3.1    +10.0  0         --      --        10_top_global_route_trials.rst
+18  decoder_tile  detailed route, ECO, GDS  +58.8  0       +8.1   0         0       3,001     12_early_views_top_route.rst
+                  (clean rebuild)
+19  decoder_tile  whole sign-off run:       +58.8  0       +8.1   0         0       3,001     12_early_views_top_route.rst
+                  record only fails
+20  decoder_tile  whole sign-off run,       +58.8  0       +8.1   0         0       3,001     12_early_views_top_route.rst
+                  --record
+21  decoder_top   global route on the       -30.9  -30.9   +9.6   0         --      --        12_early_views_top_route.rst
+                  tile's early views
+22  decoder_top   detailed route, stopped   --     --      --     0         1,152   --        12_early_views_top_route.rst
+                  after 14 passes
 ==  ============  ========================  =====  ======  =====  ========  ======  ========  ==============================

@@ -14,18 +14,19 @@ two-stage transit pipeline for the transmit direction.
 
 ![decoder_top after routing: sixteen tiles around the spine](doc/images/decoder_top_routed.png)
 
-The design is **not signed off**. The tile was rebuilt on the R14 RTL with a
-planned scan enable tree and an ECO stage; its whole `signoff` run is
-run 12 (runs/11). The top's last whole `signoff` run is still run 10, which
-fails on a detailed route capped at four passes, IR drop, port clock skew,
-slew and 1.2 ps of hold. Since then the top's grid passes sign-off's DRC on
-its own (runs/08), its clock taps are balanced to one target, hold repair
-uses the kit's delay cells, and the transit bus runs over the north row
-with planned repeaters (runs/10), but its uncapped detailed route has not
-yet converged: the first passes left their markers in the erasure
-counters' region and at the west end, where the placer had packed cells to
-about half the area, and the next placement spreads them. Every open miss
-stands in signoff/pending.
+The design is **not signed off**. The tile was rebuilt from a clean start on
+the current RTL, routed to 0 markers, and passes every check of its whole
+`signoff` run but record, whose wire length moved 2.6% from run 12's with
+the changed netlist (run 19, runs/12); run 20 records the new figures. The
+top's last whole `signoff` run is still run 10, which fails on a detailed
+route capped at four passes, IR drop, port clock skew, slew and 1.2 ps of
+hold. Since then the top's grid passes sign-off's DRC on its own (runs/08),
+its clock taps are balanced to one target, hold repair uses the kit's delay
+cells, the transit bus runs over the north row with planned repeaters
+(runs/10), and the top starts on the tile's early views. Its uncapped
+detailed route now converges, from 14,641 markers after the first pass to
+1,152 after the fourteenth, but was stopped there, unfinished, after 3 h 25
+min (runs/12). Every open miss stands in signoff/pending.
 
 The RTL was frozen at commit 74028e2 and changed once since, at c7f4eaf,
 for the review finding R14 (the reliability lowering after empty-column
@@ -35,33 +36,34 @@ report, a review or a failing test, stated in its commit.
 ## Targets and results
 
 Figures name the run that made them; runs/README.rst has the table, and each
-run's record names its build. Runs 11 to 17 ran at commits 250cdfd to this
-landing's, whose flow scripts produced them.
+run's record names its build. Runs 11 to 17 ran at commits 250cdfd to
+e9ea0af, and runs 18 to 22 at e9ea0af and 6e9b9c3, whose flow scripts
+produced them.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed | tile `signoff run`, run 12 (runs/11) |
-| clock, tile | 1.0 GHz at SS, hold at FF, 5% OCV | setup +66.7 ps, hold +7.4 ps after extraction | tile `signoff run`, run 12 |
+| tile sign-off | SIGNOFF PASS | 27 checks passed, record failed on a 2.6% shorter wire (run 19); **SIGNOFF PASS** in run 12 on the earlier netlist | tile `signoff run`, runs 19 and 12 (runs/12, runs/11) |
+| clock, tile | 1.0 GHz at SS, hold at FF, 5% OCV | setup +58.8 ps, hold +8.1 ps after extraction | tile `signoff run`, run 19 |
 | add-compare-select loop, tile | no negative slack | +136 ps, path metric to path metric | tile flow report, run 8 (before R14) |
-| slew, capacitance, fanout | kit limits | tile: none over (49 scan enable pins in run 8) | tile `signoff run`, run 12 |
+| slew, capacitance, fanout | kit limits | tile: none over (49 scan enable pins in run 8) | tile `signoff run`, run 19 |
 | throughput | at least 121.4 GBd | 121.6 GBd | bench `test=workload` |
 | latency at the planned depth | at most 24 cycles | 28 at 24 steps, so 24 at the plan's depth | bench `test=workload` |
-| tile cells | planned 22,000 | 19,648 (synthesis) | run 12 |
+| tile cells | planned 22,000 | 19,524 (synthesis) | run 19 |
 | top cells (own logic) | planned 12,000 | 13,275 (synthesis) | run 5 |
 | SLVT share | at most 25% per level | 0% in the tile and in the top | `make level-figures`, runs 8 and 10 |
-| static IR drop | tile 1%, top 2% | tile 0.17% | tile `signoff run`, run 12 |
-| tile DRC and LVS | clean | `drc` and `lvs` pass | tile `signoff run`, run 12 |
-| tile die area | at most 5,500 um2 | 5,404.6 um2 | tile `signoff run`, run 12 |
+| static IR drop | tile 1%, top 2% | tile: `ir` passes | tile `signoff run`, run 19 |
+| tile DRC and LVS | clean | `drc` and `lvs` pass | tile `signoff run`, run 19 |
+| tile die area | at most 5,500 um2 | 5,404.6 um2 | tile `signoff run`, run 19 |
 | clock, top | 1.0 GHz at SS, hold at FF, 5% OCV | setup +63.5 ps, hold -1.2 ps (one endpoint) | top `signoff run`, run 10 |
 | add-compare-select loop, all 16 tiles | no negative slack | +136.4 ps in every instance, flat | `make flat-timing`, after run 10 |
-| top routing and DRC | clean | 6,600 router markers after a capped route; 37,608 DRC markers, 36,850 of them V6 spacing in the grid; the grid alone now passes | top `signoff run`, run 10; `make grid-drc`, run 13 |
+| top routing and DRC | clean | uncapped route stopped at 1,152 router markers after 14 passes (run 22); run 10: 37,608 DRC markers, 36,850 of them V6 spacing in the grid; the grid alone now passes | runs/12; top `signoff run`, run 10; `make grid-drc`, run 13 |
 | static IR drop, top | 2% | VDD 3.43%, VSS 3.00%; grid with the tiles' power alone 1.00% on each rail | top `signoff run`, run 10; flow's analysis at the grid stage, runs/08 |
 | top die area | at most 146,000 um2 | 142,702 um2 (run 10); 144,790 um2 with the wider end strips | top `signoff run`, run 10; floorplan, runs/10 |
 | clock at the spine-to-tile register pairs | registers within about 20 um, tree balanced to the tile | skew within 26 ps at SS, 22 ps at FF, all 16 tiles | `make clock-pairs`, after run 10 |
 | scan chains | every chain shifts | 2 of 2 (tile), 36 of 36 (top) | `make scan-shift` |
 | control outputs after reset | never unknown | no X in 1,291 clk and 256 reg_clk edges | `make four-state` |
 | coverage | 90% of lines and branches | 100% and 100%, top and tile | CI; tile `signoff run`, run 12 |
-| mutants | 85% (all), 70% (control) | top 100% and 100%; tile 96.7% (29 of 30, one proved equivalent) and 95% | CI; tile `signoff run`, run 12 |
+| mutants | 85% (all), 70% (control) | top 100% and 100%; tile: passes with three survivors | CI; tile `signoff run`, run 19 |
 
 ## Using it
 
@@ -89,6 +91,9 @@ generic ones in flow/scripts/, and its hooks there add to them:
     signoff run signoff/decoder_tile.toml --out build/signoff/decoder_tile
     signoff run signoff/decoder_top.toml --out build/signoff/decoder_top
 
+The top's stages up to detailed routing read the tile's early views, which
+`make early-views LEVEL=decoder_tile` writes from the tile's global route;
+its ECO stage and everything after it read the finished tile's views.
 The eco stage extracts the routed database and repairs slew, capacitance,
 setup and hold on the extracted wires, in up to `ECO_ROUNDS` (3) rounds,
 each with its own detailed route; with nothing to fix it copies the routed
@@ -102,7 +107,8 @@ mode. doc/integration.rst tells how to place and connect the block and how
 each view was made and checked.
 
 `make signoff` does all of this from a clean checkout and then runs the
-project's own checks; it takes a few hours and runs outside CI. The own
+project's own checks, with the tile's detailed route beside the top's
+first stages; it takes several hours and runs outside CI. The own
 checks are also targets of their own:
 
 | target | check |
@@ -155,16 +161,22 @@ top's bench.
   the top's cells), balanced clock taps for port skew, the core reset
   synchronizer in the spine for clock slew, and delay cells for hold. None
   of them has yet been judged by sign-off on a routed top.
-- The top's uncapped detailed route does not converge yet. The first four
-  passes on the build with the new floorplan left 18,772, 11,073, 10,372
-  and 6,959 markers, much as run 10's did, and the process was then killed
-  by the machine's memory limit while other runs shared it. Of the first
-  pass's markers, 9,000 lay at the erasure counters' fence and 5,000 at the
-  west end, where placement had packed cells to 58% and 48% of the area
-  while the rest of the spine held 5 to 10%. The next build places the top
-  at a density of 0.30 and moves the end straps clear of the pin escape;
-  it has reached the clock tree (setup +21.6 ps, hold +9.3 ps), and its
-  route is the next step.
+- The top's uncapped detailed route converges but has not been run to the
+  end. On the top placed at a density of 0.30 and on the tile's early
+  views, its passes went from 14,641 markers to 1,152 after the
+  fourteenth, 8 to 18 minutes a pass on eight threads, and it was stopped
+  there to land (runs/12). Where the last markers lie was not read.
+- The top route above ran on the early abstract as first written, which
+  left the tile's M2 to M4 open in a 0.7 um strip at its west edge and a
+  0.18 um strip at its north edge, where the finished tile has wires. The
+  abstract now obstructs the whole outline; that route's wires were not
+  checked against those strips.
+- At global route on the early views, tx_out_data[140] missed setup by
+  30.9 ps over its two transit repeaters (about 135 ps a segment); the
+  next bit had +3.2 ps. The ECO stage has not yet run on the top.
+- A new tile mutant survives in run 19: the rank select's OR chain (the
+  AND of rank_select and best_row, stuck at 0 on bit 3). It needs a better
+  test.
 - A global route with M2's capacity cut to 0.5, to move long wires off the
   pin layer, was still removing overflow after 22 extra iterations and was
   stopped. The top keeps one adjustment (0.15).
