@@ -26,8 +26,11 @@ Its whole sign-off run (run 19) passed every check but record::
     SIGNOFF FAIL decoder_tile (not signed off): 27 passed; failed: record; not applicable: ...
 
 The wire is 2.6% shorter than run 12's, more than the 2% that record
-allows, since the netlist changed. A run with ``--record`` (run 20) writes
-the new figures into runs/signoff.csv. Other figures of run 19: setup
+allows, since the netlist changed. The run with ``--record`` (run 20) wrote
+the new figures into runs/signoff.csv and passed::
+
+    SIGNOFF PASS decoder_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+ Other figures of run 19: setup
 +58.8 ps at SS, hold +8.1 ps at FF, 15.40 mW, 5,404.6 um2 of die. The
 mutant check passed with three survivors, one of them new, on the rank
 select's OR chain (rtl/survivor_store.sv, the AND of rank_select and

@@ -37,7 +37,7 @@ that the stage does not give.
 19  decoder_tile  whole sign-off run:       +58.8  0       +8.1   0         0       3,001     12_early_views_top_route.rst
                   record only fails
 20  decoder_tile  whole sign-off run,       +58.8  0       +8.1   0         0       3,001     12_early_views_top_route.rst
-                  --record
+                  --record: SIGNOFF PASS
 21  decoder_top   global route on the       -30.9  -30.9   +9.6   0         --      --        12_early_views_top_route.rst
                   tile's early views
 22  decoder_top   detailed route, stopped   --     --      --     0         1,152   --        12_early_views_top_route.rst

@@ -2,18 +2,18 @@ name,figure,value
 decoder_tile,bench_latency_cycles,28
 decoder_tile,bench_survivor_steps,24
 decoder_tile,bench_throughput_gbaud,121.6
-decoder_tile,cell_area_um2,3007.82
+decoder_tile,cell_area_um2,3001.37
 decoder_tile,core_area_um2,5091.1
 decoder_tile,die_area_um2,5404.63
 decoder_tile,excepted_endpoints,0
 decoder_tile,exceptions,1
-decoder_tile,hold_slack_ns,0.00737
+decoder_tile,hold_slack_ns,0.008112
 decoder_tile,period_ns,1
-decoder_tile,power_mw,15.4702
-decoder_tile,setup_slack_ns,0.066685
-decoder_tile,synth_cells,19648
+decoder_tile,power_mw,15.3987
+decoder_tile,setup_slack_ns,0.058849
+decoder_tile,synth_cells,19524
 decoder_tile,timed_endpoints,14555
-decoder_tile,wire_length_um,151533
+decoder_tile,wire_length_um,147665
 decoder_top,bench_latency_cycles,28
 decoder_top,bench_survivor_steps,24
 decoder_top,bench_throughput_gbaud,121.6

@@ -17,7 +17,8 @@ two-stage transit pipeline for the transmit direction.
 The design is **not signed off**. The tile was rebuilt from a clean start on
 the current RTL, routed to 0 markers, and passes every check of its whole
 `signoff` run but record, whose wire length moved 2.6% from run 12's with
-the changed netlist (run 19, runs/12); run 20 records the new figures. The
+the changed netlist (run 19, runs/12); run 20, which recorded the new
+figures, gives **SIGNOFF PASS** for the tile. The
 top's last whole `signoff` run is still run 10, which fails on a detailed
 route capped at four passes, IR drop, port clock skew, slew and 1.2 ps of
 hold. Since then the top's grid passes sign-off's DRC on its own (runs/08),
@@ -42,7 +43,7 @@ produced them.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| tile sign-off | SIGNOFF PASS | 27 checks passed, record failed on a 2.6% shorter wire (run 19); **SIGNOFF PASS** in run 12 on the earlier netlist | tile `signoff run`, runs 19 and 12 (runs/12, runs/11) |
+| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed, figures recorded (run 20); run 19 failed only record, on a 2.6% shorter wire | tile `signoff run`, runs 20 and 19 (runs/12) |
 | clock, tile | 1.0 GHz at SS, hold at FF, 5% OCV | setup +58.8 ps, hold +8.1 ps after extraction | tile `signoff run`, run 19 |
 | add-compare-select loop, tile | no negative slack | +136 ps, path metric to path metric | tile flow report, run 8 (before R14) |
 | slew, capacitance, fanout | kit limits | tile: none over (49 scan enable pins in run 8) | tile `signoff run`, run 19 |
