@@ -125,6 +125,13 @@ the later ones 8 to 18, at 15 GB (peak 19.5 GB). With 1,152 markers after
 follow, before this landing, so it was stopped. Where the remaining
 markers lie was not read: the router writes its report only at the end.
 
+Pictures
+--------
+
+The routed tile of run 18 is doc/images/decoder_tile_run18.png, and the
+placed top of run 21 (tiles, spine and grid) doc/images/decoder_top_run21_placed.png.
+Both come from ``make images`` (flow/scripts/image.py).
+
 What was not done
 -----------------
 

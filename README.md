@@ -12,7 +12,7 @@ and a 24-step register-exchange survivor store. The control top
 and counters, a request-and-acknowledge register port on its own clock, and a
 two-stage transit pipeline for the transmit direction.
 
-![decoder_top after routing: sixteen tiles around the spine](doc/images/decoder_top_routed.png)
+![decoder_top after the capped route of run 10: sixteen tiles around the spine](doc/images/decoder_top_routed.png)
 
 The design is **not signed off**. The tile was rebuilt from a clean start on
 the current RTL, routed to 0 markers, and passes every check of its whole
