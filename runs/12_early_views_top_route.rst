@@ -140,4 +140,14 @@ What was not done
   were not run on it.
 - The top's wires were not checked against the strips that the early
   abstract left open.
-- The tile's survivor on the rank select's OR chain has no test yet.
+- The tile's survivor on the rank select's OR chain got a test in
+  ``test=gap`` after run 20 (noiseless bursts draining the store in each
+  end state, with a check that reliability 8 was read at every rank and
+  best state). A mutants-only run of the tile caught it
+  (``12,all,caught,test=gap``: 29 caught, one equivalent, one survivor of
+  all, and 19 caught, one survivor of control); the top's bench passed 16
+  of 16 items with it. No whole sign-off run used this bench. The other
+  two survivors (the margin's minimum on a tie, and column 4's hold-count
+  reset value) were argued unobservable again, with proofs on scratch
+  extracts that the project does not keep; the tool's proofs did not
+  decide them.

@@ -266,6 +266,11 @@ module decoder_top_tb;
   bit hold_pattern_words[int];
   int hold_words_checked = 0;
 
+  // Reliability bits read at each rank and best state, by stream
+  localparam int MOST_COLUMNS = 12;
+
+  bit [7:0] rank_bits_read[STREAMS][MOST_COLUMNS][STATES];
+
   // Sent data of valid words, by serial number, for the decoding check
   bit [223:0] sent_data[int];
   bit sent_clean[int];
@@ -286,6 +291,7 @@ module decoder_top_tb;
   localparam int NOISE_HIGHEST = 4;
   localparam int NOISE_ALTERNATE = 5;
   localparam int NOISE_UNIFORM = 6;
+  localparam int NOISE_NONE = 7;
 
   int valid_mode = VALID_NONE;
   int valid_period = 20;
@@ -295,6 +301,9 @@ module decoder_top_tb;
   int noise_sigma_tenths = 45;
   bit valid_script[$];
   trellis_encoder encoders[STREAMS];
+
+  // Coded bits {second, first} of the next valid words on every stream, -1 for random data
+  int coded_script[$];
 
   // Directed words: the all-zero word at exact levels, with some symbols moved halfway to the other subset
   localparam int ROLE_NONE = 0;
@@ -569,6 +578,8 @@ module decoder_top_tb;
       bit directed_step = directed[stream].size() > 0;
       bit [3:0] halfway = '0;
       int data = directed_step ? 0 : random_below(128);
+      if (!directed_step && coded_script.size() > 0 && coded_script[0] >= 0)
+        data = (data & ~1) | ((coded_script[0] >> (step / STREAMS)) & 1);
       if (directed_step) begin
         directed_t entry = directed[stream][0];
         halfway = (step < STREAMS) ? entry.first_halfway : entry.second_halfway;
@@ -593,11 +604,13 @@ module decoder_top_tb;
           NOISE_LOWEST: symbol = -32;
           NOISE_HIGHEST: symbol = 31;
           NOISE_ALTERNATE: symbol = ((step + i) % 2) ? 31 : -32;
+          NOISE_NONE: symbol = levels[i];
           default: symbol = random_below(64) - 32;
         endcase
         word[6 * (SYMBOLS_PER_STEP * step + i) +: 6] = 6'(clip_symbol(symbol));
       end
     end
+    if (coded_script.size() > 0) void'(coded_script.pop_front());
   endfunction
 
   // Every clk cycle: check the outputs of the last edge, then drive the next
@@ -832,6 +845,7 @@ module decoder_top_tb;
       end
       accepted_valid[next] = valid;
       if (accepted_valid.exists(next - 400)) accepted_valid.delete(next - 400);
+      cover_rank_reads(valid);
       model.step(valid, word, read_valid, read_data, read_reliability, read_holds);
       if (read_valid) exit_holds[model_serial++] = read_holds;
       expected_valid[(next + STORE_TO_PORT) % RING] = read_valid;
@@ -1658,6 +1672,7 @@ module decoder_top_tb;
     run_hold_patterns();
     run_bursts();
     run_burst_ends();
+    run_clean_drains();
   endtask
 
   // A word reaches each column with each hold count, then a gap empties the store. The word is then the
@@ -1735,6 +1750,51 @@ module decoder_top_tb;
              STATES * (STATES - 1), NEAR_TIE);
     if (covered != STATES * (STATES - 1))
       fail($sformatf("only %0d pairs of best state and a close state at the end of a burst", covered));
+  endtask
+
+  // The store reads the oldest word's reliabilities at its rank, the number of tagged columns less one, in the
+  // best state's row. Record which bits each rank and best state has given.
+  function automatic void cover_rank_reads(bit valid);
+    foreach (model.streams[stream]) begin
+      stream_decoder decoder = model.streams[stream];
+      int tagged_columns = 0;
+      bit read_valid;
+      int data[2];
+      int reliability[2];
+      int holds;
+      if (!decoder.advances(valid)) continue;
+      decoder.read(read_valid, data, reliability, holds);
+      if (!read_valid) continue;
+      foreach (decoder.store_tag[column]) tagged_columns += int'(decoder.store_tag[column]);
+      rank_bits_read[stream][tagged_columns - 1][decoder.best_state] |= {4'(reliability[1]), 4'(reliability[0])};
+    end
+  endfunction
+
+  // Noiseless bursts that end in each state, each followed by a gap that empties the store. The drain reads
+  // the sent path at every rank, where both steps have reliability 8, the largest there is, so bit 3 of each
+  // step is read at every rank under every best state. The last two words set the end state {t2, t1, t0}: the
+  // second coded bit of the word before the last is t0, and the last word's coded bits are t1 and t2.
+  task automatic run_clean_drains();
+    int columns = survivor_steps / 2;
+    int covered = 0;
+    noise_mode = NOISE_NONE;
+    for (int state = 0; state < STATES; state++) begin
+      repeat (columns + 2) valid_script.push_back(1);
+      repeat (HOLD_LIMIT + columns) valid_script.push_back(0);
+      repeat (columns) coded_script.push_back(-1);
+      coded_script.push_back((state & 1) << 1);
+      coded_script.push_back(state >> 1);
+    end
+    wait_cycles(valid_script.size() + latency_limit);
+    noise_mode = NOISE_GAUSSIAN;
+
+    foreach (rank_bits_read[stream, rank, state])
+      if (rank < columns && rank_bits_read[stream][rank][state][3] && rank_bits_read[stream][rank][state][7])
+        covered++;
+    $display("clean drains: reliability 8 read at %0d of %0d ranks and best states", covered,
+             STREAMS * columns * STATES);
+    if (covered != STREAMS * columns * STATES)
+      fail($sformatf("reliability 8 read at only %0d ranks and best states", covered));
   endtask
 
   // reg_rst_n falls in each clk cycle between the acceptance of a write and its earliest acknowledge, while

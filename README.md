@@ -147,7 +147,8 @@ from a random start, and requests in the first cycles after it),
 `test=core_reset_csr` (rst_n in each cycle of a read and of a write), `test=both_resets`
 (from a random start), `test=reliability` (two paths that tie after
 differing in one coded bit, after gaps of 0 to 17 idle words), `test=gap` (gaps of 8 idle words at 19 in 20,
-long gaps, checked for latency and decision depth at the ports) and
+long gaps, checked for latency and decision depth at the ports, and
+noiseless bursts that drain the store in each end state) and
 `test=reg_reset_write` (reg_rst_n in each cycle of a write, with a host that
 clears its outputs skewed). The tile is tested where it stands, through the
 top's bench.
@@ -175,9 +176,14 @@ top's bench.
 - At global route on the early views, tx_out_data[140] missed setup by
   30.9 ps over its two transit repeaters (about 135 ps a segment); the
   next bit had +3.2 ps. The ECO stage has not yet run on the top.
-- A new tile mutant survives in run 19: the rank select's OR chain (the
-  AND of rank_select and best_row, stuck at 0 on bit 3). It needs a better
-  test.
+- Run 19 left a new tile mutant alive on the rank select's OR chain (the
+  AND of rank_select and best_row for column 5 and state 7, stuck at 0 on
+  bit 3), since the noisy stimulus never read a reliability of 8 there.
+  `test=gap` now ends with noiseless bursts that end in each state and
+  drain the store, and fails unless bit 3 of both steps was read at every
+  rank and best state of every stream (1,536 of 1,536). A mutants-only
+  sign-off run of the tile then caught it with `test=gap`; a whole
+  sign-off run has not been made with this bench.
 - A global route with M2's capacity cut to 0.5, to move long wires off the
   pin layer, was still removing overflow after 22 extra iterations and was
   stopped. The top keeps one adjustment (0.15).
