@@ -42,4 +42,14 @@ that the stage does not give.
                   tile's early views
 22  decoder_top   detailed route, stopped   --     --      --     0         1,152   --        12_early_views_top_route.rst
                   after 14 passes
+23  decoder_tile  whole sign-off run,       +58.8  0       +8.1   0         0       3,001     13_top_west_end.rst
+                  drained-store bench:
+                  SIGNOFF PASS
+24  decoder_top   global route on the       -11.9  -11.9   +10.0  0         --      --        13_top_west_end.rst
+                  full-outline abstract
+25  decoder_top   detailed route, stopped   --     --      --     0         3,734   --        13_top_west_end.rst
+                  after 5 passes
+26  decoder_top   clock tree with port      +20.9  0       +1.7   --        --      --        13_top_west_end.rst
+                  fences holding their
+                  buffers (top_fence)
 ==  ============  ========================  =====  ======  =====  ========  ======  ========  ==============================

@@ -31,6 +31,7 @@ set region_density 0.35
 set column_band 8.0
 set counter_position 0.75
 set counter_density 0.2
+set port_density 0.2
 set register_port_band 16.0
 # North-row channels of the transit stages, by the tile column west of each
 set transit_channel_a 4

@@ -116,21 +116,23 @@ for {set stream 0} {$stream < 2 * $tile_columns} {incr stream} {
 }
 
 # Port registers at the ends of the spine
+# Repair later adds a port buffer and a hold buffer or two to each input, and
+# join_fences puts them in this fence, so it is filled thinly.
 set members [with_neighbours [registers_after [port_nets in_*] 2]]
-set x1 [expr {$core_x + [span $members [expr {$middle_top - $middle_bottom}] 0.216]}]
+set x1 [expr {$core_x + [span $members [expr {$middle_top - $middle_bottom}] 0.216 $port_density]}]
 fence input_port $core_x $middle_bottom $x1 $middle_top $members
 
 set members [with_neighbours [registers_before [port_nets out_*] 2]]
 set x1 [expr {$die_width - $core_x}]
-set x0 [expr {$x1 - [span $members [expr {$middle_top - $middle_bottom}] 0.216]}]
+set x0 [expr {$x1 - [span $members [expr {$middle_top - $middle_bottom}] 0.216 $port_density]}]
 fence output_port $x0 $middle_bottom $x1 $middle_top $members
 
 # Erasure counters in the east half, midway between the register port and
 # the output port, because they close a cycle with each: the served request
-# from the one and the erasure flags from the other. Their fence is filled
-# more thinly than the others, since at the common density the router
-# crowded there.
-set members [with_neighbours [named_registers counters.*]]
+# from the one and the erasure flags from the other. The fence holds their
+# adders too. With the registers alone in it, the adders were packed against
+# its sides at twice its density.
+set members [exclusive_fanin [with_neighbours [named_registers counters.*]]]
 set width [span $members [expr {$middle_top - $middle_bottom}] 0.216 $counter_density]
 set x [expr {$die_width * $counter_position}]
 fence erasure_counters [expr {$x - $width / 2}] $middle_bottom [expr {$x + $width / 2}] $middle_top $members

@@ -81,3 +81,98 @@ proc registers_before {nets depth} {
   }
   return [lsort -unique $found]
 }
+
+# Combinational cells whose every load lies in the group or in these cells,
+# found backwards from the group's data inputs: the logic that serves the
+# group alone
+proc exclusive_fanin {registers} {
+  set inside {}
+  foreach inst $registers { dict set inside $inst 1 }
+  set frontier $registers
+  while {[llength $frontier]} {
+    set next {}
+    foreach inst $frontier {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] ne "D"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+        foreach driver [$net getITerms] {
+          if {![$driver isOutputSignal]} continue
+          set candidate [$driver getInst]
+          set master [$candidate getMaster]
+          if {[dict exists $inside $candidate] || [$master isSequential] || [$master isBlock]} continue
+          set served 1
+          foreach output [$candidate getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            if {[llength [[$output getNet] getBTerms]]} { set served 0 }
+            foreach load [[$output getNet] getITerms] {
+              if {[$load isInputSignal] && ![dict exists $inside [$load getInst]]} { set served 0 }
+            }
+          }
+          if {!$served} continue
+          dict set inside $candidate 1
+          lappend next $candidate
+        }
+      }
+    }
+    set frontier $next
+  }
+  dict keys $inside
+}
+
+# Buffers, inverters and delay cells that repair put between a port and a
+# group's registers join that group and move to their register, so the
+# legalizer spreads them through the fence. Left where repair put them, the
+# hold buffers of the inputs filled the fence's west edge to 80%. A chain is
+# followed from each register's data input back to the port, and from its
+# output on to the port, through nets with a single load.
+proc join_fences {names} {
+  set block [ord::get_db_block]
+  set joined 0
+  foreach name $names {
+    set group [$block findGroup $name]
+    if {$group eq "NULL"} { error "join_fences: no group $name" }
+    foreach register [$group getInsts] {
+      if {![[$register getMaster] isSequential]} continue
+      foreach iterm [$register getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set mterm [[$iterm getMTerm] getName]
+        if {$mterm eq "D"} {
+          incr joined [join_chain $group $register $net backward]
+        } elseif {[$iterm isOutputSignal]} {
+          incr joined [join_chain $group $register $net forward]
+        }
+      }
+    }
+  }
+  puts "join_fences: $joined buffers joined [join $names {, }]"
+}
+
+proc join_chain {group register net direction} {
+  set joined 0
+  lassign [$register getLocation] x y
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+    set drivers [lmap iterm [$net getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }]
+    if {[llength $loads] != 1 || [llength $drivers] != 1} break
+    set inst [[expr {$direction eq "backward" ? [lindex $drivers 0] : [lindex $loads 0]}] getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master isBlock] || ![regexp {^(BUF|INV|HB)} [$master getName]]} break
+    if {[$inst getGroup] eq "NULL"} {
+      $group addInst $inst
+      $inst setLocation $x $y
+      incr joined
+    } elseif {[$inst getGroup] ne $group} {
+      break
+    }
+    set next "NULL"
+    foreach iterm [$inst getITerms] {
+      if {$direction eq "backward" && [$iterm isInputSignal]} { set next [$iterm getNet] }
+      if {$direction eq "forward" && [$iterm isOutputSignal]} { set next [$iterm getNet] }
+    }
+    set net $next
+  }
+  return $joined
+}

@@ -25,6 +25,7 @@ estimate_parasitics -placement
 buffer_ports
 repair_design -buffer_gain 4.0
 repair_timing -setup
+join_fences {input_port output_port}
 
 # Legalization
 detailed_placement {*}$detail_place_args

@@ -27,7 +27,10 @@ cells, the transit bus runs over the north row with planned repeaters
 (runs/10), and the top starts on the tile's early views. Its uncapped
 detailed route now converges, from 14,641 markers after the first pass to
 1,152 after the fourteenth, but was stopped there, unfinished, after 3 h 25
-min (runs/12). Every open miss stands in signoff/pending.
+min (runs/12). Its markers gathered at the west end, where the input
+port's hold buffers were packed outside their fence. The port fences now
+hold those buffers (runs/13), and that placement has not yet been routed
+to the end. Every open miss stands in signoff/pending.
 
 The RTL was frozen at commit 74028e2 and changed once since, at c7f4eaf,
 for the review finding R14 (the reliability lowering after empty-column
@@ -38,12 +41,13 @@ report, a review or a failing test, stated in its commit.
 
 Figures name the run that made them; runs/README.rst has the table, and each
 run's record names its build. Runs 11 to 17 ran at commits 250cdfd to
-e9ea0af, and runs 18 to 22 at e9ea0af and 6e9b9c3, whose flow scripts
-produced them.
+e9ea0af, runs 18 to 22 at e9ea0af and 6e9b9c3, and runs 23 to 26 at
+112f3b1 and later commits of this record's series (runs/13), whose flow
+scripts produced them.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed, figures recorded (run 20); run 19 failed only record, on a 2.6% shorter wire | tile `signoff run`, runs 20 and 19 (runs/12) |
+| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passed (run 23, current bench); figures recorded in run 20 | tile `signoff run`, runs 23 and 20 (runs/13, runs/12) |
 | clock, tile | 1.0 GHz at SS, hold at FF, 5% OCV | setup +58.8 ps, hold +8.1 ps after extraction | tile `signoff run`, run 19 |
 | add-compare-select loop, tile | no negative slack | +136 ps, path metric to path metric | tile flow report, run 8 (before R14) |
 | slew, capacitance, fanout | kit limits | tile: none over (49 scan enable pins in run 8) | tile `signoff run`, run 19 |
@@ -64,7 +68,7 @@ produced them.
 | scan chains | every chain shifts | 2 of 2 (tile), 36 of 36 (top) | `make scan-shift` |
 | control outputs after reset | never unknown | no X in 1,291 clk and 256 reg_clk edges | `make four-state` |
 | coverage | 90% of lines and branches | 100% and 100%, top and tile | CI; tile `signoff run`, run 12 |
-| mutants | 85% (all), 70% (control) | top 100% and 100%; tile: passes with three survivors | CI; tile `signoff run`, run 19 |
+| mutants | 85% (all), 70% (control) | top 100% and 100%; tile: passes with two survivors | CI; tile `signoff run`, run 23 |
 
 ## Using it
 
@@ -163,16 +167,14 @@ top's bench.
   the top's cells), balanced clock taps for port skew, the core reset
   synchronizer in the spine for clock slew, and delay cells for hold. None
   of them has yet been judged by sign-off on a routed top.
-- The top's uncapped detailed route converges but has not been run to the
-  end. On the top placed at a density of 0.30 and on the tile's early
-  views, its passes went from 14,641 markers to 1,152 after the
-  fourteenth, 8 to 18 minutes a pass on eight threads, and it was stopped
-  there to land (runs/12). Where the last markers lie was not read.
-- The top route above ran on the early abstract as first written, which
-  left the tile's M2 to M4 open in a 0.7 um strip at its west edge and a
-  0.18 um strip at its north edge, where the finished tile has wires. The
-  abstract now obstructs the whole outline; that route's wires were not
-  checked against those strips.
+- The top's uncapped detailed route has not been run to the end. Rebuilt
+  on the abstract that obstructs the whole tile outline, it left 3,734
+  markers after five passes (run 25), 3,456 of them in the first 20 um of
+  the die. There the in_* hold and port buffers, which repair adds after
+  the input port fence is drawn, were packed outside that fence at up to
+  72% of the area. The port fences now take those buffers in and spread
+  them (densest bin 53%), and the counter fence holds the counters' adders
+  (runs/13). That placement has not yet been routed to the end.
 - At global route on the early views, tx_out_data[140] missed setup by
   30.9 ps over its two transit repeaters (about 135 ps a segment); the
   next bit had +3.2 ps. The ECO stage has not yet run on the top.
@@ -181,9 +183,8 @@ top's bench.
   bit 3), since the noisy stimulus never read a reliability of 8 there.
   `test=gap` now ends with noiseless bursts that end in each state and
   drain the store, and fails unless bit 3 of both steps was read at every
-  rank and best state of every stream (1,536 of 1,536). A mutants-only
-  sign-off run of the tile then caught it with `test=gap`; a whole
-  sign-off run has not been made with this bench.
+  rank and best state of every stream (1,536 of 1,536). The tile's whole
+  sign-off run on this bench (run 23) catches it and passes.
 - A global route with M2's capacity cut to 0.5, to move long wires off the
   pin layer, was still removing overflow after 22 extra iterations and was
   stopped. The top keeps one adjustment (0.15).
