@@ -151,28 +151,34 @@ proc join_fences {names} {
 }
 
 proc join_chain {group register net direction} {
-  set joined 0
   lassign [$register getLocation] x y
+  set chain {}
   while {$net ne "NULL" && ![llength [$net getBTerms]]} {
     set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
     set drivers [lmap iterm [$net getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }]
-    if {[llength $loads] != 1 || [llength $drivers] != 1} break
+    if {[llength $loads] != 1 || [llength $drivers] != 1} { return 0 }
     set inst [[expr {$direction eq "backward" ? [lindex $drivers 0] : [lindex $loads 0]}] getInst]
     set master [$inst getMaster]
-    if {[$master isSequential] || [$master isBlock] || ![regexp {^(BUF|INV|HB)} [$master getName]]} break
-    if {[$inst getGroup] eq "NULL"} {
-      $group addInst $inst
-      $inst setLocation $x $y
-      incr joined
-    } elseif {[$inst getGroup] ne $group} {
-      break
-    }
+    if {[$master isSequential] || [$master isBlock] || ![regexp {^(BUF|INV|HB)} [$master getName]]} { return 0 }
+    if {[$inst getGroup] ne "NULL" && [$inst getGroup] ne $group} { return 0 }
+    lappend chain $inst
     set next "NULL"
     foreach iterm [$inst getITerms] {
       if {$direction eq "backward" && [$iterm isInputSignal]} { set next [$iterm getNet] }
       if {$direction eq "forward" && [$iterm isOutputSignal]} { set next [$iterm getNet] }
     }
     set net $next
+  }
+
+  # Only a chain that ends at a port joins. A chain that ends at a net with
+  # several loads carries the register's wire on through the spine.
+  if {$net eq "NULL"} { return 0 }
+  set joined 0
+  foreach inst $chain {
+    if {[$inst getGroup] ne "NULL"} continue
+    $group addInst $inst
+    $inst setLocation $x $y
+    incr joined
   }
   return $joined
 }
