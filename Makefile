@@ -39,7 +39,7 @@ level_views := $(if $(is_top),$(call tile_views,$(TILE_EARLY)))
 final_views := $(if $(is_top),$(call tile_views,$(TILE_VIEWS)))
 level_files = $(wildcard flow/$(LEVEL)/*.tcl)
 
-.PHONY: synth floorplan pdn place cts grt route eco finish gds views early-views images ci-place check-floorplan clean-level signoff grid-drc
+.PHONY: synth floorplan pdn place cts grt route eco finish gds views early-views images density-map ci-place check-floorplan clean-level signoff grid-drc
 
 synth: $(OUT)/1_synth.v
 floorplan: $(OUT)/2_floorplan.odb
@@ -147,6 +147,12 @@ images: $(OUT)/4_place.png $(patsubst %.def,%.png,$(wildcard $(OUT)/final.def))
 
 $(OUT)/%.png: $(OUT)/%.def flow/scripts/image.py
 	$(KLAYOUT) -zz -rd flow_home=$(FLOW_HOME) -rd source=$< -rd image=$@ -r flow/scripts/image.py
+
+# Cell density in 4 um bins of a stage's database (MAP_STAGE=5_cts)
+MAP_STAGE ?= 5_cts
+density-map: $(OUT)/$(MAP_STAGE).odb scripts/density_map.tcl scripts/density_map.py
+	DB=$(OUT)/$(MAP_STAGE).odb BIN=4 CSV=$(OUT)/$(MAP_STAGE)_density.csv $(OPENROAD) -exit -no_init scripts/density_map.tcl
+	scripts/density_map.py $(OUT)/$(MAP_STAGE)_density.csv $(OUT)/$(MAP_STAGE)_density.png --pixels 6
 
 # Synthesis through global placement with the floorplan and scan checks.
 # The place stage itself stops on unconstrained endpoints, illegal placement

@@ -99,7 +99,32 @@ gave, at the clock tree (build top_fence)::
 
 The highest bin is now 53% against 72%, and the crowd lies along the
 fence's north and south sides, where the placer pulls the registers
-toward their column registers.
+toward their column registers. The cell density of the spine at the
+clock tree, in 4 um bins from white (empty) through red to black (full),
+before and after (``make density-map``, scripts/density_map.tcl and
+scripts/density_map.py, which wrote both pictures):
+
+.. image:: ../doc/images/decoder_top_run24_cts_density.png
+
+.. image:: ../doc/images/decoder_top_fence_cts_density.png
+
+The west end's black bins are gone, and the counters form one block of
+even density at three quarters of the width.
+
+That version still joined chains as it walked them, so it also took
+repair's long-wire buffers after input_valid_reg into the fence and moved
+them to the register. Global route of top_fence then gave -85.9 ps on the
+input_valid net, which ran 320 um from one BUFx16f::
+
+    wire7471/Y (BUFx16f_ASAP7_75t_L)      29.7   715.1
+    wire3218/Y (BUFx24_ASAP7_75t_L)      608.2  1323.3
+    column_in_valid[7]_reg/D                     1541.4  -85.9 (VIOLATED)
+
+A chain now joins only when it ends at a port (commit f7b759c). On run
+24's clock-tree database the fixed walk joins 1,830 cells, the 768 input
+port buffers and 1,062 hold buffers, and no repair buffer. The output
+port's buffers do not join, since the scan chain loads each output
+register as well; the east end was not crowded.
 
 ==================  ==============  ==============
 figure              run 24          top_fence
