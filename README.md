@@ -175,9 +175,17 @@ top's bench.
   72% of the area. The port fences now take those buffers in and spread
   them (densest bin 53%), and the counter fence holds the counters' adders
   (runs/13). That placement has not yet been routed to the end.
-- At global route on the early views, tx_out_data[140] missed setup by
-  30.9 ps over its two transit repeaters (about 135 ps a segment); the
-  next bit had +3.2 ps. The ECO stage has not yet run on the top.
+- At global route, tx_out_data[140] missed setup by 30.9 ps in run 21 and
+  11.9 ps in run 24. Slew repair put a buffer on its segment between the
+  repeaters of channels 1 and 0, and the legalizer placed it 31 um north
+  at the die's edge, since the repeater channels are exclusive fences
+  and the tiles leave no sites under the bus. This is the mechanism of
+  the west end's crowding, and the buffer does not yet join its channel. The
+  ECO stage has not yet run on the top.
+- The top's first global route spends about half an hour removing
+  overflow over the north row, where pattern routing bunches the 257
+  transit wires as they leave stage A and cross tile 4 (runs/13). It ends
+  with none.
 - Run 19 left a new tile mutant alive on the rank select's OR chain (the
   AND of rank_select and best_row for column 5 and state 7, stuck at 0 on
   bit 3), since the noisy stimulus never read a reliability of 8 there.
