@@ -76,7 +76,7 @@ $(OUT)/4_place.odb $(OUT)/4_place.def &: $(OUT)/3_pdn.odb $(call stage_script,pl
 $(OUT)/5_cts.odb: $(OUT)/4_place.odb flow/scripts/cts.tcl $(SDC) $(SETTINGS) $(call hooks,cts clock_tree session report)
 	$(call openroad,cts)
 
-$(OUT)/6_grt.odb: $(OUT)/5_cts.odb flow/scripts/grt.tcl $(SDC) $(SETTINGS) $(call hooks,grt session report)
+$(OUT)/6_grt.odb: $(OUT)/5_cts.odb flow/scripts/grt.tcl $(SDC) $(SETTINGS) $(call hooks,grt grt_design session report)
 	$(call openroad,grt)
 
 $(OUT)/7_route.odb: $(OUT)/6_grt.odb flow/scripts/route.tcl $(SETTINGS) $(call hooks,route)

@@ -1,2 +1,3 @@
-# Hold buffers of the port paths into the port fences
+# Repair buffers off the tiles, and the port paths' hold buffers into the port fences
+join_channels
 join_fences {input_port output_port}

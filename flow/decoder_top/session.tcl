@@ -182,3 +182,149 @@ proc join_chain {group register net direction} {
   }
   return $joined
 }
+
+# Cells that repair put over a tile, where the tile leaves no site, move
+# sideways to the nearest channel of the tile's row at their own height, and
+# join that channel's fence if it has one. Left to the legalizer, a slew
+# buffer of the transit bus over a north-row tile went 31 um north to the
+# die's edge, since the channels' fences keep other cells out, and its bit
+# missed setup by 11.9 ps over the detour.
+proc join_channels {} {
+  set block [ord::get_db_block]
+  set halo [expr {round($::tile_halo * [$block getDbUnitsPerMicron])}]
+  set core [$block getCoreArea]
+  set tiles [lmap inst [$block getInsts] { if {![[$inst getMaster] isBlock]} continue; $inst getBBox }]
+  set fences {}
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} continue
+    foreach box [$region getBoundaries] { lappend fences [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+  }
+  set moved 0
+  set joined 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst getGroup] ne "NULL" || [$inst isFixed]} continue
+    lassign [$inst getLocation] x y
+    set cx [expr {$x + [$master getWidth] / 2}]
+    set cy [expr {$y + [$master getHeight] / 2}]
+    set over 0
+    set row {}
+    foreach box $tiles {
+      if {$cy >= [$box yMin] - $halo && $cy <= [$box yMax] + $halo} {
+        lappend row [list [expr {[$box xMin] - $halo}] [expr {[$box xMax] + $halo}]]
+        if {$cx >= [$box xMin] - $halo && $cx <= [$box xMax] + $halo} { set over 1 }
+      }
+    }
+    if {!$over} continue
+
+    # Gaps of the row between its tiles and at its ends, the nearest first
+    set edge [$core xMin]
+    set best {}
+    foreach span [lsort -integer -index 0 $row] {
+      lassign $span west east
+      if {$west > $edge} { lappend best [list $edge $west] }
+      set edge [expr {max($edge, $east)}]
+    }
+    if {[$core xMax] > $edge} { lappend best [list $edge [$core xMax]] }
+    set gap {}
+    set distance {}
+    foreach candidate $best {
+      lassign $candidate west east
+      set d [expr {$cx < $west ? $west - $cx : ($cx > $east ? $cx - $east : 0)}]
+      if {$distance eq "" || $d < $distance} { set distance $d; set gap $candidate }
+    }
+    if {$gap eq ""} { error "join_channels: no channel beside [$inst getName]" }
+    lassign $gap west east
+    set x [expr {($west + $east) / 2 - [$master getWidth] / 2}]
+    $inst setLocation $x $y
+    incr moved
+    foreach fence $fences {
+      lassign $fence group x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $cy >= $y0 && $cy <= $y1} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  puts "join_channels: $moved cells moved off the tiles, $joined of them into a channel's fence"
+}
+
+# The transit bus in its pins' track order
+# Left to the placer, the transit stages' registers and the repeaters drew
+# together toward the middle of their channels, up to 40 um from their
+# bit's pins, and the bus crossed the north row's tiles on the diagonal:
+# global route then spent half an hour removing the overflow over tile 4.
+# Each repeater and stage register goes to the row of its bit's pins, at
+# its channel's centre, and the legalizer moves it only off its neighbours.
+proc transit_bit {inst} {
+  if {[regexp {^transit_repeater_[0-9]+_(.*)$} [$inst getName] -> bit]} { return $bit }
+  if {![[$inst getMaster] isSequential]} { return "" }
+  set net [[$inst findITerm D] getNet]
+  for {set level 0} {$level < 3 && $net ne "NULL"} {incr level} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    if {[regexp {^transit_repeater_[0-9]+_(.*)$} [$driver getName] -> bit]} { return $bit }
+    set next "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} { set next [$iterm getNet]; break }
+    }
+    set net $next
+  }
+  return ""
+}
+
+proc place_transit {} {
+  set block [ord::get_db_block]
+  set heights {}
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^tx_in_(.*)$} [$bterm getName] -> bit]} continue
+    set box [$bterm getBBox]
+    dict set heights [regsub -all {[][]} $bit _] [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set row [lindex [$block getRows] 0]
+  set row_height [[$row getSite] getHeight]
+  set site_width [[$row getSite] getWidth]
+  set row_base [[$row getBBox] yMin]
+  set orients {}
+  foreach row [$block getRows] { dict set orients [[$row getBBox] yMin] [$row getOrient] }
+
+  set placed 0
+  set missed 0
+  foreach group [$block getGroups] {
+    if {![regexp {^transit_} [$group getName]]} continue
+    set box [lindex [[$group getRegion] getBoundaries] 0]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    set rows {}
+    foreach inst [$group getInsts] {
+      set bit [transit_bit $inst]
+      if {$bit eq ""} {
+        if {[[$inst getMaster] isSequential] || [regexp {^transit_repeater_} [$inst getName]]} { incr missed }
+        continue
+      }
+      set y [dict get $heights $bit]
+      set index [expr {int(floor(double($y - $row_base) / $row_height))}]
+      dict lappend rows $index $inst
+    }
+    dict for {index members} $rows {
+      set width 0
+      foreach inst $members { incr width [[$inst getMaster] getWidth] }
+      set x [expr {$centre - $width / 2}]
+      set x [expr {[$box xMin] + (($x - [$box xMin]) / $site_width) * $site_width}]
+      set y [expr {$row_base + $index * $row_height}]
+      foreach inst $members {
+        if {[dict exists $orients $y]} { $inst setOrient [dict get $orients $y] }
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr x [[$inst getMaster] getWidth]
+        incr placed
+      }
+    }
+  }
+  puts "place_transit: $placed transit registers and repeaters in their bits' rows, $missed without a bit"
+  if {$missed} { error "place_transit: $missed transit registers or repeaters have no bit" }
+}

@@ -9,6 +9,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # A quick placement without timing gives the flops their locations, and the
 # chains are stitched along them before the real placement.
 global_placement -density $place_density
+place_transit
 scan_stitch_top 4.32 $out/scan_chains.txt
 
 # Global placement
@@ -16,6 +17,7 @@ scan_stitch_top 4.32 $out/scan_chains.txt
 # it, so the placer runs without its timing mode, whose in-loop rebuffering
 # stopped on the long port nets (RSZ-2008). Repair follows below.
 global_placement -density $place_density
+place_transit
 estimate_parasitics -placement
 
 # Repair
@@ -25,6 +27,7 @@ estimate_parasitics -placement
 buffer_ports
 repair_design -buffer_gain 4.0
 repair_timing -setup
+join_channels
 join_fences {input_port output_port}
 
 # Legalization

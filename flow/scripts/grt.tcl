@@ -16,6 +16,7 @@ estimate_parasitics -global_routing
 # Each repair is legalized and its nets rerouted incrementally, since the
 # resizer itself must not run inside an incremental routing session.
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+run_hook grt_design
 global_route -start_incremental
 detailed_placement {*}$detail_place_args
 global_route -end_incremental
