@@ -62,7 +62,18 @@ foreach bterm [$block getBTerms] {
     if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} { set stage_a [$iterm getInst] }
   }
   if {$stage_a eq ""} { error "transit: tx_in_$bit drives no stage A register" }
+  # Stage A's scan flop has only QN, and the inverter after it sits in
+  # stage A's fence. The middle segment starts at that inverter's output:
+  # begun at QN, it ran to channel 3's repeater and back to the inverter,
+  # and crossed tile 4 three times (GRT overflow of 34,440 on M6 there).
   set middle [[$stage_a findITerm QN] getNet]
+  while {1} {
+    set loads [lmap iterm [$middle getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    if {[$inst getGroup] ne [$stage_a getGroup] || ![regexp {^(INV|BUF)} [[$inst getMaster] getName]]} break
+    foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set middle [$iterm getNet] } }
+  }
   set west [[$block findBTerm tx_out_$bit] getNet]
 
   foreach segment {east middle west} net [list $east $middle $west] {
