@@ -90,7 +90,7 @@ $(OUT)/7_route.spef: $(OUT)/7_route.odb flow/scripts/extract.tcl $(SETTINGS)
 # ECO_ROUNDS. Misses left after the last round stay for sign-off to judge.
 ECO_ROUNDS ?= 3
 
-$(OUT)/8_eco.odb: $(OUT)/7_route.odb $(OUT)/7_route.spef flow/scripts/eco.tcl $(SDC) $(SETTINGS) $(call hooks,session report) $(final_views)
+$(OUT)/8_eco.odb: $(OUT)/7_route.odb $(OUT)/7_route.spef flow/scripts/eco.tcl $(SDC) $(SETTINGS) $(call hooks,eco session report) $(final_views)
 	$(call openroad,eco)
 	for round in $$(seq 2 $(ECO_ROUNDS)); do \
 	  grep -q '^eco: misses remain' $(OUT)/eco.log || break; \

@@ -188,10 +188,14 @@ proc join_chain {group register net direction} {
 # join that channel's fence if it has one. Left to the legalizer, a slew
 # buffer of the transit bus over a north-row tile went 31 um north to the
 # die's edge, since the channels' fences keep other cells out, and its bit
-# missed setup by 11.9 ps over the detour.
-proc join_channels {} {
+# missed setup by 11.9 ps over the detour. A cell within edge_depth of a
+# tile's edge serves a pin there and stays for the legalizer, which puts it
+# in the spine beside the pin: a first version moved those too, up to
+# 40 um along the spine's edge into a channel.
+proc join_channels {{edge_depth 2.0}} {
   set block [ord::get_db_block]
-  set halo [expr {round($::tile_halo * [$block getDbUnitsPerMicron])}]
+  set inset [expr {round($edge_depth * [$block getDbUnitsPerMicron])}]
+  set tile_halo [expr {round($::tile_halo * [$block getDbUnitsPerMicron])}]
   set core [$block getCoreArea]
   set tiles [lmap inst [$block getInsts] { if {![[$inst getMaster] isBlock]} continue; $inst getBBox }]
   set fences {}
@@ -211,9 +215,9 @@ proc join_channels {} {
     set over 0
     set row {}
     foreach box $tiles {
-      if {$cy >= [$box yMin] - $halo && $cy <= [$box yMax] + $halo} {
-        lappend row [list [expr {[$box xMin] - $halo}] [expr {[$box xMax] + $halo}]]
-        if {$cx >= [$box xMin] - $halo && $cx <= [$box xMax] + $halo} { set over 1 }
+      if {$cy >= [$box yMin] + $inset && $cy <= [$box yMax] - $inset} {
+        lappend row [list [expr {[$box xMin] - $tile_halo}] [expr {[$box xMax] + $tile_halo}]]
+        if {$cx >= [$box xMin] + $inset && $cx <= [$box xMax] - $inset} { set over 1 }
       }
     }
     if {!$over} continue
@@ -327,4 +331,43 @@ proc place_transit {} {
   }
   puts "place_transit: $placed transit registers and repeaters in their bits' rows, $missed without a bit"
   if {$missed} { error "place_transit: $missed transit registers or repeaters have no bit" }
+}
+
+# Buffers and inverters that repair put on a net inside a fence, driven from
+# the fence and loading only its cells, join the fence where repair put
+# them. Left out, the legalizer moved them outside the exclusive fence: at
+# global route the counters lost 46 ps between repair and the routed
+# estimate, over fan-out buffers pushed to the counter fence's edges.
+proc join_groups {} {
+  set block [ord::get_db_block]
+  set joined 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$inst getGroup] ne "NULL" || [$master isBlock] || ![regexp {^(BUF|INV|HB)} [$master getName]]} continue
+      set input "NULL"
+      set output "NULL"
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { set input [$iterm getNet] }
+        if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
+      }
+      if {$input eq "NULL" || $output eq "NULL" || [llength [$input getBTerms]] || [llength [$output getBTerms]]} continue
+      set group ""
+      foreach iterm [$input getITerms] {
+        if {[$iterm isOutputSignal]} { set group [[$iterm getInst] getGroup] }
+      }
+      if {$group eq "" || $group eq "NULL" || [[$group getRegion] getRegionType] ne "EXCLUSIVE"} continue
+      set inside 1
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getInst] getGroup] ne $group} { set inside 0; break }
+      }
+      if {!$inside} continue
+      $group addInst $inst
+      incr joined
+      set changed 1
+    }
+  }
+  puts "join_groups: $joined buffers inside their fence joined it"
 }

@@ -29,6 +29,7 @@ repair_design -buffer_gain 4.0
 repair_timing -setup
 join_channels
 join_fences {input_port output_port}
+join_groups
 
 # Legalization
 detailed_placement {*}$detail_place_args

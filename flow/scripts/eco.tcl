@@ -180,6 +180,8 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
+# A level's hook puts the new cells into the placement groups they serve
+run_hook eco
 detailed_placement {*}$detail_place_args
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
