@@ -115,8 +115,11 @@ for {set column 0} {$column < $tile_columns} {incr column} {
     [llength [dict get $tiles $column]] [llength [dict get $taps $column]]]
 }
 
-# The trunk keeps double width and spacing, as the tree builder gives its own roots
-create_ndr -name clock_trunk -spacing *2 -width *2
+# The trunk keeps double spacing, as the tree builder gives its own roots. At
+# double width too, its wires met the cells' and the tiles' narrow pins and vias in
+# shapes that are not rectangles, and about 90 "Rect Only" markers on M4 and M5
+# stayed after ten passes of detailed routing.
+create_ndr -name clock_trunk -spacing *2
 foreach net $trunk_nets {
   $net setSigType CLOCK
   assign_ndr -ndr clock_trunk -net [$net getName]
