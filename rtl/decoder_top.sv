@@ -57,7 +57,10 @@ module decoder_top (
   // pipeline_reset is the top's copy at that same depth. Both are kept because
   // synthesis would otherwise merge the identical registers into one net that
   // spans the whole die. The input port takes column 0's copy, the output port
-  // and counters column 7's and the register port column 4's, each the nearest.
+  // column 7's, the counters column 6's and the register port column 4's, each
+  // the nearest. With column 7's copy the counters' 512 registers and the
+  // output port's shared one net of some 900 loads, whose buffer tree reached
+  // out_valid 24.5 ps late at global route.
   for (genvar c = 0; c < COLUMNS; c++) begin : column
     (* keep *)
     always_ff @(posedge clk) begin
@@ -192,7 +195,7 @@ module decoder_top (
 
   erasure_counters counters (
     .clk(clk),
-    .reset(pipeline_reset[COLUMNS-1]),
+    .reset(pipeline_reset[COLUMNS-2]),
     .erasure(out_erasure),
     .index(counter_index),
     .read(counter_read),
