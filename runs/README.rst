@@ -52,4 +52,21 @@ that the stage does not give.
 26  decoder_top   clock tree with port      +20.9  0       +1.7   --        --      --        13_top_west_end.rst
                   fences holding their
                   buffers (top_fence)
+27  decoder_top   clock tree; global route  +17.3  0       +1.5   --        --      --        14_top_transit_order.rst
+                  stopped (transit bus out
+                  of track order)
+28  decoder_top   clock tree; first global  +9.4   0       +1.7   50,463    --      --        14_top_transit_order.rst
+                  route pass (transit in
+                  track order)
+29  decoder_top   global route; detailed    -25.9  -256.5  +10.0  0         69      --        14_top_transit_order.rst
+                  route to pass 26, then
+                  out of memory
+30  decoder_top   global route (buffers     -24.5  -24.5   +9.3   0         --      --        14_top_transit_order.rst
+                  join their fences)
+31  decoder_top   detailed route, 0         +20.2  0       +5.7   0         0       --        14_top_transit_order.rst
+                  markers after 19 passes
+                  (global-route slacks)
+32  decoder_tile  whole sign-off run,       +58.8  0       +8.1   0         0       3,001     14_top_transit_order.rst
+                  clean rebuild: SIGNOFF
+                  PASS
 ==  ============  ========================  =====  ======  =====  ========  ======  ========  ==============================

@@ -14,40 +14,39 @@ two-stage transit pipeline for the transmit direction.
 
 ![decoder_top after the capped route of run 10: sixteen tiles around the spine](doc/images/decoder_top_routed.png)
 
-The design is **not signed off**. The tile was rebuilt from a clean start on
-the current RTL, routed to 0 markers, and passes every check of its whole
-`signoff` run but record, whose wire length moved 2.6% from run 12's with
-the changed netlist (run 19, runs/12); run 20, which recorded the new
-figures, gives **SIGNOFF PASS** for the tile. The
-top's last whole `signoff` run is still run 10, which fails on a detailed
-route capped at four passes, IR drop, port clock skew, slew and 1.2 ps of
-hold. Since then the top's grid passes sign-off's DRC on its own (runs/08),
-its clock taps are balanced to one target, hold repair uses the kit's delay
-cells, the transit bus runs over the north row with planned repeaters
-(runs/10), and the top starts on the tile's early views. Its uncapped
-detailed route now converges, from 14,641 markers after the first pass to
-1,152 after the fourteenth, but was stopped there, unfinished, after 3 h 25
-min (runs/12). Its markers gathered at the west end, where the input
-port's hold buffers were packed outside their fence. The port fences now
-hold those buffers (runs/13), and that placement has not yet been routed
-to the end. Every open miss stands in signoff/pending.
+The design is **not signed off**. The tile, rebuilt from a clean start in
+this record's session, gives **SIGNOFF PASS** with 28 checks passed (run 32,
+runs/14) and the figures of run 20. The top was rebuilt from synthesis on
+the tile's early views and, for the first time uncapped, routed to 0
+markers: its detailed route converged in 19 passes and about 40 minutes
+(run 31, runs/14), after the transit bus was placed in its pins' track
+order and its middle segment no longer doubled back over tile 4, repair's
+buffers joined the fences they serve, and the clock trunk lost its double
+width, whose wires left Rect Only markers at narrow pins. The top's last
+whole `signoff` run is still run 10; its open items stand in
+signoff/pending until a sign-off run on the new route judges them.
 
-The RTL was frozen at commit 74028e2 and changed once since, at c7f4eaf,
+The RTL was frozen at commit 74028e2 and changed twice since: at c7f4eaf,
 for the review finding R14 (the reliability lowering after empty-column
-shifts, doc/design_review.rst). A later RTL change needs a reason from a
-report, a review or a failing test, stated in its commit.
+shifts, doc/design_review.rst), and at 840644b, where the erasure counters
+take column 6's copy of the pipeline reset instead of sharing column 7's
+with the output port (a 900-load net that missed setup by 24.5 ps at
+global route; the function is unchanged and the top's bench passes). A
+later RTL change needs a reason from a report, a review or a failing test,
+stated in its commit.
 
 ## Targets and results
 
 Figures name the run that made them; runs/README.rst has the table, and each
 run's record names its build. Runs 11 to 17 ran at commits 250cdfd to
-e9ea0af, runs 18 to 22 at e9ea0af and 6e9b9c3, and runs 23 to 26 at
-112f3b1 and later commits of this record's series (runs/13), whose flow
-scripts produced them.
+e9ea0af, runs 18 to 22 at e9ea0af and 6e9b9c3, runs 23 to 26 at
+112f3b1 and later commits of that series (runs/13), and runs 27 to 32 at
+bdb3068 to 840644b (runs/14): the top's run 31 at 840644b, the tile's run
+32 from bdb3068, whose tile stages the later commits do not change.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passed (run 23, current bench); figures recorded in run 20 | tile `signoff run`, runs 23 and 20 (runs/13, runs/12) |
+| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passed (run 32, clean rebuild; runs 23 and 20 before it); figures recorded in run 20 | tile `signoff run`, run 32 (runs/14) |
 | clock, tile | 1.0 GHz at SS, hold at FF, 5% OCV | setup +58.8 ps, hold +8.1 ps after extraction | tile `signoff run`, run 19 |
 | add-compare-select loop, tile | no negative slack | +136 ps, path metric to path metric | tile flow report, run 8 (before R14) |
 | slew, capacitance, fanout | kit limits | tile: none over (49 scan enable pins in run 8) | tile `signoff run`, run 19 |
@@ -61,7 +60,7 @@ scripts produced them.
 | tile die area | at most 5,500 um2 | 5,404.6 um2 | tile `signoff run`, run 19 |
 | clock, top | 1.0 GHz at SS, hold at FF, 5% OCV | setup +63.5 ps, hold -1.2 ps (one endpoint) | top `signoff run`, run 10 |
 | add-compare-select loop, all 16 tiles | no negative slack | +136.4 ps in every instance, flat | `make flat-timing`, after run 10 |
-| top routing and DRC | clean | uncapped route stopped at 1,152 router markers after 14 passes (run 22); run 10: 37,608 DRC markers, 36,850 of them V6 spacing in the grid; the grid alone now passes | runs/12; top `signoff run`, run 10; `make grid-drc`, run 13 |
+| top routing and DRC | clean | uncapped detailed route: 0 router markers after 19 passes (run 31); sign-off's DRC not yet run on it. Run 10: 37,608 DRC markers, 36,850 of them V6 spacing in the grid; the grid alone passes (run 13) | runs/14; top `signoff run`, run 10; `make grid-drc`, run 13 |
 | static IR drop, top | 2% | VDD 3.43%, VSS 3.00%; grid with the tiles' power alone 1.00% on each rail | top `signoff run`, run 10; flow's analysis at the grid stage, runs/08 |
 | top die area | at most 146,000 um2 | 142,702 um2 (run 10); 144,790 um2 with the wider end strips | top `signoff run`, run 10; floorplan, runs/10 |
 | clock at the spine-to-tile register pairs | registers within about 20 um, tree balanced to the tile | skew within 26 ps at SS, 22 ps at FF, all 16 tiles | `make clock-pairs`, after run 10 |
@@ -167,25 +166,19 @@ top's bench.
   the top's cells), balanced clock taps for port skew, the core reset
   synchronizer in the spine for clock slew, and delay cells for hold. None
   of them has yet been judged by sign-off on a routed top.
-- The top's uncapped detailed route has not been run to the end. Rebuilt
-  on the abstract that obstructs the whole tile outline, it left 3,734
-  markers after five passes (run 25), 3,456 of them in the first 20 um of
-  the die. There the in_* hold and port buffers, which repair adds after
-  the input port fence is drawn, were packed outside that fence at up to
-  72% of the area. The port fences now take those buffers in and spread
-  them (densest bin 53%), and the counter fence holds the counters' adders
-  (runs/13). That placement has not yet been routed to the end.
-- At global route, tx_out_data[140] missed setup by 30.9 ps in run 21 and
-  11.9 ps in run 24. Slew repair put a buffer on its segment between the
-  repeaters of channels 1 and 0, and the legalizer placed it 31 um north
-  at the die's edge, since the repeater channels are exclusive fences
-  and the tiles leave no sites under the bus. This is the mechanism of
-  the west end's crowding, and the buffer does not yet join its channel. The
-  ECO stage has not yet run on the top.
-- The top's first global route spends about half an hour removing
-  overflow over the north row, where pattern routing bunches the 257
-  transit wires as they leave stage A and cross tile 4 (runs/13). It ends
-  with none.
+- The top's uncapped detailed route now ends with no marker (run 31,
+  runs/14). The crowding at the west end (runs/13), the transit bus's
+  overflow over tile 4, where its middle segment doubled back, and the
+  Rect Only markers of the double-width clock trunk are gone. The ECO
+  stage repaired 20 slew misses at SS on the extracted wires in its first
+  round and two pins of one scan net in its second; sign-off has not yet
+  judged this route.
+- Seven in ten of the top's 2,228 hold buffers serve the input port
+  registers, about two for each input, and come from the specification's
+  input hold budget, which counts from the mean clock arrival
+  (scripts/hold_buffers.tcl, runs/14). They are left as its cost.
+- The top's detailed route holds about 19 GB, and a second route beside it
+  ran the machine out of memory (run 29): run one top route at a time.
 - Run 19 left a new tile mutant alive on the rank select's OR chain (the
   AND of rank_select and best_row for column 5 and state 7, stuck at 0 on
   bit 3), since the noisy stimulus never read a reliability of 8 there.
