@@ -29,13 +29,23 @@ proc repeat_loads {net name point} {
     $iterm disconnect
     $iterm connect $output
   }
+  set port_name ""
   foreach bterm [$net getBTerms] {
     if {[$bterm getIoType] ne "OUTPUT"} continue
     $bterm disconnect
     $bterm connect $output
+    set port_name [$net getName]
   }
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $output
+  # The port's net keeps the port's name. A netlist names a net after its
+  # port, so the net left behind under that name would be joined to the
+  # port again: the written netlist had 257 loops through the west
+  # segment's repeaters and two drivers on each tx_out bit.
+  if {$port_name ne ""} {
+    $net rename ${name}_in
+    $output rename $port_name
+  }
   lassign $point x y
   $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
   return $buffer
