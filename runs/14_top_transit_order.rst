@@ -150,6 +150,110 @@ Its detailed route went 3348, 360, 339, 3, 1, 1, 0 markers. Two pins of
 one scan net in the register port (_19758_/A and csr_rdata[3]_reg/SI,
 351 ps against 320) were left for the second round.
 
+Its second round repaired those two pins with five cells and routed them
+clean (442, 231, ..., 3, 2, 0 markers)::
+
+    eco: after  SS  setup     36.9 ps  hold     24.2 ps  slew 0  capacitance 0  fanout 0
+    eco: after  FF  setup    141.2 ps  hold      3.1 ps  slew 0  capacitance 0  fanout 0
+
+The finish, the GDS (135 cells, the tiles' included) and the views
+followed. The picture of the finished top (``make images``,
+flow/scripts/image.py, M1 to M4 and the outline) is
+doc/images/decoder_top_routed.png.
+
+Transit wires by layer
+----------------------
+
+scripts/net_layers.py on run 31's final DEF::
+
+    1280 nets matching ^transit_repeater_[0-9]+_data_[0-9]+__out$: 156811.4 um routed
+      M2          48761.7 um   31.1%
+      M3          29225.9 um   18.6%
+      M4          37654.1 um   24.0%
+      M5          11608.7 um    7.4%
+      M6          29066.6 um   18.5%
+      M7            494.3 um    0.3%
+
+The tiles obstruct M1 to M5, so a segment that crosses a tile on M6 has
+about 83 um there, as bit 140 between channels 1 and 0 does (82.7 um on
+M6 at y = 181.8 um, 16.8 um above its pins' row, reached on M5 in both
+channels). Most segments do not: bit 10 of the same segment runs 88.4 um
+on M2 and bit 250 84.7 um on M4. The bits near the edges of the north row
+leave it and run beside the tiles, through the top of the spine and
+through the 5 um strip above the north row: at about 83 um a crossing,
+the M6 length makes up some 350 of the 1,280 segments. The route is clean and the transit paths meet
+timing, but the spine still carries part of the bus, against the plan. No
+per-net layer range was tried.
+
+Sign-off of run 31 (run 33)
+---------------------------
+
+``signoff run signoff/decoder_top.toml -j 12`` on run 31's final database.
+Slack, electrical, routing, lvs and ir failed only on their stale pending
+rows: nothing under them fails any more, and the rows are removed::
+
+    FAIL  electrical   13 of 14 items passed, 77 s
+            fail pending/slew/*: nothing fails under the pending row decoder_top:electrical:slew/*: remove the row
+    FAIL  slack        36 of 37 items passed, 78 s
+            fail pending/hold/*: nothing fails under the pending row decoder_top:slack:hold/*: remove the row
+    FAIL  lvs          7 of 8 items passed, 370 s
+            fail pending/shorts: nothing fails under the pending row decoder_top:lvs:shorts: remove the row
+    FAIL  ir           2 of 3 items passed, 558 s
+            fail pending/drop/*: nothing fails under the pending row decoder_top:ir:drop/*: remove the row
+    FAIL  routing      6 of 7 items passed, 576 s
+            fail pending/*: nothing fails under the pending row decoder_top:routing:*: remove the row
+
+structure, rtl and equiv failed on a fault of the written netlist::
+
+    FAIL  structure    4 of 6 items passed, 34 s
+            fail loop: 257 combinational loops not listed under [[allow]] what = "loop":
+              (_11201_, transit_repeater_0_data_254_, transit_repeater_1_data_254_), ...
+            fail drivers: 257 nets with drivers that can fight not listed under [[allow]]
+              what = "drivers": tx_out_data[0], tx_out_data[100], ...
+
+transit.tcl had moved each tx_out port to its new repeater's output net
+and left the port's name on the net behind it, between stage B's inverter
+and the repeater of channel 1. The database is right, but a netlist names
+a net after its port, so the written netlist joined that net to the port
+again, with a second driver and a loop through both repeaters::
+
+    INVx4_ASAP7_75t_L _11201_ (.A(_01137_), .Y(tx_out_data[254]));
+    BUFx10_ASAP7_75t_L transit_repeater_1_data_254_ (.A(tx_out_data[254]), ...
+
+The port's net now takes the port's name and the net behind it the
+repeater's (commit e6fc40c); a floorplan written with it has the channel 0
+repeater driving tx_out_data[254] and no assign. The routed top has not
+been rebuilt on it.
+
+The rest of the run::
+
+    OPEN  clocks       13 of 16 items passed, 354 s
+            fail port_skew/func/SS/clk: 0.053345 ns (at most 0.05), transit.stage_a_data[48]_reg/CLK at 0.5555, mean 0.5021; 1 of 1672 port registers over
+            fail slew/func/TT: 104.19 ps (at most 60), counter_data[6]_reg/CLK; 9 of 3559 pins over
+    FAIL  drc          3 of 4 items passed, 1508 s
+            fail pending/*: nothing fails under the pending row decoder_top:drc:*: remove the row
+            note: the deck ran on 303 of the die's 1512 windows; --seed draws others
+    FAIL  levels       1 of 2 items passed, 0 s
+            fail pending/decoder_tile: nothing fails under the pending row decoder_top:levels:decoder_tile: remove the row
+    FAIL  record       17 of 19 items passed, 0 s
+            fail core_area_um2: 1.4281e+05, recorded as 1.3949e+05 (within 2.79e+03)
+            fail setup_slack_ns: 0.032713, recorded as 0.063524 (within 0.02)
+    figures: ... synth_cells=13264 die_area_um2=1.4479e+05 core_area_um2=1.4281e+05 cell_area_um2=4401.6
+      wire_length_um=9.5234e+05 power_mw=286.49 period_ns=1 setup_slack_ns=0.032713 hold_slack_ns=0.005953 ...
+    SIGNOFF FAIL decoder_top (not signed off): 18 passed; failed: equiv, rtl, structure, routing, ir, drc,
+      lvs, slack, electrical, levels, record; open: clocks; not applicable: frozen, antenna, rebuilt, faults
+
+The drc and levels rows are removed too. Two clock misses stay open with
+new figures: one transit stage A register in its north-row channel is
+clocked 53.3 ps after the mean of the port registers, and nine clock pins
+of the register port's reg_clk tree see 104.2 ps of slew at TT. The
+record's figures are run 10's and are not rewritten from a netlist with
+the naming fault. ``make level-figures LEVEL=decoder_top`` on this run
+passes all seven figures, with IR drop of 1.261% on VDD and 1.479% on VSS
+against the top's 2% share. Flat timing, the clock pairs, the loop report,
+the view check and the hand-off views were not run on it, since their
+netlist is the faulty one.
+
 Hold buffers by path group
 --------------------------
 
@@ -181,6 +285,9 @@ buffers (seen on run 31's floorplan database).
 What was not done
 -----------------
 
-- Run 27 to 30 were trials; their databases are not kept.
+- Runs 27 to 30 were trials; their databases are not kept.
+- The top was not rebuilt on the netlist fix (commit e6fc40c) before this
+  record was written; a rebuild from the floorplan on it was started but
+  had not reached global route.
 - The top's power grid and IR drop were not judged again: the grid is that
   of run 13 (runs/08).

@@ -69,4 +69,7 @@ that the stage does not give.
 32  decoder_tile  whole sign-off run,       +58.8  0       +8.1   0         0       3,001     14_top_transit_order.rst
                   clean rebuild: SIGNOFF
                   PASS
+33  decoder_top   whole sign-off run on     +32.7  --      +6.0   0         0       4,402     14_top_transit_order.rst
+                  run 31: FAIL (netlist
+                  naming fault, clocks)
 ==  ============  ========================  =====  ======  =====  ========  ======  ========  ==============================

@@ -12,7 +12,7 @@ and a 24-step register-exchange survivor store. The control top
 and counters, a request-and-acknowledge register port on its own clock, and a
 two-stage transit pipeline for the transmit direction.
 
-![decoder_top after the capped route of run 10: sixteen tiles around the spine](doc/images/decoder_top_routed.png)
+![decoder_top after the uncapped detailed route and ECO of run 31 (M1 to M4 and the outline, make images): sixteen tiles around the spine](doc/images/decoder_top_routed.png)
 
 The design is **not signed off**. The tile, rebuilt from a clean start in
 this record's session, gives **SIGNOFF PASS** with 28 checks passed (run 32,
@@ -22,9 +22,12 @@ markers: its detailed route converged in 19 passes and about 40 minutes
 (run 31, runs/14), after the transit bus was placed in its pins' track
 order and its middle segment no longer doubled back over tile 4, repair's
 buffers joined the fences they serve, and the clock trunk lost its double
-width, whose wires left Rect Only markers at narrow pins. The top's last
-whole `signoff` run is still run 10; its open items stand in
-signoff/pending until a sign-off run on the new route judges them.
+width, whose wires left Rect Only markers at narrow pins. Its whole
+`signoff` run (run 33) passes slack, slew, routing, DRC, LVS and IR drop,
+and fails on a fault of the written netlist that the transit repeaters'
+net names caused (fixed in the floorplan stage, not yet rebuilt), on two
+clock misses and on the record of run 10's figures. Every open miss
+stands in signoff/pending.
 
 The RTL was frozen at commit 74028e2 and changed twice since: at c7f4eaf,
 for the review finding R14 (the reliability lowering after empty-column
@@ -47,22 +50,25 @@ bdb3068 to 840644b (runs/14): the top's run 31 at 840644b, the tile's run
 | target | specification | measured | where |
 |---|---|---|---|
 | tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passed (run 32, clean rebuild; runs 23 and 20 before it); figures recorded in run 20 | tile `signoff run`, run 32 (runs/14) |
+| top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 18 checks passed: structure, rtl and equiv on the written netlist's transit naming fault (fixed at e6fc40c, not rebuilt), clocks open (port skew and clock slew), record against run 10's figures; the rest failed only on stale pending rows, now removed | top `signoff run`, run 33 on run 31 (runs/14) |
 | clock, tile | 1.0 GHz at SS, hold at FF, 5% OCV | setup +58.8 ps, hold +8.1 ps after extraction | tile `signoff run`, run 19 |
 | add-compare-select loop, tile | no negative slack | +136 ps, path metric to path metric | tile flow report, run 8 (before R14) |
 | slew, capacitance, fanout | kit limits | tile: none over (49 scan enable pins in run 8) | tile `signoff run`, run 19 |
 | throughput | at least 121.4 GBd | 121.6 GBd | bench `test=workload` |
 | latency at the planned depth | at most 24 cycles | 28 at 24 steps, so 24 at the plan's depth | bench `test=workload` |
 | tile cells | planned 22,000 | 19,524 (synthesis) | run 19 |
-| top cells (own logic) | planned 12,000 | 13,275 (synthesis) | run 5 |
+| top cells (own logic) | planned 12,000 | 13,264 (synthesis) | run 33 |
 | SLVT share | at most 25% per level | 0% in the tile and in the top | `make level-figures`, runs 8 and 10 |
 | static IR drop | tile 1%, top 2% | tile: `ir` passes | tile `signoff run`, run 19 |
 | tile DRC and LVS | clean | `drc` and `lvs` pass | tile `signoff run`, run 19 |
 | tile die area | at most 5,500 um2 | 5,404.6 um2 | tile `signoff run`, run 19 |
-| clock, top | 1.0 GHz at SS, hold at FF, 5% OCV | setup +63.5 ps, hold -1.2 ps (one endpoint) | top `signoff run`, run 10 |
+| clock, top | 1.0 GHz at SS, hold at FF, 5% OCV | setup +32.7 ps, hold +6.0 ps (`slack` passes; the netlist's transit fault aside) | top `signoff run`, run 33 on run 31 |
 | add-compare-select loop, all 16 tiles | no negative slack | +136.4 ps in every instance, flat | `make flat-timing`, after run 10 |
-| top routing and DRC | clean | uncapped detailed route: 0 router markers after 19 passes (run 31); sign-off's DRC not yet run on it. Run 10: 37,608 DRC markers, 36,850 of them V6 spacing in the grid; the grid alone passes (run 13) | runs/14; top `signoff run`, run 10; `make grid-drc`, run 13 |
-| static IR drop, top | 2% | VDD 3.43%, VSS 3.00%; grid with the tiles' power alone 1.00% on each rail | top `signoff run`, run 10; flow's analysis at the grid stage, runs/08 |
-| top die area | at most 146,000 um2 | 142,702 um2 (run 10); 144,790 um2 with the wider end strips | top `signoff run`, run 10; floorplan, runs/10 |
+| top routing and DRC | clean | uncapped detailed route: 0 router markers after 19 passes (run 31); `routing`, `drc` (303 of 1,512 windows) and `lvs` pass | top `signoff run`, run 33 (runs/14) |
+| static IR drop, top | 2% | VDD 1.261%, VSS 1.479% | top `signoff run`, run 33; `make level-figures` |
+| top die area | at most 146,000 um2 | 144,790 um2 | top `signoff run`, run 33 |
+| clocks, top | port skew at most 50 ps at SS, clock slew at most 60 ps at TT | port skew 53.3 ps on one of 1,672 port registers (transit stage A); clock slew 104.2 ps on 9 of 3,559 pins of the reg_clk tree | top `signoff run`, run 33 |
+| power, top | workload | 286.5 mW | top `signoff run`, run 33 |
 | clock at the spine-to-tile register pairs | registers within about 20 um, tree balanced to the tile | skew within 26 ps at SS, 22 ps at FF, all 16 tiles | `make clock-pairs`, after run 10 |
 | scan chains | every chain shifts | 2 of 2 (tile), 36 of 36 (top) | `make scan-shift` |
 | control outputs after reset | never unknown | no X in 1,291 clk and 256 reg_clk edges | `make four-state` |
@@ -158,14 +164,16 @@ top's bench.
 
 ## Open items
 
-- The top has no whole `signoff` run since run 10, whose misses stand in
-  signoff/pending. The changes since (runs/08 and runs/10) address them at
-  their causes: the grid's via stacks (the grid alone now passes sign-off's
-  DRC on the windows it samples), the mesh and end straps for IR drop (the
-  flow's analysis gives 1.00% on each rail with the tiles' power, before
-  the top's cells), balanced clock taps for port skew, the core reset
-  synchronizer in the spine for clock slew, and delay cells for hold. None
-  of them has yet been judged by sign-off on a routed top.
+- The routed top of run 31 was judged by a whole `signoff` run (run 33,
+  runs/14). Its slack, slew, routing, LVS and IR drop now pass; the
+  pending rows of run 10 for them failed only because nothing under them
+  fails any more, and are removed. Its structure, rtl and equiv checks
+  fail on a fault of the written netlist: the transit repeaters left each
+  tx_out port's name on the net behind the port, which the netlist joined
+  to the port again (257 loops, two drivers on each tx_out bit). The
+  floorplan stage is fixed (commit e6fc40c); the top has not been rebuilt
+  on it, so flat timing, the clock pairs, the loop report and the view
+  check were not run on this netlist.
 - The top's uncapped detailed route now ends with no marker (run 31,
   runs/14). The crowding at the west end (runs/13), the transit bus's
   overflow over tile 4, where its middle segment doubled back, and the
