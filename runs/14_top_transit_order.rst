@@ -286,8 +286,9 @@ What was not done
 -----------------
 
 - Runs 27 to 30 were trials; their databases are not kept.
-- The top was not rebuilt on the netlist fix (commit e6fc40c) before this
-  record was written; a rebuild from the floorplan on it was started but
-  had not reached global route.
+- The top was rebuilt on the netlist fix (commit e6fc40c, build folder
+  top_d, run 34) only to global route: placement +73.6 / -17.6 ps, as in
+  run 31, and global route +22.2 / +8.9 ps with no overflow. Its detailed
+  route, ECO, finish and sign-off were not run.
 - The top's power grid and IR drop were not judged again: the grid is that
   of run 13 (runs/08).

@@ -72,4 +72,6 @@ that the stage does not give.
 33  decoder_top   whole sign-off run on     +32.7  --      +6.0   0         0       4,402     14_top_transit_order.rst
                   run 31: FAIL (netlist
                   naming fault, clocks)
+34  decoder_top   global route on the       +22.2  0       +8.9   0         --      --        14_top_transit_order.rst
+                  netlist fix (e6fc40c)
 ==  ============  ========================  =====  ======  =====  ========  ======  ========  ==============================
