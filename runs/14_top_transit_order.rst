@@ -68,9 +68,9 @@ Buffers in their fences
 -----------------------
 
 Run 29 missed setup by 25.9 ps on counter 15 (18 endpoints). Its repair at
-global route had reached +20.1 ps; a probe of the stage, with the slack
-printed after each step, showed the loss after the last legalization and
-incremental route::
+global route had reached +20.1 ps; a probe of the stage (a scratch copy
+of flow/scripts/grt.tcl that printed the worst slack after each step, not
+kept) showed the loss after the last legalization and incremental route::
 
     PROBE after_setup_repair wns 2.010502875293696e-11
     PROBE after_hold_repair wns 2.010502875293696e-11
