@@ -108,11 +108,56 @@ proc move_sinks {iterms net} {
     odb::dbITerm_connect $iterm $net
   }
 }
+
+# Registers outside the spine, in the channels between the rows' tiles,
+# get a tap of their own at their centre, on the trunk net of the column
+# west of them. Hung on the spine's taps, the transit stages' registers
+# were clocked up to 70 ps apart, later the further north they sat, and
+# one of them 53 ps after the mean (run 33).
+proc inside_spine {iterm} {
+  lassign [location $iterm] x y
+  expr {$y >= $::spine_low && $y <= $::spine_high}
+}
+proc location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
+}
+proc centre {iterms} {
+  set xs [lmap iterm $iterms { lindex [location $iterm] 0 }]
+  set ys [lmap iterm $iterms { lindex [location $iterm] 1 }]
+  list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+}
+set spine_low [expr {$spine_bottom / double($dbu)}]
+set spine_high [expr {$spine_top / double($dbu)}]
+set channels {}
+for {set column 0} {$column < $tile_columns} {incr column} {
+  set spine {}
+  foreach iterm [dict get $taps $column] {
+    if {[inside_spine $iterm]} { lappend spine $iterm; continue }
+    lassign [location $iterm] x y
+    set west 0
+    for {set other 0} {$other < $tile_columns} {incr other} {
+      if {[lindex $column_x $other] < $x} { set west $other }
+    }
+    dict lappend channels [expr {$y > $spine_high ? "n" : "s"}]$west $iterm
+  }
+  dict set taps $column $spine
+}
+
 for {set column 0} {$column < $tile_columns} {incr column} {
   move_sinks [dict get $tiles $column] [dict get $column_nets $column]
   move_sinks [dict get $taps $column] [dict get $tap_nets $column]
   puts [format "clock column %d at %.1f um: %d tiles, %d registers" $column [lindex $column_x $column] \
     [llength [dict get $tiles $column]] [llength [dict get $taps $column]]]
+}
+dict for {channel iterms} $channels {
+  lassign [centre $iterms] x y
+  set tap [trunk_buffer clock_tap_$channel $clock_tap_cell $x $y [dict get $column_nets [string range $channel 1 end]]]
+  dict set tap_nets $channel $tap
+  move_sinks $iterms $tap
+  puts [format "clock channel %s at %.1f, %.1f um: %d registers" $channel $x $y [llength $iterms]]
 }
 
 # The trunk keeps double spacing, as the tree builder gives its own roots. At
@@ -126,10 +171,70 @@ foreach net $trunk_nets {
 }
 foreach net [dict values $tap_nets] { $net setSigType CLOCK }
 
+# reg_clk registers outside the spine hang on a buffer of their own at
+# their centre, fed from the port's net. On the register port's tree, nine
+# of them at the north edge shared leaves with the spine's registers 80 um
+# away and saw 104 ps of clock slew at TT (run 33).
+set host_net [[$block findBTerm reg_clk] getNet]
+set outside {}
+foreach iterm [$host_net getITerms] {
+  if {[$iterm isInputSignal] && ![inside_spine $iterm]} { lappend outside $iterm }
+}
+if {[llength $outside]} {
+  lassign [centre $outside] x y
+  set host_tap [trunk_buffer reg_clock_tap $clock_tap_cell $x $y $host_net]
+  $host_tap setSigType CLOCK
+  move_sinks $outside $host_tap
+  puts [format "reg_clk outside the spine at %.1f, %.1f um: %d registers" $x $y [llength $outside]]
+}
+
 # Trees below the taps, and at the register port
-set tree_nets [concat [lmap net [dict values $tap_nets] { $net getName }] \
-  [[[$block findBTerm reg_clk] getNet] getName]]
+set tree_nets [concat [lmap net [dict values $tap_nets] { $net getName }] [$host_net getName]]
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -sink_clustering_enable -repair_clock_nets
+
+# A channel's registers lie in an exclusive fence that fills the channel.
+# The tap, its tree's buffers and its delay buffers join that fence, since
+# outside it legalization moved them to the spine or the north strip, 35 um
+# from the registers, and the tree then ran up and down the channel.
+proc tree_buffers {net} {
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} continue
+    lappend buffers $inst
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend buffers {*}[tree_buffers [$output getNet]] }
+    }
+  }
+  return $buffers
+}
+proc channel_group {tap} {
+  set groups {}
+  foreach inst [tree_buffers [[ord::get_db_block] findNet clock_tap_${tap}_out]] {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} { dict incr groups [[$load getInst] getGroup] }
+      }
+    }
+  }
+  set best NULL
+  set most 0
+  dict for {group count} $groups { if {$count > $most} { set best $group; set most $count } }
+  return $best
+}
+set channel_groups {}
+dict for {channel net} $tap_nets {
+  if {[string is integer $channel]} continue
+  set group [channel_group $channel]
+  if {$group eq "NULL"} continue
+  dict set channel_groups $channel $group
+  set tap [$block findInst clock_tap_$channel]
+  set members [concat [list $tap] [tree_buffers $net]]
+  foreach inst $members { $group addInst $inst }
+  puts "clock channel $channel: [llength $members] clock buffers join fence [$group getName]"
+}
 
 # Balance by hand
 # The tree builder balances each tap's registers on their own, and taps
@@ -195,12 +300,7 @@ proc delay_loads {name net loads point} {
   set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $::clock_delay_cell -net [$net getName] \
     -load_pins $pins -location $point -buffer_name $name -net_name ${name}_out]]
   [[$buffer findITerm Y] getNet] setSigType CLOCK
-}
-
-proc location {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
+  return $buffer
 }
 
 set balanced_taps [dict keys $tap_nets]
@@ -225,7 +325,8 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
   foreach tap $balanced_taps latency $registers {
     if {$latency < $target - $clock_balance_step / 2} {
       set input [[[ord::get_db_block] findInst clock_tap_$tap] findITerm A]
-      delay_loads clock_delay_$tap [$input getNet] [list $input] [location $input]
+      set buffer [delay_loads clock_delay_$tap [$input getNet] [list $input] [location $input]]
+      if {[dict exists $channel_groups $tap]} { [dict get $channel_groups $tap] addInst $buffer }
       incr inserted
     }
   }

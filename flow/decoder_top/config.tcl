@@ -78,7 +78,7 @@ set clock_tap_cell BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_delay_cell BUFx2_ASAP7_75t_L
 set clock_balance_step 20.0
-set clock_balance_rounds 10
+set clock_balance_rounds 16
 set hold_margin 10
 # The input ports' hold budget counts from the mean clock arrival, and 5%
 # of derate on each side of a 300 ps tree leaves every input about 40 ps
