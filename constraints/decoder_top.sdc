@@ -58,9 +58,19 @@ set_load 4 [all_outputs]
 # like any other, where one scan input reached its tile at 1.55 ns.
 set_max_transition 320 [current_design]
 
+# The port budgets count from the mean clock arrival at the top's own
+# registers, the tiles being macros. A session that reads the tiles'
+# netlists as well (the project's flat timing) would count their registers
+# into the mean, so it names the reference pins that the top's own session
+# chose (the reference step of scripts/flat_timing.tcl) in ::port_reference.
 source [file join [file dirname [file dirname [exec readlink -f [auto_execok signoff]]]] sdc.tcl]
-set core [at_mean_arrival clk]
-set host [at_mean_arrival reg_clk]
+if {[info exists ::port_reference]} {
+  set core [list -clock clk -reference_pin [get_pins [dict get $::port_reference clk]]]
+  set host [list -clock reg_clk -reference_pin [get_pins [dict get $::port_reference reg_clk]]]
+} else {
+  set core [at_mean_arrival clk]
+  set host [at_mean_arrival reg_clk]
+}
 
 # Soft input and decoded output
 set_input_delay {*}$core -max 400 [get_ports {in_valid in_symbols[*]}]

@@ -4,7 +4,9 @@ set mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "func
 set corner [expr {[info exists ::env(FLAT_CORNER)] ? $::env(FLAT_CORNER) : "SS"}]
 set report_dir [expr {[info exists ::env(FLAT_OUT)] ? $::env(FLAT_OUT) : "build/flat"}]
 set top_build [expr {[info exists ::env(FLAT_TOP)] ? $::env(FLAT_TOP) : "build/decoder_top"}]
+set step [expr {[info exists ::env(FLAT_STEP)] ? $::env(FLAT_STEP) : "timing"}]
 if {$mode ni {func shift}} { error "flat timing: unknown mode $mode" }
+if {$step ni {reference timing}} { error "flat timing: unknown step $step" }
 if {$corner ni {SS FF}} { error "flat timing: unknown corner $corner" }
 set ::env(SIGNOFF_MODE) $mode
 file mkdir $report_dir
@@ -32,7 +34,8 @@ set top_netlist $top_build/final.v
 set top_spef $top_build/final.spef
 set tile_netlist $tile_views/final.v
 set tile_spef $tile_views/final.spef
-foreach file [list $top_netlist $top_spef $tile_netlist $tile_spef] {
+set tile_view $tile_views/${tile_master}_$corner.lib
+foreach file [list $top_netlist $top_spef $tile_netlist $tile_spef $tile_view] {
   if {![file exists $file]} { error "flat timing: no $file" }
 }
 
@@ -43,6 +46,37 @@ foreach file [list $top_netlist $top_spef $tile_netlist $tile_spef] {
 suppress_msg 1212
 set flavors [lsort -unique [concat $vt_flavors $tile_flavors RVT]]
 foreach lib [kit_libs $corner $flavors] { read_liberty $lib }
+
+# Reference step
+# The SDC counts the port budgets from the register whose clock arrival is
+# nearest the mean of the top's own registers, as sign-off measures it with
+# the tiles as macros. Read as netlists, the tiles' 46,000 registers would
+# join that mean and move the reference (about 30 ps earlier at SS in run
+# 35). FLAT_STEP=reference reads the top's netlist and SPEF with the tiles'
+# Liberty views, one corner loaded as in sign-off, and writes the pins that
+# the SDC chose into a file that the timing step reads before the SDC.
+if {$step eq "reference"} {
+  read_liberty $tile_view
+  read_verilog $top_netlist
+  if {![link_design $top]} { error "flat timing: $top does not link" }
+  read_spef $top_spef
+  set ::clock_tree_built 1
+  read_sdc constraints/$top.sdc
+  set references {}
+  foreach clock {clk reg_clk} {
+    set pins [lmap key [array names ::clock_arrival::chosen $clock,*] { string range $key [string length $clock,] end }]
+    if {[llength $pins] != 1} { error "flat timing: [llength $pins] reference pins for $clock" }
+    dict set references $clock [lindex $pins 0]
+    puts [format "port reference %s %s: %s, mean arrival %.1f ps" $mode $corner [lindex $pins 0] [mean_clock_arrival $clock]]
+  }
+  set file $report_dir/port_reference_${mode}_$corner.tcl
+  set handle [open $file w]
+  puts $handle "# Written by scripts/flat_timing.tcl (FLAT_STEP=reference) from $top_netlist and $top_spef at $corner in $mode"
+  puts $handle [list set ::port_reference $references]
+  close $handle
+  puts "port reference $mode $corner: written to $file"
+  return
+}
 
 # Netlists
 # Only the physical cells, which have no Liberty, may stay black boxes. Any
@@ -85,6 +119,16 @@ foreach command $queries {
     if {![llength $found] && "-quiet" ni $args} { error "SDC: COMMAND $args matches nothing" }
     return $found
   }]
+}
+# Port budgets from the reference pins of the top's own session, which
+# FLAT_REFERENCE names (the reference step). Without it, the tiles'
+# registers join the mean clock arrival, and the report says so.
+if {[info exists ::env(FLAT_REFERENCE)]} {
+  if {![file exists $::env(FLAT_REFERENCE)]} { error "flat timing: no $::env(FLAT_REFERENCE)" }
+  source $::env(FLAT_REFERENCE)
+  set reference_note "port budgets from the top's own reference pins ($::env(FLAT_REFERENCE)): [join [dict values $::port_reference] {, }]"
+} else {
+  set reference_note "port budgets from the mean clock arrival of every register, the tiles' included"
 }
 read_sdc constraints/$top.sdc
 foreach command $queries {
@@ -172,7 +216,8 @@ set file $report_dir/flat_${mode}_$corner.txt
 set handle [open $file w]
 puts $handle "flat timing of $top, mode $mode, corner $corner"
 puts $handle "netlists $top_netlist, $tile_netlist ([llength $tiles] instances)"
-puts $handle "parasitics $top_spef, $tile_spef\n"
+puts $handle "parasitics $top_spef, $tile_spef"
+puts $handle "$reference_note\n"
 foreach check {setup hold} {
   lassign [dict get $summary $check] worst total
   puts $handle [format "%-6s worst slack %8.1f ps  total negative slack %10.1f ps" $check $worst $total]
