@@ -147,15 +147,18 @@ read_spef $top_spef
 foreach tile $tiles { read_spef -path $tile $tile_spef }
 
 # Port environment of the view
-# The view is written at nominal delays, without uncertainty, with the SDC's
-# driver on the data inputs, none on the clocks and no source latency. Both
-# clocks get one period here, so every path starts at 0 and ends at one edge.
+# The view is written at nominal delays, without uncertainty, with no
+# source latency, and with the SDC's fixed transition on every input, the
+# clocks' too, in place of a driver (the SDC's Drivers and loads section,
+# under flow_timing_model). Both clocks get one period here, so every path
+# starts at 0 and ends at one edge.
 set period 10000
+set view_input_transition 60
 set clocks {clk reg_clk}
 foreach clock $clocks { create_clock -name $clock -period $period [get_ports $clock] }
 set_propagated_clock [all_clocks]
 set data_inputs [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
+set_input_transition $view_input_transition [all_inputs]
 set view_load 4
 set_load $view_load [all_outputs]
 set_input_delay 0 -clock clk $data_inputs
