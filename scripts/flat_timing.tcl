@@ -75,7 +75,7 @@ if {$step eq "reference"} {
   puts $handle [list set ::port_reference $references]
   close $handle
   puts "port reference $mode $corner: written to $file"
-  return
+  exit 0
 }
 
 # Netlists

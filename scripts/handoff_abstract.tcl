@@ -12,10 +12,15 @@ set staged $handoff_dir/work/$top.lef
 write_abstract_lef -bloat_occupied_layers $staged
 
 # Obstructions
-# The writer covers every layer that holds a shape. M1 to M7 keep that
-# cover. M8 carries only the grid's mesh, so its straps are obstructed one
-# by one and the parent may route between them. M9 carries only the supply
-# pins and gets no obstruction.
+# The writer covers every layer that holds a shape with the shapes' bounding
+# box, which left a strip of 1.053 um along the south edge open on M1 to M7
+# (run 35). Every layer up to M7 is obstructed over the whole outline. M8
+# carries only the grid's mesh, so its straps are obstructed one by one and
+# the parent may route between them. M9 carries only the supply pins and
+# gets no obstruction.
+set die [$block getDieArea]
+set outline [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
+  [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
 set mesh {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} continue
@@ -40,6 +45,7 @@ set text {}
 set section ""
 set layer ""
 set dropped {}
+set covered {}
 foreach line $lines {
   if {[regexp {^  SIZE } $line]} {
     lappend text $line "  SYMMETRY X Y ;"
@@ -55,13 +61,19 @@ foreach line $lines {
         lappend dropped $layer
         continue
       }
-    } elseif {$layer in {M8 M9}} {
+      lappend text $line $outline
+      lappend covered $layer
+      continue
+    } elseif {$layer in {M8 M9} || [regexp {^\s+RECT } $line]} {
       continue
     }
   }
   lappend text $line
 }
 if {[lsort $dropped] ne {M8 M9}} { error "abstract: expected obstructions on M8 and M9, found them on [lsort $dropped]" }
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+  if {$layer ni $covered} { error "abstract: no obstruction on $layer" }
+}
 
 set handle [open $handoff_dir/$top.lef w]
 puts -nonewline $handle [join $text \n]
@@ -74,7 +86,6 @@ puts "abstract: wrote $handoff_dir/$top.lef with [llength $mesh] M8 straps obstr
 read_lef -library $handoff_dir/$top.lef
 set master [[ord::get_db] findMaster $top]
 if {$master eq "NULL"} { error "abstract: $top.lef does not read back" }
-set die [$block getDieArea]
 if {[$master getWidth] != [$die dx] || [$master getHeight] != [$die dy]} {
   error "abstract: outline [$master getWidth] x [$master getHeight], the block's [$die dx] x [$die dy]"
 }
