@@ -1,18 +1,19 @@
 Valbonne-VD integration
 =======================
 
-``decoder_top`` is a hard block of 708.48 x 201.42 um that the module DSP
+``decoder_top`` is a hard block of 718.848 x 201.42 um that the module DSP
 places eight times, once for each receive lane. It takes the equalizer's
 soft symbols on its west edge and gives the decoded steps to the outer
 Reed-Solomon decoder on its east edge, while the transit bus of the transmit
-direction crosses it from east to west. Its own grid runs on M8 and M9, and
-the parent feeds it over supply pins on M9. Inside are the sixteen tiles in
-two rows and the spine between them, as the specification's physical plan
+direction crosses it from east to west. Its mesh runs on M8 and M9, and the
+parent feeds it over supply pins on M9. Inside are the sixteen tiles in two
+rows and the spine between them, as the specification's physical plan
 describes.
 
-Figures below come from the routed databases of run 10 (the top) and run 8
-(the tile) unless a row says otherwise. Those marked "run 10" will change
-with the next top run, and the views of that run replace them.
+Figures below come from the routed top of run 35 (commit 8d4cb4f), its
+sign-off run 36 and the tile of run 32, and each names its run. The few that
+were not measured again on these databases still come from run 10, and the
+text says so where they stand.
 
 Outline and placement
 ---------------------
@@ -20,30 +21,36 @@ Outline and placement
 =====================  =====================================================
 item                   value
 =====================  =====================================================
-outline                708.48 x 201.42 um (0.1427 mm2), LEF class BLOCK
-core                   4.212 to 704.268 um in x, 1.08 to 200.34 um in y
-routing inside         M1 to M7 for signals, the grid on M1, M2 and M6 to M9
+outline                718.848 x 201.42 um (0.1448 mm2), LEF class BLOCK
+core                   1.08 to 717.768 um in x, 1.08 to 200.34 um in y
+routing inside         M2 to M7 for signals, the grid on M1, M2 and M6 to M9
 obstructions           M1 to M7 over the whole outline, M8 on each mesh
                        strap, none on M9
 orientation            R0 as built, or mirrored (MX, MY, R180), which the
                        LEF allows with SYMMETRY X Y
-supply per copy        291 mW at TT in the bench workload (run 10), about
-                       0.42 A on each rail at 0.7 V
+supply per copy        286 mW at TT in the bench workload (run 36), about
+                       0.41 A on each rail at 0.7 V
 =====================  =====================================================
 
 The parent may route over the block only on M8 between the mesh straps and
-on M9 between the supply pins. M8 holds 13 straps of 1.6 um across the
-width (run 10). A quarter turn would put the west and east pins, which are
-on the horizontal layers M4 and M6, on horizontal edges, so it is not
-allowed. A copy mirrored about the y axis (MY) puts the soft input on the
-east edge and the decoded output on the west edge, and the transit
-direction flips with it.
+on M9 between the supply pins. Both layers carry the mesh as pairs of 1.6 um
+straps, 1.6 um apart at a pitch of 10.8 um, which leaves 6.0 um free between
+one pair and the next. M8 holds 37 horizontal straps across the width (19 VSS
+and 18 VDD), and M9 the 132 vertical supply pins of the power section
+(run 35).
+
+A quarter turn would put the west and east pins, which are on the
+horizontal layers M4 and M6, on horizontal edges, so it is not allowed. A
+copy mirrored about the y axis (MY) puts the soft input on the east edge and
+the decoded output on the west edge, and the transit direction flips with
+it.
 
 Pins
 ----
 
 Every signal pin sits on the outline. Spans are measured from the south
-edge for the west and east edges and from the west edge for the north edge.
+edge for the west and east edges and from the west edge for the north edge
+(run 35).
 
 =================================================  =====  ======  ==============
 ports                                              edge   layers  span (um)
@@ -52,9 +59,9 @@ in_valid, in_symbols[767:0]                        west   M4, M6  75.5 to 125.9
 tx_out_valid, tx_out_data[255:0]                   west   M6      128.0 to 194.9
 out_valid, out_data, out_reliability, out_erasure  east   M4, M6  75.6 to 125.9
 tx_in_valid, tx_in_data[255:0]                     east   M6      128.0 to 194.9
-csr_*, reg_clk, reg_rst_n                          north  M7      331.8 to 351.3
-clk                                                north  M7      354.24
-rst_n, scan_en, scan_in[35:0], scan_out[35:0]      north  M7      357.2 to 376.0
+csr_*, reg_clk, reg_rst_n                          north  M7      337.0 to 356.4
+clk                                                north  M7      359.44
+rst_n, scan_en, scan_in[35:0], scan_out[35:0]      north  M7      362.4 to 381.2
 =================================================  =====  ======  ==============
 
 The soft input and the decoded output enter the spine, between the two
@@ -66,32 +73,44 @@ Clocks
 
 ``clk`` (1.0 GHz in function, 10 ns in shift) and ``reg_clk`` (200 MHz in
 function, 10 ns in shift) are asynchronous to each other. ``clk`` enters at
-the middle of the north edge and a balanced trunk carries it to the eight
-columns. ``reg_clk`` drives only a small tree at the register port, under
-its pins.
+the middle of the north edge, and a balanced trunk carries it to the eight
+columns. There it clocks each column's two tiles and a tap in the spine for
+the column's registers. The two transit stages, which sit in channels of the
+north row, have a tap in each channel. ``reg_clk`` drives a small tree at
+the register port, under its pins, with a separate buffer for the registers
+at the north edge.
 
 The Liberty views carry each clock's insertion delay to the earliest and
-the latest register, at nominal delay (run 10):
+the latest register, at nominal delay and with the views' 60 ps transition
+at the clock pin. For ``clk`` the tiles' registers count too, each at the
+arrival at its tile's clock pin plus the insertion delay of the tile's view
+(run 35):
 
 ==========  ======  ============  ============  ============
 clock       edge    SS (ps)       TT (ps)       FF (ps)
 ==========  ======  ============  ============  ============
-clk         rise    366 to 561    288 to 431    243 to 355
-clk         fall    394 to 604    307 to 458    259 to 374
-reg_clk     rise    67 to 89      51 to 70      43 to 60
-reg_clk     fall    71 to 92      53 to 72      44 to 62
+clk         rise    435 to 548    337 to 420    279 to 344
+clk         fall    470 to 596    359 to 448    296 to 365
+reg_clk     rise    103 to 125    78 to 97      63 to 81
+reg_clk     fall    119 to 139    87 to 107     68 to 88
 ==========  ======  ============  ============  ============
 
-The port budgets below count from the mean arrival at the port registers,
-which sign-off measured at 463 ps (SS), 356 ps (TT) and 294 ps (FF) for
-``clk`` and 90, 67 and 55 ps for ``reg_clk``, midway between early and late
-arrival with 5% OCV and the SDC's BUFx4 driving each clock pin (run 10).
+The port budgets below count from the mean arrival at the top's
+registers, without the tiles'. Sign-off measured it at 502 ps (SS), 383 ps
+(TT) and 314 ps (FF) for ``clk`` and 139, 101 and 80 ps for ``reg_clk``,
+midway between early and late arrival with 5% OCV and the SDC's BUFx4
+driving each clock pin (run 36). The port registers of ``clk`` lie within
+32.0 ps of that mean at SS, against the specification's 50 ps, and those of
+``reg_clk`` within 14.7 ps. The worst clock slew at a register is 30.4 ps
+at TT (run 36).
 
-The views take an ideal edge at both clock pins. A slower edge delays the
-whole tree, because the first buffer sees it. At SS the insertion delay of
-``clk`` grows by 7, 13 and 20 ps for an input transition of 25, 50 and
-100 ps (run 10, the top's netlist with the tile's views), so the parent
-should drive ``clk`` with a sharp edge or add that much to its skew budget.
+The views' insertion delays are scalar values for a 60 ps edge and do not
+follow the edge that the parent delivers. A slower edge delays the whole
+tree, because the first buffer sees it. In run 10 the insertion delay of
+``clk`` at SS grew by 7, 13 and 20 ps for an input transition of 25, 50 and
+100 ps against an ideal edge, and this was not measured again on run 35.
+The parent should drive ``clk`` with an edge near 60 ps or add the
+difference to its skew budget.
 
 Resets
 ------
@@ -115,17 +134,14 @@ alone leaves the other running, and the transit path has no reset.
 Power
 -----
 
-The block is fed over its M9 pins alone. In run 10 these are the mesh's
-22 VDD and 22 VSS straps, 1.6 um wide and 199.3 um long (y from 1.071 to
-200.349 um), in pairs at a 32.4 um pitch: VSS at x = 7.412 + 32.4k um and
-VDD at x = 10.612 + 32.4k um, for k = 0 to 21. The parent's M9 mesh can
-continue every strap across the block at the same x, or reach each strap
-from above through V9. Every strap must be connected, since the block's
-static drop was found with all of them held at the supply.
-
-The next top run redraws the mesh, and every M9 strap of the new mesh
-becomes a supply pin along its full length. The count and pitch of these
-pins will change, so the parent must take them from that run's LEF.
+The block is fed over its M9 pins alone. In run 35 these are the mesh's
+66 VDD and 66 VSS straps, each 1.6 um wide and 199.278 um long (y from
+1.071 to 200.349 um), in pairs at a pitch of 10.8 um. The VSS straps start
+at x = 4.28 + 10.8k um and the VDD straps at x = 7.48 + 10.8k um (left
+edges), for k = 0 to 65. The parent's M9 mesh can continue every strap
+across the block at the same x, or reach each strap from above through V9.
+Every strap must be connected, since the block's static drop was found with
+all of them held at the supply.
 
 The static drop limit of 3% per rail is shared inside the block, 1% in the
 tile and 2% in the top, because the two add. The drop from the parent's
@@ -134,23 +150,25 @@ supply to these pins is not part of it and is the parent's to budget.
 ==========  ==============  =====================  ==========
 level       share           measured (VDD, VSS)    run
 ==========  ==============  =====================  ==========
-tile        1%              0.24%, 0.19%           run 8
-top         2%              3.43%, 3.00%           run 10
+tile        1%              0.202%, 0.175%         run 32
+top         2%              1.154%, 1.317%         run 36
 ==========  ==============  =====================  ==========
 
-The top's figure is over its share and stands among the open items. The
-next run's denser mesh is meant to close it.
+Each level lies within its share, and the sums (1.36% on VDD and 1.49% on
+VSS) lie within the specification's 3%. The top's worst drop on both rails
+is found among clock buffers at the west end of the spine (x = 11 to 21 um,
+y = 82 um).
 
 Port budgets
 ------------
 
 Every data port has a budget in the SDC, counted from the mean clock
-arrival at the block's own port registers (see the clock section). An
-input delay is the time that the parent may take after that clock edge to
-bring the data to our pin, and an output delay is the time that the parent
-needs after our pin. A minimum of 0 ps means that the parent's data must
-not change before that clock edge, and that our outputs may change right
-after it.
+arrival at the top's registers (see the clock section). An input delay
+is the time that the parent may take after that clock edge to bring the
+data to our pin, and an output delay is the time that the parent needs
+after our pin. A minimum of 0 ps means that the parent's data must not
+change before that clock edge, and that our outputs may change right after
+it.
 
 ==============================  =======  =========  ==========  ============
 ports                           clock    func max   shift max   min (both)
@@ -163,9 +181,9 @@ scan_en, scan_in/out[34:0]      clk      250 ps     2.0 ns      0 ps
 scan_in[35], scan_out[35]       reg_clk  2.0 ns     2.0 ns      0 ps
 ==============================  =======  =========  ==========  ============
 
-In function ``scan_en`` must be held at 0, and the SDC holds it there. The
-block's analysis assumes that the parent drives every data input with the
-kit's BUFx4 (RVT) and loads every output with 4 fF, with at most 320 ps of
+In function ``scan_en`` must be held at 0, and the SDC holds it there.
+Sign-off assumes that the parent drives every data input with the kit's
+BUFx4 (RVT) and loads every output with 4 fF, with at most 320 ps of
 transition anywhere.
 
 Scan
@@ -175,22 +193,23 @@ The block has 36 chains, each with its own scan input and output. In shift
 mode both clocks run at 10 ns (100 MHz) in phase, ``scan_en`` is high, and
 every chain shifts one bit at each rising edge of its clock. ``scan_en``
 also opens every clock gate. Chains may invert, because the kit's scan
-flip-flop has only an inverting output.
+flip-flop has only an inverting output. Lengths are those of run 35 with the
+tile of run 32, and all 36 chains shift in ``make scan-shift`` on run 35.
 
 ==========  ==========================  ============  =======  ============
 chains      flip-flops                  length        clock    polarity
 ==========  ==========================  ============  =======  ============
-2s          tile s, first chain         1,439         clk      inverting
-2s + 1      tile s, second chain        1,440         clk      straight
+2s          tile s, first chain         1,441         clk      inverting
+2s + 1      tile s, second chain        1,442         clk      straight
 32 to 34    the top's core flip-flops   1,158 each    clk      straight
 35          register port (reg_clk)     75            reg_clk  inverting
 ==========  ==========================  ============  =======  ============
 
 ``scan_en`` is timed on ``clk``. It may switch only while the clocks run at
 the shift period, and the flow gives its paths ten core cycles for setup
-(nine for hold). The Liberty views time it in a single cycle at 1 GHz, where
-it needs up to 917 ps of setup at SS, so the parent must apply the same
-multicycle to ``scan_en`` or time it in shift mode only.
+(nine for hold). The Liberty views time it in a single cycle at 1 GHz,
+where it needs up to 790 ps of setup at SS (run 35), so the parent must
+apply the same multicycle to ``scan_en`` or time it in shift mode only.
 
 Views
 -----
@@ -212,13 +231,17 @@ timing.
      - one top cell, every tile instance holds the tile's layout, no empty
        cell
    * - decoder_top.lef
-     - write_abstract_lef, with the M8 and M9 obstructions redrawn and
+     - write_abstract_lef, with M1 to M7 obstructed over the outline, the
+       M8 obstruction redrawn strap by strap, the M9 obstruction dropped and
        SYMMETRY X Y added
      - reads back with the outline, all 1,822 pins, and the supplies on M9
        alone
    * - decoder_top_SS.lib, decoder_top_TT.lib, decoder_top_FF.lib
-     - the flow's timing model script, one corner a session
-     - SS and FF against flat timing at every port (``make check-views``)
+     - the flow's timing model script, one corner a session, with each
+       clock's insertion delay set from its registers and the tiles'
+       views
+     - SS and FF against flat timing at every port (``make check-views``),
+       which still fails at the tiles' scan ports
    * - decoder_top.v, decoder_tile.v
      - the final netlists
      - sign-off's gate simulation and equivalence at each level
@@ -242,82 +265,109 @@ The SDC files stand alone, in ps and fF. Each port budget names the
 register whose clock arrival was nearest the mean at all three corners as
 its reference pin, so the file fits this netlist alone. Sign-off picks that
 register at each corner, so the worst slacks with the written file differ
-from sign-off's by up to 3.9 ps (setup at FF, run 10).
+from sign-off's by up to 4.1 ps (setup at FF, the hand-off of run 35 against
+run 36).
 
 Liberty views
 ~~~~~~~~~~~~~
 
 The Liberty views are written at nominal delay, without uncertainty or
-OCV, with the SDC's driver on every data input and none on the clocks. They
-have setup and hold arcs at the inputs, a clock-to-output table against the
-load at each output, and the insertion delays above. ``VDD`` and ``VSS``
-appear as pins without arcs. Two effects make the input arcs optimistic for
-hold, and the parent must cover them:
+OCV. Every data input and both clock pins get a fixed 60 ps transition in
+place of a driver, whose delay the model would otherwise count into every
+arc. The views have scalar setup and hold arcs at the inputs, taken at that
+transition, a clock-to-output table against the load at each output, and the
+insertion delays above. ``VDD`` and ``VSS`` appear as pins without arcs.
 
-- The parent's derates apply to the clock-to-output arcs as to any cell
-  arc, but the setup and hold arcs carry no OCV. With the sign-off's 5% at
-  SS, both the setup and the hold requirement of an input grow by up to
-  38 ps on ``tx_in_data`` and 28 ps on ``in_symbols`` (run 10).
-- Each input's arcs carry the delay that the SDC's BUFx4 takes to charge
-  the pin, which the parent's own driver then adds again. Setup is
-  pessimistic and hold optimistic by that much, up to 32 ps on
-  ``in_symbols``, whose pins carry up to 17 fF, and 24 ps on
-  ``tx_in_data`` (run 10).
-
-Together the two leave hold up to 59 ps optimistic at SS (``in_symbols[14]``,
-run 10), so the parent should keep about 60 ps of hold margin at the
+The parent's derates apply to the clock-to-output arcs as to any cell arc,
+but the setup and hold arcs carry no OCV. With sign-off's 5% at SS, both the
+setup and the hold requirement of an input grew by up to 38 ps on
+``tx_in_data`` and 28 ps on ``in_symbols`` in run 10. This was not measured
+again on run 35, and the parent should keep that much hold margin at the
 ``in_*`` and ``tx_in_*`` pins beyond what the views show.
 
 ``make check-views`` compares every arc with flat timing of both levels'
-netlists and SPEF, in the views' own terms: nominal delays, the SDC's
-drivers and loads, and each output's pin capacitance added to its load as
-the reader does. An arc may differ by at most 8 ps, the hold uncertainty of
-both clocks, so that a view error alone can't make a hold check at the pins
-fail. On the databases of run 10:
+netlists and SPEF, in the views' own terms: nominal delays, the views' 60 ps
+transition on every input, 4 fF on every output, and each output's pin
+capacitance added to its load as the reader does. An arc may differ by at
+most 8 ps, the hold uncertainty of both clocks, so that a view error alone
+can't make a hold check at the pins fail. On the hand-off views of run 35:
 
 ================================  ==================  ==================
 ports                             view less flat, SS  view less flat, FF
 ================================  ==================  ==================
-in_*, csr_*, tx_in_*              -1.4 to +0.1 ps     -1.1 to 0.0 ps
-out_*                             -1.7 to -0.3 ps     -1.4 to -0.3 ps
-tx_out_*                          -5.4 to -0.4 ps     -6.6 to -0.4 ps
-rst_n, reg_rst_n                  -1.5 to 0.0 ps      -1.2 to 0.0 ps
-scan_en                           -9.3 to +0.3 ps     0.0 to +4.6 ps
-scan_in[31:0], scan_out[31:0]     -31.2 to +29.1 ps   -24.1 to +22.9 ps
-scan_in[35:32], scan_out[35:32]   -1.5 to +0.1 ps     -1.2 to 0.0 ps
-clock insertion                   0.0 to +1.4 ps      0.0 to +1.3 ps
+in_*, csr_*, tx_in_*              -1.3 to +0.1 ps     -1.0 to +0.1 ps
+out_*                             -1.4 to -0.1 ps     -1.3 to -0.2 ps
+tx_out_*                          -0.2 to 0.0 ps      -0.3 to -0.1 ps
+rst_n, reg_rst_n                  -1.3 to 0.0 ps      -0.9 to 0.0 ps
+scan_en                           -8.6 to 0.0 ps      -10.1 to 0.0 ps
+scan_in[31:0], scan_out[31:0]     -38.8 to +36.7 ps   -26.8 to +25.7 ps
+scan_in[35:32], scan_out[35:32]   -1.6 to +0.2 ps     -1.2 to +0.1 ps
+clock insertion                   -2.9 to 0.0 ps      -0.1 to 0.0 ps
 ================================  ==================  ==================
 
-The check fails on the scan ports of the tile chains and, at SS, on
-``scan_en``. Their paths cross a tile's pins, and the tile's own views take
-an ideal edge at its clock pin and the SDC's driver at its inputs. In the
-top, stream[0].tile's clock pin sees 113 ps of transition at SS, which
-delays the tile's first clock buffer by about 20 ps, and a long scan wire
-brings 61 ps of transition to stream[5].tile's scan input. The same error
-lies under every path across a tile boundary in sign-off, which times the
-top through the tile's views, so flat timing (``make flat-timing``) is the
-figure to trust there. The transit outputs come nearest the limit among
-the rest, because a Liberty pin can only lump their port nets of up to
-26 fF.
+The check fails, with 103 arcs at SS and 58 at FF outside 8 ps. All of them
+lie on the scan ports of the tile chains, apart from one setup arc of
+``scan_en``, and the largest is -38.8 ps on the setup of ``scan_in[13]`` at
+SS. These paths cross a tile's pins. The top's long scan nets reach the
+tiles' scan pins with up to 248 ps of transition at SS
+(``stream[6].tile/scan_in[1]``), and 41 tile input pins see more than
+100 ps, among them ``scan_en`` pins at up to 211 ps and clock pins at up to
+108 ps. The tiles' timing views are scalar, written at a 60 ps input
+transition, and can't follow that. The same error lies under every path
+across a tile boundary in sign-off, which times the top through the tiles'
+views, and flat timing is the figure to trust there. The miss stays among
+the open items until the top keeps the transition at the tile inputs near
+60 ps. Away from the tiles' scan ports and ``scan_en``, the arcs lie within
+3 ps, the clock insertion delays included.
 
 A view written from an older database fails by far more. Views written
 before the net-name ECO of run 10, when 19 clock nets had no parasitics,
-differ by up to 126 ps and at every arc of ``clk``. A view written from the
-global route of run 10 differs by up to 148 ps, and by 41 ps on the setup
-of ``in_symbols[0]``.
+differed by up to 126 ps and at every arc of ``clk``. A view written from
+the global route of run 10 differed by up to 148 ps, and by 41 ps on the
+setup of ``in_symbols[0]``.
+
+Flat timing
+-----------
+
+``make flat-timing`` times both levels' netlists and SPEF in one session
+with the project's SDC, in func and shift at SS and FF. Its port budgets
+count from the reference pins that a session of the top with the tiles'
+views chooses, as in sign-off. With the tiles' netlists read, their 46,000
+registers would join the mean arrival and move the reference about 30 ps
+earlier. On run 35, at commit b129017, all four sessions pass:
+
+==========  ==============  ==============
+session     setup (ps)      hold (ps)
+==========  ==============  ==============
+func SS     +19.0           +15.4
+func FF     +123.5          +4.1
+shift SS    +838.5          +15.4
+shift FF    +914.6          +4.1
+==========  ==============  ==============
+
+The add-compare-select loop has +167.9 ps in all sixteen tiles. The worst
+hold path at FF lies inside the tiles, at the scan input of a flip-flop in
+``stream[9].tile``, and across the tile boundaries hold is at least +7.8 ps
+at FF and +25.9 ps at SS.
 
 What was not run
 ----------------
 
 - LVS of the top traced the GDS's metal to the pins of each tile and did
   not look inside, as the kit has no LVS deck. The tile's inside was checked
-  by its own run (run 8), on the same GDS file.
+  by its own run (run 32), on the same GDS file.
 - The top's IR drop was solved with each tile as its abstract, its power
-  (15.62 mW from its own run) drawn at the instance. The tile's own drop
+  (15.40 mW from run 32) drawn at the instance. The tile's own drop
   comes from its own run. The two are added, not solved as one grid.
-- DRC of the top ran on 299 of the die's 1,491 windows of 10 um (run 10).
+- DRC of the top ran on 303 of the die's 1,512 windows of 10 um (run 36),
+  and that of the tile on 36 of its 56 windows (run 32). The top's 283,156
+  markers in the 17 rules that stock blocks break too were not judged.
+- The power of run 36 comes from a workload simulation without cell delays,
+  so glitch power is left out.
 - Sign-off timed the top through the tile's Liberty views. Flat timing and
   the view check are the project's own scripts.
 - The TT Liberty view is written but not compared with flat timing.
+- The growth of ``clk``'s insertion delay with the input transition and the
+  growth of the input arcs under OCV were measured in run 10 only.
 - No view has been read into a parent design. The abstract was read back
   into OpenROAD, and the SDC into OpenSTA, alone.

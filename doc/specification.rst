@@ -479,11 +479,14 @@ from the west, between the register port and the output port, because at the
 east end the counter update after a served request missed setup by 36 ps at
 placement (the top's first placement record). The soft input bus narrows by 96 bits at
 each column and the output bus widens by 48. The transit bus crosses the whole
-width. The plan put it on M6 over the north row, which the tiles leave free
-because they stop at M5. OpenROAD's global router takes no layer range or
-region for a single net, so the bus is routed with the others in the spine,
-which still routes without overflow. M7 is vertical in this kit and carries
-no east-west bus.
+width over the north row, which the tiles leave free above M5. Its pins lie
+beside the north row, and its two stages sit in the north row's channels
+east of columns 4 and 2, with one repeater a bit in every other channel
+that the bus crosses, each in its bits' track order. The router then takes
+the bus across the tiles on M6 where it can. OpenROAD's global router takes
+no layer range for a single net, and the bits near the row's edges run
+through the spine's top and the north strip instead. M7 is vertical in
+this kit and carries no east-west bus.
 
 The sizes follow from the first synthesis. With a tile of about 5,000 um2
 (its cells at 52% utilization), channels of 10 um, a spine of 52 um and 5 um
@@ -523,20 +526,23 @@ halving at each level, to the eight column centres. The trunk's last level
 drives each column's two tile clock pins directly and one tap buffer in the
 spine, whose tree clocks the column's registers and the other spine registers
 nearest to it. The tiles hang on the trunk because their own insertion delay
-(about 210 ps at SS in their timing view) is longer than a tap's tree.
+(about 240 ps at SS in their timing view) is longer than a tap's tree.
 Registers on paths between the spine and a tile sit within about 20 um of
 each other.
 
+The registers outside the spine, the two transit stages in their north-row
+channels, have a tap of their own in each channel, fed from the trunk net of
+the column west of it. The tap and its tree stay inside the channel's fence.
+Hung on the spine's taps, those registers were clocked up to 70 ps apart.
+
 The taps are balanced by hand after the tree is built. Delay buffers in front
 of each tap's tree, and in front of the tiles of the columns nearest the
-root, bring every column's median register and its tile registers (tile pin
-arrival plus the tile's insertion delay) to the latest of them at SS. Two
-groups have taps of their own. The input port registers are clocked ahead of
-the rest, because their hold budget at the ``in_*`` pins counts from the
-mean clock arrival and their data arrives a few ps after the pin. The
-erasure counters are clocked 40 ps after the rest, because their inputs are
-the spine's longest paths and their only output, the read value, has over
-200 ps to spare. ``reg_clk`` is a small local tree at the register port.
+root, bring every tap's median register and each column's tile registers
+(tile pin arrival plus 1.05 times the tile's insertion delay) to the latest
+of them at SS. No group is clocked early or late on purpose, since every
+port register must lie within 50 ps of the mean arrival. ``reg_clk`` is a
+small local tree at the register port, with a buffer of its own for the
+registers at the north edge beside the register port's pins.
 
 Scan
 ~~~~

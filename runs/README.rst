@@ -74,4 +74,15 @@ that the stage does not give.
                   naming fault, clocks)
 34  decoder_top   global route on the       +22.2  0       +8.9   0         --      --        14_top_transit_order.rst
                   netlist fix (e6fc40c)
+35  decoder_top   detailed route, two ECO   +23.5  0       +9.5   0         0       --        15_top_channel_taps.rst
+                  rounds, views (channel
+                  taps, 8d4cb4f)
+36  decoder_top   whole sign-off run on     +20.0  0       +9.5   0         0       4,388     15_top_channel_taps.rst
+                  run 35: SIGNOFF PASS
+37  decoder_tile  sign-off run with         +58.8  0       +8.1   0         0       3,001     15_top_channel_taps.rst
+                  --release on run 32:
+                  SIGNOFF PASS
+38  decoder_top   sign-off run with         +20.0  0       +9.5   0         0       4,388     15_top_channel_taps.rst
+                  --release on run 35:
+                  SIGNOFF PASS
 ==  ============  ========================  =====  ======  =====  ========  ======  ========  ==============================

@@ -12,22 +12,26 @@ and a 24-step register-exchange survivor store. The control top
 and counters, a request-and-acknowledge register port on its own clock, and a
 two-stage transit pipeline for the transmit direction.
 
-![decoder_top after the uncapped detailed route and ECO of run 31 (M1 to M4 and the outline, make images): sixteen tiles around the spine](doc/images/decoder_top_routed.png)
+![decoder_top after the detailed route and ECO of run 35 (M1 to M4 and the outline, make images): sixteen tiles around the spine](doc/images/decoder_top_routed.png)
 
-The design is **not signed off**. The tile, rebuilt from a clean start in
-this record's session, gives **SIGNOFF PASS** with 28 checks passed (run 32,
-runs/14) and the figures of run 20. The top was rebuilt from synthesis on
-the tile's early views and, for the first time uncapped, routed to 0
-markers: its detailed route converged in 19 passes and about 40 minutes
-(run 31, runs/14), after the transit bus was placed in its pins' track
-order and its middle segment no longer doubled back over tile 4, repair's
-buffers joined the fences they serve, and the clock trunk lost its double
-width, whose wires left Rect Only markers at narrow pins. Its whole
-`signoff` run (run 33) passes slack, slew, routing, DRC, LVS and IR drop,
-and fails on a fault of the written netlist that the transit repeaters'
-net names caused (fixed in the floorplan stage, not yet rebuilt), on two
-clock misses and on the record of run 10's figures. Every open miss
-stands in signoff/pending.
+Both levels give **SIGNOFF PASS**. The tile, rebuilt from a clean start,
+passes with 28 checks (run 32, runs/14) and the figures of run 20. The top
+was rebuilt on the transit net-name fix and a clock tree that gives the
+transit stages' channels and the register port's north-edge registers
+taps of their own (run 35, runs/15). Its whole `signoff` run passes with
+29 checks (run 36): port skew 32.0 ps against 50, clock slew 30.4 ps
+against 60, setup +20.0 ps, hold +9.5 ps. Flat timing of both levels
+passes in both modes at SS and FF, with the add-compare-select loop at
++167.9 ps in all sixteen tiles.
+
+The design is **not released**. The project's view check still fails on
+the tiles' scan ports (signoff/pending), and the release needs one `make
+signoff` from a clean checkout at the closing commit, which has not run:
+the tile's databases come from run 32 (tile stages of bdb3068, unchanged
+since), the top's stages up to placement from run 34 (e6fc40c) and the
+rest from run 35 (8d4cb4f). Later commits change the flat timing, view
+and check scripts, and a branch of the top's SDC that only flat timing
+takes, and no stage that builds a database.
 
 The RTL was frozen at commit 74028e2 and changed twice since: at c7f4eaf,
 for the review finding R14 (the reliability lowering after empty-column
@@ -45,32 +49,36 @@ run's record names its build. Runs 11 to 17 ran at commits 250cdfd to
 e9ea0af, runs 18 to 22 at e9ea0af and 6e9b9c3, runs 23 to 26 at
 112f3b1 and later commits of that series (runs/13), and runs 27 to 32 at
 bdb3068 to 840644b (runs/14): the top's run 31 at 840644b, the tile's run
-32 from bdb3068, whose tile stages the later commits do not change.
+32 from bdb3068, whose tile stages the later commits do not change. Runs
+35 and 36 (runs/15) are the top at 8d4cb4f, on run 34's placement
+(e6fc40c), and the own checks on them ran at b54b7b8 and fa29103.
 
 | target | specification | measured | where |
 |---|---|---|---|
 | tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passed (run 32, clean rebuild; runs 23 and 20 before it); figures recorded in run 20 | tile `signoff run`, run 32 (runs/14) |
-| top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 18 checks passed: structure, rtl and equiv on the written netlist's transit naming fault (fixed at e6fc40c, not rebuilt), clocks open (port skew and clock slew), record against run 10's figures; the rest failed only on stale pending rows, now removed | top `signoff run`, run 33 on run 31 (runs/14) |
+| top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed; figures recorded by this run | top `signoff run`, run 36 on run 35 (runs/15) |
 | clock, tile | 1.0 GHz at SS, hold at FF, 5% OCV | setup +58.8 ps, hold +8.1 ps after extraction | tile `signoff run`, run 19 |
 | add-compare-select loop, tile | no negative slack | +136 ps, path metric to path metric | tile flow report, run 8 (before R14) |
 | slew, capacitance, fanout | kit limits | tile: none over (49 scan enable pins in run 8) | tile `signoff run`, run 19 |
 | throughput | at least 121.4 GBd | 121.6 GBd | bench `test=workload` |
 | latency at the planned depth | at most 24 cycles | 28 at 24 steps, so 24 at the plan's depth | bench `test=workload` |
 | tile cells | planned 22,000 | 19,524 (synthesis) | run 19 |
-| top cells (own logic) | planned 12,000 | 13,264 (synthesis) | run 33 |
-| SLVT share | at most 25% per level | 0% in the tile and in the top | `make level-figures`, runs 8 and 10 |
+| top cells (own logic) | planned 12,000 | 13,264 (synthesis) | run 36 |
+| SLVT share | at most 25% per level | 0% in the tile and in the top | `make level-figures` on runs 32 and 35 |
 | static IR drop | tile 1%, top 2% | tile: `ir` passes | tile `signoff run`, run 19 |
 | tile DRC and LVS | clean | `drc` and `lvs` pass | tile `signoff run`, run 19 |
 | tile die area | at most 5,500 um2 | 5,404.6 um2 | tile `signoff run`, run 19 |
-| clock, top | 1.0 GHz at SS, hold at FF, 5% OCV | setup +32.7 ps, hold +6.0 ps (`slack` passes; the netlist's transit fault aside) | top `signoff run`, run 33 on run 31 |
-| add-compare-select loop, all 16 tiles | no negative slack | +136.4 ps in every instance, flat | `make flat-timing`, after run 10 |
-| top routing and DRC | clean | uncapped detailed route: 0 router markers after 19 passes (run 31); `routing`, `drc` (303 of 1,512 windows) and `lvs` pass | top `signoff run`, run 33 (runs/14) |
-| static IR drop, top | 2% | VDD 1.261%, VSS 1.479% | top `signoff run`, run 33; `make level-figures` |
-| top die area | at most 146,000 um2 | 144,790 um2 | top `signoff run`, run 33 |
-| clocks, top | port skew at most 50 ps at SS, clock slew at most 60 ps at TT | port skew 53.3 ps on one of 1,672 port registers (transit stage A); clock slew 104.2 ps on 9 of 3,559 pins of the reg_clk tree | top `signoff run`, run 33 |
-| power, top | workload | 286.5 mW | top `signoff run`, run 33 |
-| clock at the spine-to-tile register pairs | registers within about 20 um, tree balanced to the tile | skew within 26 ps at SS, 22 ps at FF, all 16 tiles | `make clock-pairs`, after run 10 |
-| scan chains | every chain shifts | 2 of 2 (tile), 36 of 36 (top) | `make scan-shift` |
+| clock, top | 1.0 GHz at SS, hold at FF, 5% OCV | setup +20.0 ps, hold +9.5 ps | top `signoff run`, run 36 |
+| flat timing, both levels | func and shift at SS and FF | pass: setup +19.0 ps, hold +15.4 ps at SS, hold +4.1 ps at FF | `make flat-timing` on run 35 (runs/15) |
+| add-compare-select loop, all 16 tiles | no negative slack | +167.9 ps in every instance, flat | `make flat-timing` on run 35 |
+| top routing and DRC | clean | uncapped detailed route: 0 router markers after 18 passes (run 35); `routing`, `drc` (sampled windows) and `lvs` pass | top `signoff run`, run 36 (runs/15) |
+| static IR drop, top | 2% | VDD 1.154%, VSS 1.317% | top `signoff run`, run 36; `make level-figures` |
+| top die area | at most 146,000 um2 | 144,790 um2 | top `signoff run`, run 36 |
+| clocks, top | port skew at most 50 ps at SS, clock slew at most 60 ps at TT | port skew 32.0 ps, clock slew 30.4 ps | top `signoff run`, run 36 |
+| power, top | workload | 285.96 mW | top `signoff run`, run 36 |
+| clock at the spine-to-tile register pairs | registers within about 20 um, tree balanced to the tile | skew -52.0 to +39.4 ps at SS (stream[5].tile); every boundary meets flat timing | `make clock-pairs` on run 35 |
+| hand-off views against flat timing | within 8 ps | fails on the tiles' scan ports only: 103 arcs at SS, 58 at FF, largest -38.8 ps | `make check-views` on run 35 (runs/15) |
+| scan chains | every chain shifts | 2 of 2 (tile), 36 of 36 (top) | `make scan-shift` on runs 32 and 35 |
 | control outputs after reset | never unknown | no X in 1,291 clk and 256 reg_clk edges | `make four-state` |
 | coverage | 90% of lines and branches | 100% and 100%, top and tile | CI; tile `signoff run`, run 12 |
 | mutants | 85% (all), 70% (control) | top 100% and 100%; tile: passes with two survivors | CI; tile `signoff run`, run 23 |
@@ -126,7 +134,7 @@ checks are also targets of their own:
 | `make scan-shift LEVEL=...` | shifts a pattern through every scan chain of the routed netlist (Verilator) |
 | `make four-state` | no unknown value on out_valid, csr_ack or tx_out_valid after both resets (Icarus, RTL) |
 | `make level-figures LEVEL=...` | SLVT share, utilization, channels and spine, IR drop against each level's share |
-| `make flat-timing` | both levels' netlists and SPEF in one sta session, func and shift at SS and FF, and the add-compare-select loop report of all sixteen tiles |
+| `make flat-timing` | both levels' netlists and SPEF in one sta session, func and shift at SS and FF, with the port budgets from the reference pins of a session of the top with the tiles' views, and the add-compare-select loop report of all sixteen tiles |
 | `make clock-pairs` | clock arrival and skew at the spine-to-tile register pairs |
 | `make loop-report` | the worst add-compare-select loop path of each of the sixteen tiles, flat at SS, into runs/acs_loop.rst |
 | `make check-views` | the top's Liberty views against flat timing at its ports, SS and FF, within 8 ps |
@@ -164,29 +172,34 @@ top's bench.
 
 ## Open items
 
-- The routed top of run 31 was judged by a whole `signoff` run (run 33,
-  runs/14). Its slack, slew, routing, LVS and IR drop now pass; the
-  pending rows of run 10 for them failed only because nothing under them
-  fails any more, and are removed. Its structure, rtl and equiv checks
-  fail on a fault of the written netlist: the transit repeaters left each
-  tx_out port's name on the net behind the port, which the netlist joined
-  to the port again (257 loops, two drivers on each tx_out bit). The
-  floorplan stage is fixed (commit e6fc40c); the top has not been rebuilt
-  on it, so flat timing, the clock pairs, the loop report and the view
-  check were not run on this netlist.
-- The top's uncapped detailed route now ends with no marker (run 31,
-  runs/14). The crowding at the west end (runs/13), the transit bus's
-  overflow over tile 4, where its middle segment doubled back, and the
-  Rect Only markers of the double-width clock trunk are gone. The ECO
-  stage repaired 20 slew misses at SS on the extracted wires in its first
-  round and two pins of one scan net in its second; sign-off has not yet
-  judged this route.
-- Seven in ten of the top's 2,228 hold buffers serve the input port
-  registers, about two for each input, and come from the specification's
-  input hold budget, which counts from the mean clock arrival
+- The view check (`make check-views`) fails on the tiles' scan ports
+  only: 103 arcs at SS and 58 at FF lie outside its 8 ps, up to -38.8 ps
+  (run 35, runs/15). The top's long scan nets reach the tiles' scan pins
+  at up to 248 ps of transition, and scan_en pins at up to 211 ps, while
+  the tiles' timing views are scalar and written at 60 ps. The tiles'
+  clock pins see up to 108 ps at SS, also beyond that point, though the
+  views' clock insertion agrees with flat timing within 3 ps. The fix
+  belongs in the top (repeaters on the scan nets, a buffer at each tile's
+  clock pin) and needs a new clock tree and route.
+- Release 1.0 is not made. It needs one `make signoff` from a clean
+  checkout at the closing commit, with the view check passing. The
+  release bars were run on the current databases, and both levels give
+  SIGNOFF PASS with `--release` (runs 37 and 38, runs/15).
+- `make clock-pairs` shows the tiles' registers about 30 ps before the
+  top's column registers (skew up to -52.0 ps at SS on stream[5].tile),
+  because the tree balances to 1.05 times the early view's insertion
+  (250.4 ps at SS) where the finished tile's gives 241.2 ps. Every tile
+  boundary meets flat timing (hold at least +25.9 ps at SS, +7.8 ps at FF).
+- Seven in ten of the top's hold buffers serve the input port registers,
+  about two for each input, and come from the specification's input hold
+  budget, which counts from the mean clock arrival
   (scripts/hold_buffers.tcl, runs/14). They are left as its cost.
 - The top's detailed route holds about 19 GB, and a second route beside it
   ran the machine out of memory (run 29): run one top route at a time.
+- Only about a quarter of the transit repeater segments cross the north
+  row's tiles on M6; the bits near the row's edges run through the spine's
+  top and the north strip on M2 and M4 (scripts/net_layers.py, runs/14).
+  No per-net layer range was tried.
 - Run 19 left a new tile mutant alive on the rank select's OR chain (the
   AND of rank_select and best_row for column 5 and state 7, stuck at 0 on
   bit 3), since the noisy stimulus never read a reliability of 8 there.
@@ -197,12 +210,6 @@ top's bench.
 - A global route with M2's capacity cut to 0.5, to move long wires off the
   pin layer, was still removing overflow after 22 extra iterations and was
   stopped. The top keeps one adjustment (0.15).
-- The view check (`make check-views`) failed on run 10's views at the tile
-  scan ports (24 to 31 ps off flat timing), because the tile's Liberty
-  views then assumed an ideal clock edge and a BUFx4 driver at every
-  input. The views are now written with a fixed 60 ps transition on every
-  input and no driver; the check has not been run on views written that
-  way.
 - One mutant survives at the tile in run 12: the reset value of column 4's
   hold count, which cannot be observed. Run 11's draw also left a stuck-at
   on one input of the margin's three-way minimum, which a tie of the two
