@@ -237,6 +237,42 @@ south edge open inside the outline. scripts/handoff_abstract.tcl now
 obstructs every layer up to M7 over the whole outline, as the flow's own
 abstract does, and fails if one of M1 to M7 has no obstruction.
 
+Run 39: a buffer at each tile's clock pin (trial)
+-------------------------------------------------
+
+A trial of the next clock tree ran from run 35's placement to global
+route in a scratch folder, with a scratch copy of
+flow/decoder_top/clock_tree.tcl (not kept) that drives each tile's clock
+pin from a BUFx4 of its own at the pin, fed from the column's trunk net,
+in place of the trunk net itself. A probe session on each clock tree
+database (placement parasitics at SS, not kept) read the tiles' inputs:
+
+==========================  ==============  ==============
+worst transition at SS      run 35          trial
+==========================  ==============  ==============
+tile clock pins             160.7 ps        58.0 ps
+  (pins over 100 ps)        8               0
+tile scan_en pins           305.1 ps        305.1 ps
+tile scan_in pins           279.8 ps        279.8 ps
+tile data pins              92.1 ps         92.1 ps
+==========================  ==============  ==============
+
+==================  ==================  ==================
+stage               run 35              trial
+==================  ==================  ==================
+clock tree          +28.5 / +0.8,       +24.7 / +2.3,
+                    1,461 hold buffers  1,384 hold buffers
+global route        +10.3 / +5.3,       +17.4 / +9.8,
+                    738 hold buffers    80 hold buffers
+overflow            0                   0
+==================  ==================  ==================
+
+The balance ended with the tiles at 610 to 638 ps and the taps at 611 to
+625 ps (target 618.8 ps). The trial was not routed and is not in the
+flow, which stays as run 35 was built. The scan nets and scan_en into the
+tiles still need repeaters at the tiles' pins; with both, the view check
+can be judged again.
+
 Release runs
 ------------
 

@@ -85,4 +85,7 @@ that the stage does not give.
 38  decoder_top   sign-off run with         +20.0  0       +9.5   0         0       4,388     15_top_channel_taps.rst
                   --release on run 35:
                   SIGNOFF PASS
+39  decoder_top   global route trial, a     +17.4  0       +9.8   0         --      --        15_top_channel_taps.rst
+                  buffer at each tile's
+                  clock pin (not kept)
 ==  ============  ========================  =====  ======  =====  ========  ======  ========  ==============================

@@ -180,7 +180,10 @@ top's bench.
   clock pins see up to 108 ps at SS, also beyond that point, though the
   views' clock insertion agrees with flat timing within 3 ps. The fix
   belongs in the top (repeaters on the scan nets, a buffer at each tile's
-  clock pin) and needs a new clock tree and route.
+  clock pin) and needs a new clock tree and route. A trial to global
+  route with a BUFx4 at each tile's clock pin took the pins' worst
+  transition from 160.7 to 58.0 ps (placement parasitics) and left 80 hold
+  buffers at global route instead of 738 (runs/15); it is not in the flow.
 - Release 1.0 is not made. It needs one `make signoff` from a clean
   checkout at the closing commit, with the view check passing. The
   release bars were run on the current databases, and both levels give
