@@ -174,21 +174,28 @@ clean-level:
 # The tile's detailed route and the top's stages up to its detailed route run
 # side by side, the top on the tile's early views; then the tile's sign-off
 # run beside the top's ECO, finish and views.
-SIGNOFF_JOBS ?= 8
+# The thread counts are pinned, since a stage repeats exactly only at the
+# same count: the tile's flow beside the top's stages up to the detailed
+# route share the 15 cores as 6 and 9, and each sign-off run takes the
+# cores that the other steps leave it.
+TILE_THREADS ?= 6
+TOP_THREADS ?= 9
+SIGNOFF_JOBS ?= 6
+TOP_SIGNOFF_JOBS ?= 12
 
 signoff:
 	mkdir -p $(SIGNOFF_OUT); failed=""; \
 	run() { echo "== $$1"; shift; "$$@" || failed="$$failed $$step"; }; \
 	beside() { echo "== $$2 (beside, log in $(SIGNOFF_OUT)/$$1.log)"; shift 2; { "$$@" > $(SIGNOFF_OUT)/$$step.log 2>&1; echo $$? > $(SIGNOFF_OUT)/$$step.rc; } & }; \
 	joined() { wait; for done in "$$@"; do tail -5 $(SIGNOFF_OUT)/$$done.log; [ "$$(cat $(SIGNOFF_OUT)/$$done.rc)" = 0 ] || failed="$$failed $$done"; done; }; \
-	step=tile-early; run "decoder_tile to global route and early views" $(MAKE) --no-print-directory early-views LEVEL=decoder_tile OUT=build/decoder_tile; \
-	step=tile-flow; beside tile-flow "decoder_tile to GDS and views" $(MAKE) --no-print-directory gds views LEVEL=decoder_tile OUT=build/decoder_tile; \
-	step=top-route; run "decoder_top to detailed route on the tile's early views" $(MAKE) --no-print-directory route LEVEL=decoder_top OUT=build/decoder_top; \
+	step=tile-early; run "decoder_tile to global route and early views" $(MAKE) --no-print-directory early-views LEVEL=decoder_tile OUT=build/decoder_tile THREADS=$(TILE_THREADS); \
+	step=tile-flow; beside tile-flow "decoder_tile to GDS and views" $(MAKE) --no-print-directory gds views LEVEL=decoder_tile OUT=build/decoder_tile THREADS=$(TILE_THREADS); \
+	step=top-route; run "decoder_top to detailed route on the tile's early views" $(MAKE) --no-print-directory route LEVEL=decoder_top OUT=build/decoder_top THREADS=$(TOP_THREADS); \
 	joined tile-flow; \
 	step=tile-signoff; beside tile-signoff "signoff decoder_tile" signoff run signoff/decoder_tile.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/decoder_tile; \
-	step=top-flow; run "decoder_top to GDS and views" $(MAKE) --no-print-directory gds views LEVEL=decoder_top OUT=build/decoder_top; \
+	step=top-flow; run "decoder_top to GDS and views" $(MAKE) --no-print-directory gds views LEVEL=decoder_top OUT=build/decoder_top THREADS=$(TOP_THREADS); \
 	joined tile-signoff; \
-	step=top-signoff; run "signoff decoder_top" signoff run signoff/decoder_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/decoder_top; \
+	step=top-signoff; run "signoff decoder_top" signoff run signoff/decoder_top.toml -j $(TOP_SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/decoder_top; \
 	step=handoff; run "hand-off views" $(MAKE) --no-print-directory handoff; \
 	step=own-checks; run "own checks" $(MAKE) -k --no-print-directory own-checks flat-timing clock-pairs loop-report check-views; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \

@@ -30,6 +30,58 @@ for {set column 0} {$column < $tile_columns} {incr column} {
 set spine_y [expr {($spine_top + $spine_bottom) / 2.0 / $dbu}]
 set north_y [expr {double([$die yMax]) / $dbu - 2.0}]
 
+# Buffers at the tiles' scan pins
+# A tile's timing views are written at a 60 ps input transition and into a
+# short net. The top's scan nets run from the north edge to every tile:
+# they reached the tiles' scan_in and scan_en pins at up to 248 ps, and the
+# tiles' scan_out pins drove the long nets themselves, so that the top's
+# view differed from flat timing by up to 38.8 ps on its scan ports (run
+# 35). A buffer beside each scan pin gives the tile a short net on its side;
+# scan_en's is large, since that pin carries 49.4 fF.
+# The buffers and those nets are kept from repair, which would otherwise
+# take the buffers out again or lengthen the nets.
+proc pin_buffer {name cell iterm} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} { error "clock_tree: no cell $cell" }
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} { error "clock_tree: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no pin shape" }
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  set net [$iterm getNet]
+  set short [odb::dbNet_create $block ${name}_net]
+  odb::dbITerm_disconnect $iterm
+  odb::dbITerm_connect $iterm $short
+  if {[$iterm isInputSignal]} {
+    odb::dbITerm_connect [$inst findITerm A] $net
+    odb::dbITerm_connect [$inst findITerm Y] $short
+  } else {
+    odb::dbITerm_connect [$inst findITerm A] $short
+    odb::dbITerm_connect [$inst findITerm Y] $net
+  }
+  # global_connect passes over cells that repair may not touch
+  foreach supply {VDD VSS} { odb::dbITerm_connect [$inst findITerm $supply] [$block findNet $supply] }
+  $inst setDoNotTouch 1
+  $short setDoNotTouch 1
+  return $inst
+}
+set pin_buffers 0
+for {set stream 0} {$stream < 2 * $tile_columns} {incr stream} {
+  set tile [$block findInst [format $tile_instance $stream]]
+  foreach iterm [$tile getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![string match scan_* $pin] || [$iterm getNet] eq "NULL"} continue
+    set cell [expr {$pin eq "scan_en" ? $tile_scan_enable_buffer :
+      [$iterm isInputSignal] ? $tile_scan_input_buffer : $tile_scan_output_buffer}]
+    pin_buffer scan_pin_[string map {\\ {} [ _ ] _ . _} [$tile getName]_$pin] $cell $iterm
+    incr pin_buffers
+  }
+}
+puts "clock_tree: $pin_buffers buffers at the tiles' scan pins"
+if {$pin_buffers != 5 * 2 * $tile_columns} { error "clock_tree: expected five scan pins a tile" }
+
 # Sinks of clk: tiles by column, registers by nearest tap
 set clock_net [[$block findBTerm clk] getNet]
 set taps {}
@@ -147,7 +199,16 @@ for {set column 0} {$column < $tile_columns} {incr column} {
 }
 
 for {set column 0} {$column < $tile_columns} {incr column} {
-  move_sinks [dict get $tiles $column] [dict get $column_nets $column]
+  # Each tile's clock pin has a buffer of its own beside it. Hung on the
+  # trunk's last level with the other tile of its column and the tap, the
+  # pins saw 160.7 ps of transition at placement, against the 60 ps at which
+  # the tiles' views are written; with the buffer, 58.0 ps (run 39).
+  foreach iterm [dict get $tiles $column] {
+    lassign [location $iterm] x y
+    set driven [trunk_buffer clock_tile_[string map {\\ {} [ _ ] _ . _} [[$iterm getInst] getName]] $clock_tile_cell $x $y [dict get $column_nets $column]]
+    $driven setSigType CLOCK
+    move_sinks [list $iterm] $driven
+  }
   move_sinks [dict get $taps $column] [dict get $tap_nets $column]
   puts [format "clock column %d at %.1f um: %d tiles, %d registers" $column [lindex $column_x $column] \
     [llength [dict get $tiles $column]] [llength [dict get $taps $column]]]

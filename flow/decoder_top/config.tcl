@@ -77,6 +77,12 @@ set clock_trunk_cell BUFx16f_ASAP7_75t_L
 set clock_tap_cell BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_delay_cell BUFx2_ASAP7_75t_L
+# Buffers beside each tile's clock pin and scan pins (clock_tree hook)
+set clock_tile_cell BUFx4_ASAP7_75t_L
+set tile_scan_input_buffer BUFx2_ASAP7_75t_L
+set tile_scan_output_buffer BUFx4_ASAP7_75t_L
+# The tile's scan_en pin carries 49.4 fF (its Liberty view)
+set tile_scan_enable_buffer BUFx16f_ASAP7_75t_L
 set clock_balance_step 20.0
 set clock_balance_rounds 16
 set hold_margin 10
