@@ -6,8 +6,16 @@ SHELL := bash
 
 LEVEL ?= decoder_tile
 THREADS ?= 8
-DESIGN_JSON ?= $(firstword $(wildcard designs/$(LEVEL).json) design.json)
-OUT ?= build/$(LEVEL)
+# A level's design description and build folder follow LEVEL unless they
+# are given on the command line: a make that another make calls with a new
+# LEVEL must not take the caller's from the environment, which gave the
+# top the tile's design description inside make signoff.
+ifneq ($(origin DESIGN_JSON),command line)
+DESIGN_JSON := $(firstword $(wildcard designs/$(LEVEL).json) design.json)
+endif
+ifneq ($(origin OUT),command line)
+OUT := build/$(LEVEL)
+endif
 YOSYS ?= yosys
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
