@@ -183,12 +183,13 @@ clean-level:
 # side by side, the top on the tile's early views; then the tile's sign-off
 # run beside the top's ECO, finish and views.
 # The thread counts are pinned, since a stage repeats exactly only at the
-# same count: the tile's flow beside the top's stages up to the detailed
-# route share the 15 cores as 6 and 9, and each sign-off run takes the
-# cores that the other steps leave it.
-TILE_THREADS ?= 6
-TOP_THREADS ?= 9
-SIGNOFF_JOBS ?= 6
+# same count: the tile's flow and the top's stages up to the detailed route
+# share the 15 cores as 8 and 7, the top's ECO and later stages take 12
+# beside the tile's sign-off run on 3, and the top's sign-off run takes 12.
+TILE_THREADS ?= 8
+TOP_THREADS ?= 7
+TOP_FLOW_THREADS ?= 12
+SIGNOFF_JOBS ?= 3
 TOP_SIGNOFF_JOBS ?= 12
 
 signoff:
@@ -201,7 +202,7 @@ signoff:
 	step=top-route; run "decoder_top to detailed route on the tile's early views" $(MAKE) --no-print-directory route LEVEL=decoder_top OUT=build/decoder_top THREADS=$(TOP_THREADS); \
 	joined tile-flow; \
 	step=tile-signoff; beside tile-signoff "signoff decoder_tile" signoff run signoff/decoder_tile.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/decoder_tile; \
-	step=top-flow; run "decoder_top to GDS and views" $(MAKE) --no-print-directory gds views LEVEL=decoder_top OUT=build/decoder_top THREADS=$(TOP_THREADS); \
+	step=top-flow; run "decoder_top to GDS and views" $(MAKE) --no-print-directory gds views LEVEL=decoder_top OUT=build/decoder_top THREADS=$(TOP_FLOW_THREADS); \
 	joined tile-signoff; \
 	step=top-signoff; run "signoff decoder_top" signoff run signoff/decoder_top.toml -j $(TOP_SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/decoder_top; \
 	step=handoff; run "hand-off views" $(MAKE) --no-print-directory handoff; \

@@ -38,8 +38,10 @@ set north_y [expr {double([$die yMax]) / $dbu - 2.0}]
 # view differed from flat timing by up to 38.8 ps on its scan ports (run
 # 35). A buffer beside each scan pin gives the tile a short net on its side;
 # scan_en's is large, since that pin carries 49.4 fF.
-# The buffers and those nets are kept from repair, which would otherwise
-# take the buffers out again or lengthen the nets.
+# Those short nets are kept from repair, which would otherwise lengthen
+# them or take the buffers out again. The buffers themselves stay free:
+# with them marked too, the ECO stage's slew repair stopped at buffering
+# a net that one of them loads (RSZ-3006).
 proc pin_buffer {name cell iterm} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -61,9 +63,6 @@ proc pin_buffer {name cell iterm} {
     odb::dbITerm_connect [$inst findITerm A] $short
     odb::dbITerm_connect [$inst findITerm Y] $net
   }
-  # global_connect passes over cells that repair may not touch
-  foreach supply {VDD VSS} { odb::dbITerm_connect [$inst findITerm $supply] [$block findNet $supply] }
-  $inst setDoNotTouch 1
   $short setDoNotTouch 1
   return $inst
 }
