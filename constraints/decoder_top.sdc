@@ -72,17 +72,31 @@ if {[info exists ::port_reference]} {
   set host [at_mean_arrival reg_clk]
 }
 
+# The flow's own timing of the clk ports differed from sign-off's: the ECO
+# of run 43 read hold +3.1 ps at FF and output setup +11.5 ps at SS where
+# sign-off then read -5.1 and +1.3 ps. The capture clocks agreed to 0.1 ps;
+# the clock arrival at the reference pin differed by 8.2 ps (314.1 ps in the
+# flow, which loads SS and FF at once, 305.9 ps in sign-off's FF session,
+# another register). The flow therefore tightens the budgets of the clk
+# ports by 10 ps on either side. Views, flat timing and sign-off take the
+# budgets as they stand.
+set port_margin 0.0
+if {[info exists ::flow_free_scan_enable] && ![info exists ::flow_timing_model]} {
+  set port_margin 10.0
+}
+set port_min [expr {-$port_margin}]
+
 # Soft input and decoded output
-set_input_delay {*}$core -max 400 [get_ports {in_valid in_symbols[*]}]
-set_input_delay {*}$core -min 0 [get_ports {in_valid in_symbols[*]}]
-set_output_delay {*}$core -max 500 [get_ports {out_valid out_data[*] out_reliability[*] out_erasure[*]}]
-set_output_delay {*}$core -min 0 [get_ports {out_valid out_data[*] out_reliability[*] out_erasure[*]}]
+set_input_delay {*}$core -max [expr {400 + $port_margin}] [get_ports {in_valid in_symbols[*]}]
+set_input_delay {*}$core -min $port_min [get_ports {in_valid in_symbols[*]}]
+set_output_delay {*}$core -max [expr {500 + $port_margin}] [get_ports {out_valid out_data[*] out_reliability[*] out_erasure[*]}]
+set_output_delay {*}$core -min $port_min [get_ports {out_valid out_data[*] out_reliability[*] out_erasure[*]}]
 
 # Transit
-set_input_delay {*}$core -max 450 [get_ports {tx_in_valid tx_in_data[*]}]
-set_input_delay {*}$core -min 0 [get_ports {tx_in_valid tx_in_data[*]}]
-set_output_delay {*}$core -max 450 [get_ports {tx_out_valid tx_out_data[*]}]
-set_output_delay {*}$core -min 0 [get_ports {tx_out_valid tx_out_data[*]}]
+set_input_delay {*}$core -max [expr {450 + $port_margin}] [get_ports {tx_in_valid tx_in_data[*]}]
+set_input_delay {*}$core -min $port_min [get_ports {tx_in_valid tx_in_data[*]}]
+set_output_delay {*}$core -max [expr {450 + $port_margin}] [get_ports {tx_out_valid tx_out_data[*]}]
+set_output_delay {*}$core -min $port_min [get_ports {tx_out_valid tx_out_data[*]}]
 
 # Register port
 set csr_inputs [get_ports {csr_req csr_write csr_addr[*] csr_wdata[*]}]
@@ -105,10 +119,10 @@ for {set chain 0} {$chain < 35} {incr chain} {
   lappend scan_core_out "scan_out\[$chain\]"
 }
 
-set_input_delay {*}$core -max $scan_core_delay [get_ports [concat scan_en $scan_core_in]]
-set_input_delay {*}$core -min 0 [get_ports [concat scan_en $scan_core_in]]
-set_output_delay {*}$core -max $scan_core_delay [get_ports $scan_core_out]
-set_output_delay {*}$core -min 0 [get_ports $scan_core_out]
+set_input_delay {*}$core -max [expr {$scan_core_delay + $port_margin}] [get_ports [concat scan_en $scan_core_in]]
+set_input_delay {*}$core -min $port_min [get_ports [concat scan_en $scan_core_in]]
+set_output_delay {*}$core -max [expr {$scan_core_delay + $port_margin}] [get_ports $scan_core_out]
+set_output_delay {*}$core -min $port_min [get_ports $scan_core_out]
 
 # The flow times the free scan_en at the functional clock. It switches only
 # while the clocks run at the shift period of ten core cycles, so the flow
