@@ -523,10 +523,13 @@ The two clocks are asynchronous. ``clk`` enters on the north edge at the
 centre of the die and runs down the channel between columns 3 and 4 to the
 spine's centre. From there a balanced binary trunk splits west and east,
 halving at each level, to the eight column centres. The trunk's last level
-drives each column's two tile clock pins directly and one tap buffer in the
-spine, whose tree clocks the column's registers and the other spine registers
-nearest to it. The tiles hang on the trunk because their own insertion delay
-(about 240 ps at SS in their timing view) is longer than a tap's tree.
+drives a buffer beside each of the column's two tile clock pins and one tap
+buffer in the spine, whose tree clocks the column's registers and the other
+spine registers nearest to it. The tiles hang on the trunk because their own
+insertion delay (about 240 ps at SS in their timing view) is longer than a
+tap's tree. The buffer at each tile's clock pin keeps the pin's transition
+near the 60 ps at which the tile's views are written; hung on the trunk
+directly, the pins saw up to 160 ps at placement.
 Registers on paths between the spine and a tile sit within about 20 um of
 each other.
 
@@ -554,7 +557,11 @@ of their own, so no chain crosses a clock domain and no chain is longer than
 about 1,500 flip-flops. The top has 36 scan inputs and outputs: chains
 ``2s`` and ``2s+1`` are tile ``s``'s, chains 32 to 34 the top's core chains
 and chain 35 the reg_clk chain. Clock gates take ``scan_en`` on their test
-enable. In shift mode both clocks run at 10 ns.
+enable. In shift mode both clocks run at 10 ns. Each tile scan pin has a
+buffer of its own beside it at the top (BUFx2 on ``scan_in``, BUFx4 on
+``scan_out``, BUFx16f on ``scan_en``, whose tile pin carries 49.4 fF), so that
+the tile sees a short net, as its views assume, whatever the length of the
+chain's wiring to the north edge.
 
 Budgets
 -------
