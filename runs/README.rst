@@ -88,4 +88,28 @@ that the stage does not give.
 39  decoder_top   global route trial, a     +17.4  0       +9.8   0         --      --        15_top_channel_taps.rst
                   buffer at each tile's
                   clock pin (not kept)
+40  decoder_top   global route trial,       +18.2  0       +9.8   0         --      --        16_tile_pin_buffers.rst
+                  buffers at the tiles'
+                  clock and scan pins
+41  both levels   make signoff, clean       --     --      --     --        --      --        16_tile_pin_buffers.rst
+                  checkout (8d6f6ca):
+                  stopped at the top's
+                  synthesis
+42  both levels   make signoff, clean       --     --      --     0         0       --        16_tile_pin_buffers.rst
+                  checkout (35c7bf5): top
+                  ECO stopped (RSZ-3006)
+43  both levels   make signoff, clean       +1.3   0       -5.1   0         0       4,297     16_tile_pin_buffers.rst
+                  checkout (d95ddbf): tile
+                  SIGNOFF PASS, top FAIL
+                  (hold); top figures
+44  decoder_tile  sign-off run with         +58.8  0       +8.1   0         0       3,001     16_tile_pin_buffers.rst
+                  --release on run 43:
+                  SIGNOFF PASS
+45  decoder_top   ECO and views at          +1.2   0       +8.8   --        0       --        16_tile_pin_buffers.rst
+                  3b6bb48 on run 43's
+                  route (flow's view,
+                  10 ps port margin)
+46  decoder_top   whole sign-off run on     +0.8   0       +9.4   0         0       4,344     16_tile_pin_buffers.rst
+                  run 45, --record:
+                  SIGNOFF PASS
 ==  ============  ========================  =====  ======  =====  ========  ======  ========  ==============================

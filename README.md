@@ -12,26 +12,35 @@ and a 24-step register-exchange survivor store. The control top
 and counters, a request-and-acknowledge register port on its own clock, and a
 two-stage transit pipeline for the transmit direction.
 
-![decoder_top after the detailed route and ECO of run 35 (M1 to M4 and the outline, make images): sixteen tiles around the spine](doc/images/decoder_top_routed.png)
+![decoder_top after the detailed route and ECO of run 45 (M1 to M4 and the outline): sixteen tiles around the spine](doc/images/decoder_top_routed.png)
 
-Both levels give **SIGNOFF PASS**. The tile, rebuilt from a clean start,
-passes with 28 checks (run 32, runs/14) and the figures of run 20. The top
-was rebuilt on the transit net-name fix and a clock tree that gives the
-transit stages' channels and the register port's north-edge registers
-taps of their own (run 35, runs/15). Its whole `signoff` run passes with
-29 checks (run 36): port skew 32.0 ps against 50, clock slew 30.4 ps
-against 60, setup +20.0 ps, hold +9.5 ps. Flat timing of both levels
-passes in both modes at SS and FF, with the add-compare-select loop at
-+167.9 ps in all sixteen tiles.
+Both levels give **SIGNOFF PASS**, from one `make signoff` in a clean
+checkout (run 43, commit d95ddbf) and an ECO stage run again on its routed
+top (runs 45 and 46, commit 3b6bb48). The tile came out of the clean run
+byte for byte equal to run 32 and passes with 27 checks (run 43, and with
+`--release` in run 44). The top now has a buffer beside each tile's clock
+pin and scan pins (runs/16). In run 43 its sign-off failed on hold at FF
+(-5.1 ps on 117 input ports), where the flow had read +3.1 ps; the flow's
+sessions now meet the clk ports' budgets with 10 ps to spare, and the ECO
+stage at 3b6bb48 on run 43's routed database (run 45) gives a whole
+`signoff` run that passes with 29 checks (run 46, --record): setup +0.8 ps
+(an output port of the transit bus), hold +9.4 ps, port skew 24.7 ps
+against 50, clock slew 41.2 ps against 60. Flat timing of both levels
+passes in both modes at SS and FF (setup +0.3 ps, hold +18.3 ps at SS and
++6.9 ps at FF), with the add-compare-select loop at +167.9 ps in all
+sixteen tiles.
 
-The design is **not released**. The project's view check still fails on
-the tiles' scan ports (signoff/pending), and the release needs one `make
-signoff` from a clean checkout at the closing commit, which has not run:
-the tile's databases come from run 32 (tile stages of bdb3068, unchanged
-since), the top's stages up to placement from run 34 (e6fc40c) and the
-rest from run 35 (8d4cb4f). Later commits change the flat timing, view
-and check scripts, and a branch of the top's SDC that only flat timing
-takes, and no stage that builds a database.
+The design is **not released**. Release 1.0 needs one `make signoff` at
+the closing commit to pass whole, and the project's view check to pass.
+Run 43 was that run at d95ddbf; the top's sign-off passed only after the
+SDC change of 3b6bb48 and an ECO stage on run 43's routed database, so the
+stages before the ECO come from d95ddbf, whose scripts build them the same
+way except for the flow's port budgets at the clock tree and global route.
+The view check fails (signoff/pending): with the tile pins driven by the
+new buffers, the tiles see 16 to 54 ps edges where their views are written
+at 60 ps, and 85 scan-port arcs at SS differ from flat timing by 8 to
+12.2 ps, against a tolerance of 8 ps (the opposite sign of run 35's up to
+-38.8 ps).
 
 The RTL was frozen at commit 74028e2 and changed twice since: at c7f4eaf,
 for the review finding R14 (the reliability lowering after empty-column
@@ -51,12 +60,17 @@ e9ea0af, runs 18 to 22 at e9ea0af and 6e9b9c3, runs 23 to 26 at
 bdb3068 to 840644b (runs/14): the top's run 31 at 840644b, the tile's run
 32 from bdb3068, whose tile stages the later commits do not change. Runs
 35 and 36 (runs/15) are the top at 8d4cb4f, on run 34's placement
-(e6fc40c), and the own checks on them ran at b54b7b8 and fa29103.
+(e6fc40c), and the own checks on them ran at b54b7b8 and fa29103. Runs 40
+to 46 (runs/16): run 40 is a trial to global route at 8d6f6ca on run 34's
+placement, runs 41 to 43 are `make signoff` in clean checkouts at 8d6f6ca,
+35c7bf5 and d95ddbf, run 44 the tile's `--release` run on run 43, and runs
+45 and 46 the top's ECO stage and sign-off at 3b6bb48 on run 43's routed
+database, with the own checks on run 45 at f5e743c.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passed (run 32, clean rebuild; runs 23 and 20 before it); figures recorded in run 20 | tile `signoff run`, run 32 (runs/14) |
-| top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed; figures recorded by this run | top `signoff run`, run 36 on run 35 (runs/15) |
+| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed, byte for byte the database of run 32; also with `--release` | tile `signoff run` in `make signoff`, run 43 (runs/16); run 44 |
+| top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed; figures recorded by this run. Run 43, the clean `make signoff`, failed on hold | top `signoff run`, run 46 on run 45 (runs/16) |
 | clock, tile | 1.0 GHz at SS, hold at FF, 5% OCV | setup +58.8 ps, hold +8.1 ps after extraction | tile `signoff run`, run 19 |
 | add-compare-select loop, tile | no negative slack | +136 ps, path metric to path metric | tile flow report, run 8 (before R14) |
 | slew, capacitance, fanout | kit limits | tile: none over (49 scan enable pins in run 8) | tile `signoff run`, run 19 |
@@ -64,21 +78,21 @@ bdb3068 to 840644b (runs/14): the top's run 31 at 840644b, the tile's run
 | latency at the planned depth | at most 24 cycles | 28 at 24 steps, so 24 at the plan's depth | bench `test=workload` |
 | tile cells | planned 22,000 | 19,524 (synthesis) | run 19 |
 | top cells (own logic) | planned 12,000 | 13,264 (synthesis) | run 36 |
-| SLVT share | at most 25% per level | 0% in the tile and in the top | `make level-figures` on runs 32 and 35 |
+| SLVT share | at most 25% per level | 0% in the tile and in the top | `make level-figures` in run 43 |
 | static IR drop | tile 1%, top 2% | tile: `ir` passes | tile `signoff run`, run 19 |
 | tile DRC and LVS | clean | `drc` and `lvs` pass | tile `signoff run`, run 19 |
 | tile die area | at most 5,500 um2 | 5,404.6 um2 | tile `signoff run`, run 19 |
-| clock, top | 1.0 GHz at SS, hold at FF, 5% OCV | setup +20.0 ps, hold +9.5 ps | top `signoff run`, run 36 |
-| flat timing, both levels | func and shift at SS and FF | pass: setup +19.0 ps, hold +15.4 ps at SS, hold +4.1 ps at FF | `make flat-timing` on run 35 (runs/15) |
-| add-compare-select loop, all 16 tiles | no negative slack | +167.9 ps in every instance, flat | `make flat-timing` on run 35 |
-| top routing and DRC | clean | uncapped detailed route: 0 router markers after 18 passes (run 35); `routing`, `drc` (sampled windows) and `lvs` pass | top `signoff run`, run 36 (runs/15) |
-| static IR drop, top | 2% | VDD 1.154%, VSS 1.317% | top `signoff run`, run 36; `make level-figures` |
-| top die area | at most 146,000 um2 | 144,790 um2 | top `signoff run`, run 36 |
-| clocks, top | port skew at most 50 ps at SS, clock slew at most 60 ps at TT | port skew 32.0 ps, clock slew 30.4 ps | top `signoff run`, run 36 |
-| power, top | workload | 285.96 mW | top `signoff run`, run 36 |
-| clock at the spine-to-tile register pairs | registers within about 20 um, tree balanced to the tile | skew -52.0 to +39.4 ps at SS (stream[5].tile); every boundary meets flat timing | `make clock-pairs` on run 35 |
-| hand-off views against flat timing | within 8 ps | fails on the tiles' scan ports only: 103 arcs at SS, 58 at FF, largest -38.8 ps | `make check-views` on run 35 (runs/15) |
-| scan chains | every chain shifts | 2 of 2 (tile), 36 of 36 (top) | `make scan-shift` on runs 32 and 35 |
+| clock, top | 1.0 GHz at SS, hold at FF, 5% OCV | setup +0.8 ps (transit output port), hold +9.4 ps | top `signoff run`, run 46 |
+| flat timing, both levels | func and shift at SS and FF | pass: setup +0.3 ps, hold +18.3 ps at SS, hold +6.9 ps at FF | `make flat-timing` on run 45 (runs/16) |
+| add-compare-select loop, all 16 tiles | no negative slack | +167.9 ps in every instance, flat | `make loop-report` on run 45 (runs/acs_loop.rst) |
+| top routing and DRC | clean | uncapped detailed route: 0 router markers after 17 passes (run 43), ECO route 0 (run 45); `routing`, `drc` (sampled windows) and `lvs` pass | top `signoff run`, run 46 (runs/16) |
+| static IR drop, top | 2% | VDD 1.060%, VSS 1.259% (run 43); 1.259% worst (run 46) | `make level-figures` in run 43; top `signoff run`, run 46 |
+| top die area | at most 146,000 um2 | 144,790 um2 | top `signoff run`, run 46 |
+| clocks, top | port skew at most 50 ps at SS, clock slew at most 60 ps at TT | port skew 24.7 ps, clock slew 41.2 ps | top `signoff run`, run 46 |
+| power, top | workload | 285.78 mW | top `signoff run`, run 46 |
+| clock at the spine-to-tile register pairs | registers within about 20 um, tree balanced to the tile | largest skew -59.7 ps at SS (column_in_symbols[47] to stream[0].tile); every boundary meets flat timing | `make clock-pairs` on run 45 |
+| hand-off views against flat timing | within 8 ps | fails on the scan ports only: 85 arcs at SS, up to +12.2 ps (views pessimistic: the tiles' pins now see 16 to 54 ps edges, the views assume 60) | `make check-views` on run 45 (runs/16) |
+| scan chains | every chain shifts | 2 of 2 (tile), 36 of 36 (top) | `make scan-shift` in run 43 |
 | control outputs after reset | never unknown | no X in 1,291 clk and 256 reg_clk edges | `make four-state` |
 | coverage | 90% of lines and branches | 100% and 100%, top and tile | CI; tile `signoff run`, run 12 |
 | mutants | 85% (all), 70% (control) | top 100% and 100%; tile: passes with two survivors | CI; tile `signoff run`, run 23 |
