@@ -320,6 +320,29 @@ the open items until the top keeps the transition at the tile inputs near
 60 ps. Away from the tiles' scan ports and ``scan_en``, the arcs lie within
 3 ps, the clock insertion delays included.
 
+Since the top puts a buffer beside every tile scan pin and clock pin
+(runs/16), the hand-off views of run 45 give:
+
+================================  ==================  ==================
+ports                             view less flat, SS  view less flat, FF
+================================  ==================  ==================
+in_*, csr_*, tx_in_*              -0.2 to 0.0 ps      -0.2 to 0.0 ps
+out_*                             -1.4 to -0.1 ps     -1.2 to -0.1 ps
+tx_out_*                          -0.3 to -0.2 ps     -0.3 to -0.2 ps
+rst_n, reg_rst_n, scan_en         0.0 ps              0.0 ps
+scan_in                           -11.7 to +9.6 ps    -6.9 to +6.0 ps
+scan_out                          -0.3 to +8.6 ps     -0.4 to +6.9 ps
+clock insertion (clk, min)        up to +12.2 ps      up to +10.9 ps
+================================  ==================  ==================
+
+The check still fails, with 85 arcs at SS and 1 at FF outside 8 ps, now
+with the views on the pessimistic side: the tiles' scan and clock pins see
+edges of 16 to 54 ps, faster than the 60 ps of their views. Until a view
+of the top is written from flat timing, or the tiles' views at the
+transitions that the top gives their pins, the parent should read the
+scan ports' arcs and ``clk``'s minimum insertion delay as good to about
+12 ps.
+
 A view written from an older database fails by far more. Views written
 before the net-name ECO of run 10, when 19 clock nets had no parasitics,
 differed by up to 126 ps and at every arc of ``clk``. A view written from

@@ -91,7 +91,7 @@ folder, ``make signoff`` and nothing else.
   6 threads had taken 84 minutes and the top waited 25 for it.
 - Run 43, at d95ddbf: the whole target ran in 2 h 48 min and ended with ``signoff: failed: top-signoff own-checks``. The tile's
   netlist, DEF, abstract and Liberty views came out byte for byte equal to
-  run 32's (only the GDS differs, in its time stamp), and its sign-off run
+  run 32's (the GDS and SPEF differ only in their time stamps), and its sign-off run
   passed (27 checks), as did a ``--release`` run on the same build (run 44).
   The top: clock tree +29.3 / +2.5 ps (1,195 hold buffers), global route
   +22.3 / +10.0 ps (68 hold buffers, no overflow), detailed route 0 markers
@@ -174,8 +174,9 @@ clock-pairs loop-report check-views):
   the same arcs were optimistic by up to 38.8 ps. A view of the top written
   from flat timing, or tile views written at the transitions that the top
   gives its pins, would follow; neither was tried. The row stays in
-  signoff/pending. The FF half of the check had not ended when this record
-  was written (run 43's FF half: 1 arc, +10.9 ps).
+  signoff/pending. At FF one arc lies outside, +10.9 ps (run 43: the same)::
+
+      check views FF: FAIL (1 arcs, largest +10.9 ps)
 
 Scan shift, four-state and level figures ran in run 43 on the database
 before the ECO (all pass) and not again on run 45.

@@ -91,7 +91,7 @@ database, with the own checks on run 45 at f5e743c.
 | clocks, top | port skew at most 50 ps at SS, clock slew at most 60 ps at TT | port skew 24.7 ps, clock slew 41.2 ps | top `signoff run`, run 46 |
 | power, top | workload | 285.78 mW | top `signoff run`, run 46 |
 | clock at the spine-to-tile register pairs | registers within about 20 um, tree balanced to the tile | largest skew -59.7 ps at SS (column_in_symbols[47] to stream[0].tile); every boundary meets flat timing | `make clock-pairs` on run 45 |
-| hand-off views against flat timing | within 8 ps | fails on the scan ports only: 85 arcs at SS, up to +12.2 ps (views pessimistic: the tiles' pins now see 16 to 54 ps edges, the views assume 60) | `make check-views` on run 45 (runs/16) |
+| hand-off views against flat timing | within 8 ps | fails on the scan ports only: 85 arcs at SS and 1 at FF, up to +12.2 ps (views pessimistic: the tiles' pins now see 16 to 54 ps edges, the views assume 60) | `make check-views` on run 45 (runs/16) |
 | scan chains | every chain shifts | 2 of 2 (tile), 36 of 36 (top) | `make scan-shift` in run 43 |
 | control outputs after reset | never unknown | no X in 1,291 clk and 256 reg_clk edges | `make four-state` |
 | coverage | 90% of lines and branches | 100% and 100%, top and tile | CI; tile `signoff run`, run 12 |
