@@ -75,11 +75,12 @@ if {[info exists ::port_reference]} {
 # The flow's own timing of the clk ports differed from sign-off's: the ECO
 # of run 43 read hold +3.1 ps at FF and output setup +11.5 ps at SS where
 # sign-off then read -5.1 and +1.3 ps. The capture clocks agreed to 0.1 ps;
-# the clock arrival at the reference pin differed by 8.2 ps (314.1 ps in the
-# flow, which loads SS and FF at once, 305.9 ps in sign-off's FF session,
-# another register). The flow therefore tightens the budgets of the clk
-# ports by 10 ps on either side. Views, flat timing and sign-off take the
-# budgets as they stand.
+# the reference pin differed, since the flow read the SDC before the routed
+# wires' parasitics (the ECO now reads them first: load_stage in the flow's
+# settings), while the clock tree stage chooses it on the placement's wire
+# estimate and the global route stage on no wires at all. The flow
+# therefore tightens the budgets of the clk ports by 10 ps on either side.
+# Views, flat timing and sign-off take the budgets as they stand.
 set port_margin 0.0
 if {[info exists ::flow_free_scan_enable] && ![info exists ::flow_timing_model]} {
   set port_margin 10.0

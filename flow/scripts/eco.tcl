@@ -7,17 +7,15 @@ source flow/scripts/scan.tcl
 
 set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "7_route"}]
 set ::clock_tree_built 1
-load_stage $out/$eco_input.odb
+# Parasitics extracted from the routed wires in a session of their own, read
+# ahead of the SDC
+load_stage $out/$eco_input.odb $out/$eco_input.spef
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 file mkdir $out/reports
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set slew_split_cell BUFx4f_ASAP7_75t_$primary
-
-# Parasitics extracted from the routed wires in a session of their own
-read_spef -corner SS $out/$eco_input.spef
-read_spef -corner FF $out/$eco_input.spef
 
 # Worst slack of one check at one corner, in ps
 proc worst_slack {corner side} {

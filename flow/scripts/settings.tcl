@@ -138,10 +138,20 @@ proc read_constraints {} {
   if {$status} { error $message }
 }
 
-proc load_stage {file} {
+# With a SPEF, its parasitics are read at both corners before the SDC. The
+# SDC places the port budgets at the register whose clock arrival is nearest
+# the mean, and sign-off chooses that register on extracted wires. On run
+# 45's final top, a two-corner session that read the SDC first chose another
+# register, and its worst setup slack at SS (an output port, with the flow's
+# 10 ps port margin) read +1.2 ps where sign-off read +0.8 ps without the
+# margin; with the SPEF read first it read -9.1 ps, 0.2 ps from sign-off.
+proc load_stage {file {spef ""}} {
   read_corners
   read_db $file
   setup_design
+  if {$spef ne ""} {
+    foreach corner {SS FF} { read_spef -corner $corner $spef }
+  }
   read_constraints
 }
 
