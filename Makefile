@@ -186,6 +186,7 @@ clean-level:
 # same count: the tile's flow and the top's stages up to the detailed route
 # share the 15 cores as 8 and 7, the top's ECO and later stages take 12
 # beside the tile's sign-off run on 3, and the top's sign-off run takes 12.
+# The hand-off views are written four at a time, each sta session on 2.
 TILE_THREADS ?= 8
 TOP_THREADS ?= 7
 TOP_FLOW_THREADS ?= 12
@@ -205,7 +206,7 @@ signoff:
 	step=top-flow; run "decoder_top to GDS and views" $(MAKE) --no-print-directory gds views LEVEL=decoder_top OUT=build/decoder_top THREADS=$(TOP_FLOW_THREADS); \
 	joined tile-signoff; \
 	step=top-signoff; run "signoff decoder_top" signoff run signoff/decoder_top.toml -j $(TOP_SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/decoder_top; \
-	step=handoff; run "hand-off views" $(MAKE) --no-print-directory handoff; \
+	step=handoff; run "hand-off views" $(MAKE) -j 4 --no-print-directory handoff; \
 	step=own-checks; run "own checks" $(MAKE) -k --no-print-directory own-checks flat-timing clock-pairs loop-report check-views; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"

@@ -41,17 +41,22 @@ $(HANDOFF_OUT)/decoder_top.lef: handoff-force
 	mkdir -p $(handoff_work)
 	$(handoff_env) $(OPENROAD) -exit -no_init -threads $(VIEW_THREADS) scripts/handoff_abstract.tcl 2>&1 | tee $(handoff_work)/abstract.log
 
-# Liberty by the flow's own script, which reads and writes OUT. A folder of
-# links to the final database stands in for it, so the top's build folder is
-# only read.
+# Liberty from flat timing of both levels, one corner a session (sta), so
+# that the tiles' registers and wires stand in the view as they are rather
+# than through the tiles' scalar views. Flat timing's reference step first
+# names the port budgets' reference pins from the top's own session.
 $(HANDOFF_OUT)/decoder_top_%.lib: handoff-force
-	mkdir -p $(handoff_work)/views_$*
-	ln -sf $(abspath $(HANDOFF_TOP)/final.odb) $(handoff_work)/views_$*/final.odb
-	ln -sf $(abspath $(HANDOFF_TOP)/final.spef) $(handoff_work)/views_$*/final.spef
-	LEVEL=decoder_top OUT=$(handoff_work)/views_$* DESIGN_JSON=design.json VIEW_CORNER=$* THREADS=$(VIEW_THREADS) \
-	  $(OPENROAD) -exit -no_init flow/scripts/timing_model.tcl > $(handoff_work)/timing_model_$*.log 2>&1 \
-	  || { tail -5 $(handoff_work)/timing_model_$*.log; exit 1; }
-	mv $(handoff_work)/views_$*/decoder_top_$*.lib $@
+	mkdir -p $(handoff_work)/liberty_$*
+	rm -f $(handoff_work)/liberty_$*/port_reference_func_$*.tcl
+	SIGNOFF_MODE=func FLAT_CORNER=$* FLAT_STEP=reference FLAT_OUT=$(handoff_work)/liberty_$* FLAT_TOP=$(HANDOFF_TOP) \
+	  TILE_VIEWS=$(TILE_VIEWS) $(view_sta) scripts/flat_timing.tcl > $(handoff_work)/liberty_$*/reference.log 2>&1 \
+	  || { tail -n 5 $(handoff_work)/liberty_$*/reference.log; exit 1; }
+	$(call sta_log_clean,$(handoff_work)/liberty_$*/reference.log)
+	VIEW_CORNER=$* FLAT_TOP=$(HANDOFF_TOP) FLAT_REFERENCE=$(handoff_work)/liberty_$*/port_reference_func_$*.tcl \
+	  $(handoff_env) $(view_sta) scripts/handoff_liberty.tcl \
+	  > $(handoff_work)/liberty_$*.log 2>&1 || { tail -n 5 $(handoff_work)/liberty_$*.log; exit 1; }
+	$(call sta_log_clean,$(handoff_work)/liberty_$*.log)
+	tail -n 1 $(handoff_work)/liberty_$*.log
 
 $(HANDOFF_OUT)/decoder_top.v: handoff-force
 	mkdir -p $(HANDOFF_OUT)

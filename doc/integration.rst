@@ -237,11 +237,10 @@ timing.
      - reads back with the outline, all 1,822 pins, and the supplies on M9
        alone
    * - decoder_top_SS.lib, decoder_top_TT.lib, decoder_top_FF.lib
-     - the flow's timing model script, one corner a session, with each
-       clock's insertion delay set from its registers and the tiles'
-       views
-     - SS and FF against flat timing at every port (``make check-views``),
-       which still fails at the tiles' scan ports
+     - write_timing_model in a flat timing session of both levels'
+       netlists and SPEF, one corner a session, with the port budgets'
+       reference pins from the top's own session
+     - SS and FF against flat timing at every port (``make check-views``)
    * - decoder_top.v, decoder_tile.v
      - the final netlists
      - sign-off's gate simulation and equivalence at each level
@@ -270,6 +269,18 @@ run 36).
 
 Liberty views
 ~~~~~~~~~~~~~
+
+The Liberty views are written from flat timing: the top's netlist and
+SPEF, with each of the sixteen tiles read as the tile's netlist and SPEF,
+one corner a session (scripts/handoff_liberty.tcl). Written from the top
+with the tiles' own Liberty views, as the flow's ``views`` target still
+writes the top's, the arcs that cross a tile took the tiles' scalar arcs
+at a 60 ps edge (see below). The port budgets count from the reference
+pins that a session of the top with the tiles' views chooses (flat
+timing's reference step): with the tiles' registers in the mean, another
+register became the reference, and every clock-to-output arc at SS came
+out 10 to 13 ps above flat timing on run 45, although the writer sets its
+own input and output delays.
 
 The Liberty views are written at nominal delay, without uncertainty or
 OCV. Every data input and both clock pins get a fixed 60 ps transition in

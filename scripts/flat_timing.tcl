@@ -7,7 +7,8 @@ set top_build [expr {[info exists ::env(FLAT_TOP)] ? $::env(FLAT_TOP) : "build/d
 set step [expr {[info exists ::env(FLAT_STEP)] ? $::env(FLAT_STEP) : "timing"}]
 if {$mode ni {func shift}} { error "flat timing: unknown mode $mode" }
 if {$step ni {reference timing}} { error "flat timing: unknown step $step" }
-if {$corner ni {SS FF}} { error "flat timing: unknown corner $corner" }
+# TT serves the hand-off view's sessions (scripts/handoff_liberty.tcl)
+if {$corner ni {SS TT FF}} { error "flat timing: unknown corner $corner" }
 set ::env(SIGNOFF_MODE) $mode
 file mkdir $report_dir
 
