@@ -10,10 +10,13 @@ parent feeds it over supply pins on M9. Inside are the sixteen tiles in two
 rows and the spine between them, as the specification's physical plan
 describes.
 
-Figures below come from the routed top of run 35 (commit 8d4cb4f), its
-sign-off run 36 and the tile of run 32, and each names its run. The few that
-were not measured again on these databases still come from run 10, and the
-text says so where they stand.
+Figures below name their run. Release 1.0 is the build of run 49, a
+``make signoff`` in a clean checkout at commit 7342b28, whose tile is byte
+for byte that of run 32 (runs/17). Clocks, power, views and flat timing
+are given for run 49 and its sign-off runs; the outline, pins, grid and
+scan chains, which the floorplan and grid scripts fix, are given for run
+35 (commit 8d4cb4f) and its sign-off run 36, and a few figures still come
+from run 10, where the text says so.
 
 Outline and placement
 ---------------------
@@ -28,7 +31,7 @@ obstructions           M1 to M7 over the whole outline, M8 on each mesh
                        strap, none on M9
 orientation            R0 as built, or mirrored (MX, MY, R180), which the
                        LEF allows with SYMMETRY X Y
-supply per copy        286 mW at TT in the bench workload (run 36), about
+supply per copy        286 mW at TT in the bench workload (run 49), about
                        0.41 A on each rail at 0.7 V
 =====================  =====================================================
 
@@ -82,27 +85,26 @@ at the north edge.
 
 The Liberty views carry each clock's insertion delay to the earliest and
 the latest register, at nominal delay and with the views' 60 ps transition
-at the clock pin. For ``clk`` the tiles' registers count too, each at the
-arrival at its tile's clock pin plus the insertion delay of the tile's view
-(run 35):
+at the clock pin. The views are written from flat timing, so for ``clk``
+the tiles' own registers count as they are (hand-off views of run 49):
 
 ==========  ======  ============  ============  ============
 clock       edge    SS (ps)       TT (ps)       FF (ps)
 ==========  ======  ============  ============  ============
-clk         rise    435 to 548    337 to 420    279 to 344
-clk         fall    470 to 596    359 to 448    296 to 365
-reg_clk     rise    103 to 125    78 to 97      63 to 81
-reg_clk     fall    119 to 139    87 to 107     68 to 88
+clk         rise    456 to 579    348 to 444    285 to 364
+clk         fall    493 to 626    370 to 473    300 to 386
+reg_clk     rise    101 to 118    77 to 91      62 to 75
+reg_clk     fall    117 to 131    85 to 100     67 to 82
 ==========  ======  ============  ============  ============
 
 The port budgets below count from the mean arrival at the top's
-registers, without the tiles'. Sign-off measured it at 502 ps (SS), 383 ps
-(TT) and 314 ps (FF) for ``clk`` and 139, 101 and 80 ps for ``reg_clk``,
+registers, without the tiles'. Sign-off measured it at 530 ps (SS), 401 ps
+(TT) and 327 ps (FF) for ``clk`` and 126, 92 and 73 ps for ``reg_clk``,
 midway between early and late arrival with 5% OCV and the SDC's BUFx4
-driving each clock pin (run 36). The port registers of ``clk`` lie within
-32.0 ps of that mean at SS, against the specification's 50 ps, and those of
-``reg_clk`` within 14.7 ps. The worst clock slew at a register is 30.4 ps
-at TT (run 36).
+driving each clock pin (run 49). The port registers of ``clk`` lie within
+22.5 ps of that mean at SS, against the specification's 50 ps, and those of
+``reg_clk`` within 9.8 ps. The worst clock slew at a register is 30.6 ps
+at TT (run 49).
 
 The views' insertion delays are scalar values for a 60 ps edge and do not
 follow the edge that the parent delivers. A slower edge delays the whole
@@ -151,13 +153,13 @@ supply to these pins is not part of it and is the parent's to budget.
 level       share           measured (VDD, VSS)    run
 ==========  ==============  =====================  ==========
 tile        1%              0.202%, 0.175%         run 32
-top         2%              1.154%, 1.317%         run 36
+top         2%              1.105%, 1.598%         run 49
 ==========  ==============  =====================  ==========
 
-Each level lies within its share, and the sums (1.36% on VDD and 1.49% on
+Each level lies within its share, and the sums (1.31% on VDD and 1.77% on
 VSS) lie within the specification's 3%. The top's worst drop on both rails
-is found among clock buffers at the west end of the spine (x = 11 to 21 um,
-y = 82 um).
+is found at the west end of the spine (x = 11 to 21 um, y = 119 to 120 um),
+on VDD at a clock buffer and on VSS at a repeater (run 49).
 
 Port budgets
 ------------
@@ -194,7 +196,8 @@ mode both clocks run at 10 ns (100 MHz) in phase, ``scan_en`` is high, and
 every chain shifts one bit at each rising edge of its clock. ``scan_en``
 also opens every clock gate. Chains may invert, because the kit's scan
 flip-flop has only an inverting output. Lengths are those of run 35 with the
-tile of run 32, and all 36 chains shift in ``make scan-shift`` on run 35.
+tile of run 32, and all 36 chains shift in ``make scan-shift`` on run 35 and
+on run 49, with the same lengths.
 
 ==========  ==========================  ============  =======  ============
 chains      flip-flops                  length        clock    polarity
@@ -208,7 +211,7 @@ chains      flip-flops                  length        clock    polarity
 ``scan_en`` is timed on ``clk``. It may switch only while the clocks run at
 the shift period, and the flow gives its paths ten core cycles for setup
 (nine for hold). The Liberty views time it in a single cycle at 1 GHz,
-where it needs up to 790 ps of setup at SS (run 35), so the parent must
+where it needs up to 507 ps of setup at SS (run 49), so the parent must
 apply the same multicycle to ``scan_en`` or time it in shift mode only.
 
 Views
@@ -301,64 +304,36 @@ netlists and SPEF, in the views' own terms: nominal delays, the views' 60 ps
 transition on every input, 4 fF on every output, and each output's pin
 capacitance added to its load as the reader does. An arc may differ by at
 most 8 ps, the hold uncertainty of both clocks, so that a view error alone
-can't make a hold check at the pins fail. On the hand-off views of run 35:
+can't make a hold check at the pins fail. On the hand-off views of run 49
+it passes, with 0 of 5,857 arcs outside 8 ps at either corner:
 
 ================================  ==================  ==================
 ports                             view less flat, SS  view less flat, FF
 ================================  ==================  ==================
-in_*, csr_*, tx_in_*              -1.3 to +0.1 ps     -1.0 to +0.1 ps
-out_*                             -1.4 to -0.1 ps     -1.3 to -0.2 ps
-tx_out_*                          -0.2 to 0.0 ps      -0.3 to -0.1 ps
-rst_n, reg_rst_n                  -1.3 to 0.0 ps      -0.9 to 0.0 ps
-scan_en                           -8.6 to 0.0 ps      -10.1 to 0.0 ps
-scan_in[31:0], scan_out[31:0]     -38.8 to +36.7 ps   -26.8 to +25.7 ps
-scan_in[35:32], scan_out[35:32]   -1.6 to +0.2 ps     -1.2 to +0.1 ps
-clock insertion                   -2.9 to 0.0 ps      -0.1 to 0.0 ps
-================================  ==================  ==================
-
-The check fails, with 103 arcs at SS and 58 at FF outside 8 ps. All of them
-lie on the scan ports of the tile chains, apart from one setup arc of
-``scan_en``, and the largest is -38.8 ps on the setup of ``scan_in[13]`` at
-SS. These paths cross a tile's pins. The top's long scan nets reach the
-tiles' scan pins with up to 248 ps of transition at SS
-(``stream[6].tile/scan_in[1]``), and 41 tile input pins see more than
-100 ps, among them ``scan_en`` pins at up to 211 ps and clock pins at up to
-108 ps. The tiles' timing views are scalar, written at a 60 ps input
-transition, and can't follow that. The same error lies under every path
-across a tile boundary in sign-off, which times the top through the tiles'
-views, and flat timing is the figure to trust there. The miss stays among
-the open items until the top keeps the transition at the tile inputs near
-60 ps. Away from the tiles' scan ports and ``scan_en``, the arcs lie within
-3 ps, the clock insertion delays included.
-
-Since the top puts a buffer beside every tile scan pin and clock pin
-(runs/16), the hand-off views of run 45 give:
-
-================================  ==================  ==================
-ports                             view less flat, SS  view less flat, FF
-================================  ==================  ==================
-in_*, csr_*, tx_in_*              -0.2 to 0.0 ps      -0.2 to 0.0 ps
-out_*                             -1.4 to -0.1 ps     -1.2 to -0.1 ps
-tx_out_*                          -0.3 to -0.2 ps     -0.3 to -0.2 ps
+in_*, csr_*, tx_in_* (inputs)     0.0 ps              0.0 ps
+out_*, csr_ack, csr_rdata         -1.4 to -0.1 ps     -1.3 to -0.2 ps
+tx_out_*                          -0.4 to -0.2 ps     -0.4 to -0.2 ps
 rst_n, reg_rst_n, scan_en         0.0 ps              0.0 ps
-scan_in                           -11.7 to +9.6 ps    -6.9 to +6.0 ps
-scan_out                          -0.3 to +8.6 ps     -0.4 to +6.9 ps
-clock insertion (clk, min)        up to +12.2 ps      up to +10.9 ps
+scan_in                           0.0 ps              0.0 ps
+scan_out                          -0.3 to -0.2 ps     -0.3 to -0.2 ps
+clock insertion                   0.0 ps              0.0 ps
 ================================  ==================  ==================
 
-The check still fails, with 85 arcs at SS and 1 at FF outside 8 ps, now
-with the views on the pessimistic side: the tiles' scan and clock pins see
-edges of 16 to 54 ps, faster than the 60 ps of their views. Until a view
-of the top is written from flat timing, or the tiles' views at the
-transitions that the top gives their pins, the parent should read the
-scan ports' arcs and ``clk``'s minimum insertion delay as good to about
-12 ps.
+The check has failed on every view that was wrong:
 
-A view written from an older database fails by far more. Views written
-before the net-name ECO of run 10, when 19 clock nets had no parasitics,
-differed by up to 126 ps and at every arc of ``clk``. A view written from
-the global route of run 10 differed by up to 148 ps, and by 41 ps on the
-setup of ``in_symbols[0]``.
+- run 35, views through the tiles' Liberty views while the top's long scan
+  nets reached the tiles' scan pins at up to 248 ps: 103 arcs at SS and 58
+  at FF, up to -38.8 ps (setup of ``scan_in[13]``);
+- run 45, the same kind of view once the top had a buffer beside every
+  tile scan and clock pin (runs/16), which gives those pins 16 to 54 ps
+  where the tiles' scalar views assume 60 ps: 85 arcs at SS and 1 at FF,
+  up to +12.2 ps;
+- run 47, a flat view whose port budgets counted from the register nearest
+  the mean over every register, the tiles' included: all 1,422
+  clock-to-output arcs at SS, 8.1 to 13.0 ps high;
+- views written before the net-name ECO of run 10, when 19 clock nets had
+  no parasitics, differed by up to 126 ps and at every arc of ``clk``, and a
+  view written from the global route of run 10 by up to 148 ps.
 
 Flat timing
 -----------
@@ -368,21 +343,23 @@ with the project's SDC, in func and shift at SS and FF. Its port budgets
 count from the reference pins that a session of the top with the tiles'
 views chooses, as in sign-off. With the tiles' netlists read, their 46,000
 registers would join the mean arrival and move the reference about 30 ps
-earlier. On run 35, at commit b129017, all four sessions pass:
+earlier. On run 49, at commit 7342b28, all four sessions pass:
 
 ==========  ==============  ==============
 session     setup (ps)      hold (ps)
 ==========  ==============  ==============
-func SS     +19.0           +15.4
-func FF     +123.5          +4.1
-shift SS    +838.5          +15.4
-shift FF    +914.6          +4.1
+func SS     +36.8           +19.7
+func FF     +140.4          +6.6
+shift SS    +834.3          +19.7
+shift FF    +912.3          +6.6
 ==========  ==============  ==============
 
-The add-compare-select loop has +167.9 ps in all sixteen tiles. The worst
-hold path at FF lies inside the tiles, at the scan input of a flip-flop in
-``stream[9].tile``, and across the tile boundaries hold is at least +7.8 ps
-at FF and +25.9 ps at SS.
+The add-compare-select loop has +167.9 ps in all sixteen tiles
+(runs/acs_loop.rst). The worst hold path at FF crosses a tile boundary:
+``stream[0].tile/out_data[9]_reg`` to the spine's ``column_out_data[9]_reg``,
++6.6 ps, where sign-off, which times the tiles through their views, reads
++9.6 ps at the worst endpoint. Across the tile boundaries hold is at least
++6.6 ps at FF and +19.7 ps at SS.
 
 What was not run
 ----------------
@@ -393,14 +370,17 @@ What was not run
 - The top's IR drop was solved with each tile as its abstract, its power
   (15.40 mW from run 32) drawn at the instance. The tile's own drop
   comes from its own run. The two are added, not solved as one grid.
-- DRC of the top ran on 303 of the die's 1,512 windows of 10 um (run 36),
-  and that of the tile on 36 of its 56 windows (run 32). The top's 283,156
+- DRC of the top ran on 303 of the die's 1,512 windows of 10 um (run 49),
+  and that of the tile on 36 of its 56 windows (run 32). The top's 285,163
   markers in the 17 rules that stock blocks break too were not judged.
-- The power of run 36 comes from a workload simulation without cell delays,
+- The power of run 49 comes from a workload simulation without cell delays,
   so glitch power is left out.
 - Sign-off timed the top through the tile's Liberty views. Flat timing and
   the view check are the project's own scripts.
 - The TT Liberty view is written but not compared with flat timing.
+- The flow's own view of the top (``make views LEVEL=decoder_top``) is
+  still written through the tiles' views and was not checked on run 49;
+  the hand-off folder holds the flat one.
 - The growth of ``clk``'s insertion delay with the input transition and the
   growth of the input arcs under OCV were measured in run 10 only.
 - No view has been read into a parent design. The abstract was read back

@@ -112,4 +112,28 @@ that the stage does not give.
 46  decoder_top   whole sign-off run on     +0.8   0       +9.4   0         0       4,344     16_tile_pin_buffers.rst
                   run 45, --record:
                   SIGNOFF PASS
+47  decoder_top   hand-off Liberty from     --     --      --     --        --      --        17_release.rst
+                  flat timing on run 45:
+                  view check SS passes
+48  decoder_top   ECO at 96a7ac5 on run     +20.7  0       +9.1   --        0       --        17_release.rst
+                  43's route (flow's view,
+                  10 ps port margin)
+49  both levels   make signoff, clean       +39.1  0       +9.6   0         0       4,359     17_release.rst
+                  checkout (7342b28): all
+                  checks pass but the
+                  top's record; top
+                  figures
+50  decoder_top   whole sign-off run on     +39.1  0       +9.6   0         0       4,359     17_release.rst
+                  run 49, --record:
+                  SIGNOFF PASS
+51  decoder_tile  sign-off run with         +58.8  0       +8.1   0         0       3,001     17_release.rst
+                  --release on run 49 at
+                  7342b28: SIGNOFF PASS
+52  decoder_tile  sign-off run with         +58.8  0       +8.1   0         0       3,001     17_release.rst
+                  --release at be2f7eb on
+                  run 49: SIGNOFF PASS
+53  decoder_top   sign-off run with         +39.1  0       +9.6   0         0       4,359     17_release.rst
+                  --release at be2f7eb on
+                  run 49: SIGNOFF PASS
+                  (release 1.0)
 ==  ============  ========================  =====  ======  =====  ========  ======  ========  ==============================

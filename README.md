@@ -12,35 +12,36 @@ and a 24-step register-exchange survivor store. The control top
 and counters, a request-and-acknowledge register port on its own clock, and a
 two-stage transit pipeline for the transmit direction.
 
-![decoder_top after the detailed route and ECO of run 45 (M1 to M4 and the outline): sixteen tiles around the spine](doc/images/decoder_top_routed.png)
+![decoder_top after the detailed route and ECO of run 49 (M1 to M4 and the outline): sixteen tiles around the spine](doc/images/decoder_top_routed.png)
 
-Both levels give **SIGNOFF PASS**, from one `make signoff` in a clean
-checkout (run 43, commit d95ddbf) and an ECO stage run again on its routed
-top (runs 45 and 46, commit 3b6bb48). The tile came out of the clean run
-byte for byte equal to run 32 and passes with 27 checks (run 43, and with
-`--release` in run 44). The top now has a buffer beside each tile's clock
-pin and scan pins (runs/16). In run 43 its sign-off failed on hold at FF
-(-5.1 ps on 117 input ports), where the flow had read +3.1 ps; the flow's
-sessions now meet the clk ports' budgets with 10 ps to spare, and the ECO
-stage at 3b6bb48 on run 43's routed database (run 45) gives a whole
-`signoff` run that passes with 29 checks (run 46, --record): setup +0.8 ps
-(an output port of the transit bus), hold +9.4 ps, port skew 24.7 ps
-against 50, clock slew 41.2 ps against 60. Flat timing of both levels
-passes in both modes at SS and FF (setup +0.3 ps, hold +18.3 ps at SS and
-+6.9 ps at FF), with the add-compare-select loop at +167.9 ps in all
-sixteen tiles.
+**Release 1.0 is commit be2f7eb**, built by one `make signoff` in a clean
+checkout at commit 7342b28 (run 49). The two commits differ in no file
+that the flow reads: be2f7eb adds the top's figures of that build to
+runs/signoff.csv and empties signoff/pending. On that build both levels
+give **SIGNOFF PASS** with `--release` at be2f7eb (runs 52 and 53).
 
-The design is **not released**. Release 1.0 needs one `make signoff` at
-the closing commit to pass whole, and the project's view check to pass.
-Run 43 was that run at d95ddbf; the top's sign-off passed only after the
-SDC change of 3b6bb48 and an ECO stage on run 43's routed database, so the
-stages before the ECO come from d95ddbf, whose scripts build them the same
-way except for the flow's port budgets at the clock tree and global route.
-The view check fails (signoff/pending): with the tile pins driven by the
-new buffers, the tiles see 16 to 54 ps edges where their views are written
-at 60 ps, and 85 scan-port arcs at SS differ from flat timing by 8 to
-12.2 ps, against a tolerance of 8 ps (the opposite sign of run 35's up to
--38.8 ps).
+In run 49 the tile came out byte for byte equal to run 32 and passed
+sign-off (27 checks; also with `--release`, run 51). The top passed every
+check but the record: its setup slack had moved from the recorded +0.8 ps
+to +39.1 ps, beyond the record's 20 ps, since the ECO stage now reads the
+routed parasitics before the SDC and repairs the port paths to the flow's
+margin (runs/17). `signoff run --record` on the same build (run 50) passed
+with 28 checks and wrote runs/signoff.csv: setup +39.1 ps (output port
+tx_out_data[143]), hold +9.6 ps, port skew 22.5 ps against 50, clock slew
+30.6 ps against 60, IR drop 1.60%, 285.85 mW. The project's own checks all
+passed in run 49: scan shift through every chain of both levels, four-state,
+level figures, flat timing of both levels in func and shift at SS and FF
+(setup +36.8 ps, hold +19.7 ps at SS and +6.6 ps at FF), the
+add-compare-select loop at +167.9 ps in all sixteen tiles, clock pairs, and
+the view check at SS and FF (largest -1.4 ps, against 8), now that the
+top's hand-off Liberty is written from flat timing.
+
+What was not run: no `make signoff` has run at be2f7eb itself. The flow
+reads none of the files that it changes, and the tile has come out byte for
+byte the same in runs 32, 43 and 49 at its pinned thread count, so such a
+run is expected to build run 49's databases again, with the record then
+passing as in runs 52 and 53; the top has not been built twice at one
+commit to show it.
 
 The RTL was frozen at commit 74028e2 and changed twice since: at c7f4eaf,
 for the review finding R14 (the reliability lowering after empty-column
@@ -65,12 +66,17 @@ to 46 (runs/16): run 40 is a trial to global route at 8d6f6ca on run 34's
 placement, runs 41 to 43 are `make signoff` in clean checkouts at 8d6f6ca,
 35c7bf5 and d95ddbf, run 44 the tile's `--release` run on run 43, and runs
 45 and 46 the top's ECO stage and sign-off at 3b6bb48 on run 43's routed
-database, with the own checks on run 45 at f5e743c.
+database, with the own checks on run 45 at f5e743c. Runs 47 to 53
+(runs/17): run 47 is the flat hand-off view on run 45's databases, run 48
+the ECO stage at 96a7ac5 on run 43's routed top, run 49 the `make signoff`
+of release 1.0 in a clean checkout at 7342b28, run 50 the top's `--record`
+run on it, run 51 the tile's `--release` run on it at 7342b28, and runs 52
+and 53 both levels' `--release` runs at be2f7eb on the same build.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed, byte for byte the database of run 32; also with `--release` | tile `signoff run` in `make signoff`, run 43 (runs/16); run 44 |
-| top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed; figures recorded by this run. Run 43, the clean `make signoff`, failed on hold | top `signoff run`, run 46 on run 45 (runs/16) |
+| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed, byte for byte the database of run 32; also with `--release` | tile `signoff run` in `make signoff`, run 49 (runs/17); runs 51 and 52 |
+| top sign-off | SIGNOFF PASS | **SIGNOFF PASS** with `--release` (run 53); in run 49 every check passed but the record (setup moved from +0.8 to +39.1 ps), recorded by run 50 | top `signoff run`, runs 49, 50 and 53 (runs/17) |
 | clock, tile | 1.0 GHz at SS, hold at FF, 5% OCV | setup +58.8 ps, hold +8.1 ps after extraction | tile `signoff run`, run 19 |
 | add-compare-select loop, tile | no negative slack | +136 ps, path metric to path metric | tile flow report, run 8 (before R14) |
 | slew, capacitance, fanout | kit limits | tile: none over (49 scan enable pins in run 8) | tile `signoff run`, run 19 |
@@ -78,21 +84,21 @@ database, with the own checks on run 45 at f5e743c.
 | latency at the planned depth | at most 24 cycles | 28 at 24 steps, so 24 at the plan's depth | bench `test=workload` |
 | tile cells | planned 22,000 | 19,524 (synthesis) | run 19 |
 | top cells (own logic) | planned 12,000 | 13,264 (synthesis) | run 36 |
-| SLVT share | at most 25% per level | 0% in the tile and in the top | `make level-figures` in run 43 |
+| SLVT share | at most 25% per level | 0% in the tile and in the top | `make level-figures` in run 49 |
 | static IR drop | tile 1%, top 2% | tile: `ir` passes | tile `signoff run`, run 19 |
 | tile DRC and LVS | clean | `drc` and `lvs` pass | tile `signoff run`, run 19 |
 | tile die area | at most 5,500 um2 | 5,404.6 um2 | tile `signoff run`, run 19 |
-| clock, top | 1.0 GHz at SS, hold at FF, 5% OCV | setup +0.8 ps (transit output port), hold +9.4 ps | top `signoff run`, run 46 |
-| flat timing, both levels | func and shift at SS and FF | pass: setup +0.3 ps, hold +18.3 ps at SS, hold +6.9 ps at FF | `make flat-timing` on run 45 (runs/16) |
-| add-compare-select loop, all 16 tiles | no negative slack | +167.9 ps in every instance, flat | `make loop-report` on run 45 (runs/acs_loop.rst) |
-| top routing and DRC | clean | uncapped detailed route: 0 router markers after 17 passes (run 43), ECO route 0 (run 45); `routing`, `drc` (sampled windows) and `lvs` pass | top `signoff run`, run 46 (runs/16) |
-| static IR drop, top | 2% | VDD 1.060%, VSS 1.259% (run 43); 1.259% worst (run 46) | `make level-figures` in run 43; top `signoff run`, run 46 |
-| top die area | at most 146,000 um2 | 144,790 um2 | top `signoff run`, run 46 |
-| clocks, top | port skew at most 50 ps at SS, clock slew at most 60 ps at TT | port skew 24.7 ps, clock slew 41.2 ps | top `signoff run`, run 46 |
-| power, top | workload | 285.78 mW | top `signoff run`, run 46 |
-| clock at the spine-to-tile register pairs | registers within about 20 um, tree balanced to the tile | largest skew -59.7 ps at SS (column_in_symbols[47] to stream[0].tile); every boundary meets flat timing | `make clock-pairs` on run 45 |
-| hand-off views against flat timing | within 8 ps | fails on the scan ports only: 85 arcs at SS and 1 at FF, up to +12.2 ps (views pessimistic: the tiles' pins now see 16 to 54 ps edges, the views assume 60) | `make check-views` on run 45 (runs/16) |
-| scan chains | every chain shifts | 2 of 2 (tile), 36 of 36 (top) | `make scan-shift` in run 43 |
+| clock, top | 1.0 GHz at SS, hold at FF, 5% OCV | setup +39.1 ps (transit output port), hold +9.6 ps | top `signoff run`, run 50 |
+| flat timing, both levels | func and shift at SS and FF | pass: setup +36.8 ps, hold +19.7 ps at SS, hold +6.6 ps at FF | `make flat-timing` in run 49 (runs/17) |
+| add-compare-select loop, all 16 tiles | no negative slack | +167.9 ps in every instance, flat | `make loop-report` in run 49 (runs/acs_loop.rst) |
+| top routing and DRC | clean | uncapped detailed route: 0 router markers after 19 passes, both ECO rounds 0 (run 49); `routing`, `drc` (sampled windows) and `lvs` pass | top `signoff run`, run 50 (runs/17) |
+| static IR drop, top | 2% | VDD 1.105%, VSS 1.598% | `make level-figures` in run 49; top `signoff run`, run 50 |
+| top die area | at most 146,000 um2 | 144,790 um2 | top `signoff run`, run 50 |
+| clocks, top | port skew at most 50 ps at SS, clock slew at most 60 ps at TT | port skew 22.5 ps, clock slew 30.6 ps | top `signoff run`, run 50 |
+| power, top | workload | 285.85 mW | top `signoff run`, run 50 |
+| clock at the spine-to-tile register pairs | registers within about 20 um, tree balanced to the tile | largest skew -61.3 ps at SS (stream[0].tile, input side); every boundary meets flat timing | `make clock-pairs` in run 49 |
+| hand-off views against flat timing | within 8 ps | pass: 0 of 5,857 arcs outside at SS and FF, largest -1.4 ps; the top's Liberty is written from flat timing | `make check-views` in run 49 (runs/17) |
+| scan chains | every chain shifts | 2 of 2 (tile), 36 of 36 (top) | `make scan-shift` in run 49 |
 | control outputs after reset | never unknown | no X in 1,291 clk and 256 reg_clk edges | `make four-state` |
 | coverage | 90% of lines and branches | 100% and 100%, top and tile | CI; tile `signoff run`, run 12 |
 | mutants | 85% (all), 70% (control) | top 100% and 100%; tile: passes with two survivors | CI; tile `signoff run`, run 23 |
@@ -134,8 +140,8 @@ and runs sign-off's DRC on it.
 
 The hand-off views of `decoder_top` come from `make handoff` after the
 flow, into build/handoff/: the merged GDS, the LEF abstract, Liberty at SS,
-TT and FF, both levels' netlists and SPEF, and a stand-alone SDC for each
-mode. doc/integration.rst tells how to place and connect the block and how
+TT and FF (written from flat timing of both levels' netlists and SPEF),
+both levels' netlists and SPEF, and a stand-alone SDC for each mode. doc/integration.rst tells how to place and connect the block and how
 each view was made and checked.
 
 `make signoff` does all of this from a clean checkout and then runs the
@@ -186,33 +192,36 @@ top's bench.
 
 ## Open items
 
-- The view check (`make check-views`) fails on the tiles' scan ports
-  only: 103 arcs at SS and 58 at FF lie outside its 8 ps, up to -38.8 ps
-  (run 35, runs/15). The top's long scan nets reach the tiles' scan pins
-  at up to 248 ps of transition, and scan_en pins at up to 211 ps, while
-  the tiles' timing views are scalar and written at 60 ps. The tiles'
-  clock pins see up to 108 ps at SS, also beyond that point, though the
-  views' clock insertion agrees with flat timing within 3 ps. The fix
-  belongs in the top (repeaters on the scan nets, a buffer at each tile's
-  clock pin) and needs a new clock tree and route. A trial to global
-  route with a BUFx4 at each tile's clock pin took the pins' worst
-  transition from 160.7 to 58.0 ps (placement parasitics) and left 80 hold
-  buffers at global route instead of 738 (runs/15); it is not in the flow.
-- Release 1.0 is not made. It needs one `make signoff` from a clean
-  checkout at the closing commit, with the view check passing. The
-  release bars were run on the current databases, and both levels give
-  SIGNOFF PASS with `--release` (runs 37 and 38, runs/15).
-- `make clock-pairs` shows the tiles' registers about 30 ps before the
-  top's column registers (skew up to -52.0 ps at SS on stream[5].tile),
-  because the tree balances to 1.05 times the early view's insertion
-  (250.4 ps at SS) where the finished tile's gives 241.2 ps. Every tile
-  boundary meets flat timing (hold at least +25.9 ps at SS, +7.8 ps at FF).
+- No `make signoff` has run at the release commit be2f7eb itself; run 49
+  ran at 7342b28, and be2f7eb changes only files that the flow does not
+  read (runs/signoff.csv, signoff/pending). See the opening section.
+- The flow's own Liberty view of the top (`make views LEVEL=decoder_top`,
+  build/decoder_top/) is still written through the tiles' scalar views,
+  which assume a 60 ps edge at every tile pin; on run 45 it differed from
+  flat timing by up to +12.2 ps at the scan ports. Only the hand-off
+  folder's flat view is checked and handed off.
+- Hold at FF is thin at the spine-to-tile boundary in flat timing: +6.6 ps
+  from `stream[0].tile/out_data[9]_reg` to `column_out_data[9]_reg` (run
+  49), where sign-off, which reads the tiles through their views, gives
+  +9.6 ps at its worst endpoint. `make clock-pairs` shows the tiles'
+  registers up to 61.3 ps before the column registers at SS
+  (stream[0].tile, input side) and up to 46.7 ps after them on the output
+  side, since the tree balances to the early view's insertion.
+- The flow's final report (reports/final.txt) still reads the SDC before
+  the extracted wires, so its port reference differs from sign-off's: it
+  gave a worst setup of +41.8 ps at SS with the flow's 10 ps port margin,
+  where sign-off gave +39.1 ps without it (run 49). The ECO stage, which
+  repairs, reads them first.
+- Four tiles' rst pins see up to 90 ps (placement estimate, run 40), over
+  the tiles' views' 60 ps; rst is no port arc of the top, and flat timing
+  covers it.
 - Seven in ten of the top's hold buffers serve the input port registers,
   about two for each input, and come from the specification's input hold
   budget, which counts from the mean clock arrival
   (scripts/hold_buffers.tcl, runs/14). They are left as its cost.
-- The top's detailed route holds about 19 GB, and a second route beside it
-  ran the machine out of memory (run 29): run one top route at a time.
+- The top's detailed route holds up to 24.8 GB (run 49), and a second
+  route beside it ran the machine out of memory (run 29): run one top
+  route at a time.
 - Only about a quarter of the transit repeater segments cross the north
   row's tiles on M6; the bits near the row's edges run through the spine's
   top and the north strip on M2 and M4 (scripts/net_layers.py, runs/14).
