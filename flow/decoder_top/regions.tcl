@@ -38,7 +38,7 @@ proc with_neighbours {registers} {
       }
     }
   }
-  return [lsort -unique $members]
+  return [unique_by_name $members]
 }
 
 proc cell_area {insts} {

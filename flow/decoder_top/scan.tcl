@@ -14,7 +14,7 @@ proc synchronizer_flops {} {
     lappend flops $inst
     lappend flops {*}[registers_after [list [[$inst findITerm QN] getNet]] 3]
   }
-  return [lsort -unique $flops]
+  return [unique_by_name $flops]
 }
 
 proc scan_replace_top {} {

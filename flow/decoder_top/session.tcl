@@ -19,6 +19,15 @@ proc report_stage {stage} { report_top_stage $stage }
 
 # Netlist tracing through the top's logic, stopping at flops and tiles
 
+# Instances once each, in the order of their names. An odb handle's text
+# holds its address, so a sort of handles orders them differently in each
+# session, and a fence's member order then changes the placement.
+proc unique_by_name {insts} {
+  set named {}
+  foreach inst $insts { dict set named [$inst getName] $inst }
+  lmap name [lsort [dict keys $named]] { dict get $named $name }
+}
+
 proc port_nets {pattern} {
   lmap bterm [[ord::get_db_block] getBTerms] {
     if {![string match $pattern [$bterm getName]]} continue
@@ -51,7 +60,7 @@ proc registers_after {nets depth} {
     }
     set nets $next
   }
-  return [lsort -unique $found]
+  return [unique_by_name $found]
 }
 
 # Flip-flops whose output reaches the nets within depth logic levels
@@ -79,7 +88,7 @@ proc registers_before {nets depth} {
     }
     set nets $next
   }
-  return [lsort -unique $found]
+  return [unique_by_name $found]
 }
 
 # Combinational cells whose every load lies in the group or in these cells,
