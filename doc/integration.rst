@@ -10,10 +10,10 @@ parent feeds it over supply pins on M9. Inside are the sixteen tiles in two
 rows and the spine between them, as the specification's physical plan
 describes.
 
-Figures below name their run. Release 1.0 is the build of run 49, a
-``make signoff`` in a clean checkout at commit 7342b28, whose tile is byte
-for byte that of run 32 (runs/17). Clocks, power, views and flat timing
-are given for run 49 and its sign-off runs; the outline, pins, grid and
+Figures below name their run. Release 1.0.1 is the build of run 57, a
+``make signoff`` in a clean checkout at commit 9510277, whose tile is byte
+for byte that of run 32 (runs/18). Clocks, power, views and flat timing
+are given for run 57 and its sign-off runs; the outline, pins, grid and
 scan chains, which the floorplan and grid scripts fix, are given for run
 35 (commit 8d4cb4f) and its sign-off run 36, and a few figures still come
 from run 10, where the text says so.
@@ -31,7 +31,7 @@ obstructions           M1 to M7 over the whole outline, M8 on each mesh
                        strap, none on M9
 orientation            R0 as built, or mirrored (MX, MY, R180), which the
                        LEF allows with SYMMETRY X Y
-supply per copy        286 mW at TT in the bench workload (run 49), about
+supply per copy        286 mW at TT in the bench workload (run 57), about
                        0.41 A on each rail at 0.7 V
 =====================  =====================================================
 
@@ -86,25 +86,25 @@ at the north edge.
 The Liberty views carry each clock's insertion delay to the earliest and
 the latest register, at nominal delay and with the views' 60 ps transition
 at the clock pin. The views are written from flat timing, so for ``clk``
-the tiles' own registers count as they are (hand-off views of run 49):
+the tiles' own registers count as they are (hand-off views of run 57):
 
 ==========  ======  ============  ============  ============
 clock       edge    SS (ps)       TT (ps)       FF (ps)
 ==========  ======  ============  ============  ============
-clk         rise    456 to 579    348 to 444    285 to 364
-clk         fall    493 to 626    370 to 473    300 to 386
-reg_clk     rise    101 to 118    77 to 91      62 to 75
-reg_clk     fall    117 to 131    85 to 100     67 to 82
+clk         rise    456 to 571    347 to 437    284 to 358
+clk         fall    493 to 619    369 to 466    299 to 380
+reg_clk     rise    102 to 123    77 to 95      62 to 78
+reg_clk     fall    118 to 136    86 to 104     67 to 85
 ==========  ======  ============  ============  ============
 
 The port budgets below count from the mean arrival at the top's
 registers, without the tiles'. Sign-off measured it at 530 ps (SS), 401 ps
-(TT) and 327 ps (FF) for ``clk`` and 126, 92 and 73 ps for ``reg_clk``,
+(TT) and 327 ps (FF) for ``clk`` and 135, 98 and 77 ps for ``reg_clk``,
 midway between early and late arrival with 5% OCV and the SDC's BUFx4
-driving each clock pin (run 49). The port registers of ``clk`` lie within
-22.5 ps of that mean at SS, against the specification's 50 ps, and those of
-``reg_clk`` within 9.8 ps. The worst clock slew at a register is 30.6 ps
-at TT (run 49).
+driving each clock pin (run 57). The port registers of ``clk`` lie within
+26.1 ps of that mean at SS, against the specification's 50 ps, and those of
+``reg_clk`` within 14.1 ps. The worst clock slew at a register is 36.9 ps
+at TT (run 57).
 
 The views' insertion delays are scalar values for a 60 ps edge and do not
 follow the edge that the parent delivers. A slower edge delays the whole
@@ -153,13 +153,13 @@ supply to these pins is not part of it and is the parent's to budget.
 level       share           measured (VDD, VSS)    run
 ==========  ==============  =====================  ==========
 tile        1%              0.202%, 0.175%         run 32
-top         2%              1.105%, 1.598%         run 49
+top         2%              1.113%, 1.358%         run 57
 ==========  ==============  =====================  ==========
 
-Each level lies within its share, and the sums (1.31% on VDD and 1.77% on
+Each level lies within its share, and the sums (1.32% on VDD and 1.53% on
 VSS) lie within the specification's 3%. The top's worst drop on both rails
-is found at the west end of the spine (x = 11 to 21 um, y = 119 to 120 um),
-on VDD at a clock buffer and on VSS at a repeater (run 49).
+is found at clock buffers near the west end of the spine: on VDD at x =
+32.5 um, y = 119.6 um, on VSS at x = 21.0 um, y = 82.1 um (run 57).
 
 Port budgets
 ------------
@@ -197,7 +197,7 @@ every chain shifts one bit at each rising edge of its clock. ``scan_en``
 also opens every clock gate. Chains may invert, because the kit's scan
 flip-flop has only an inverting output. Lengths are those of run 35 with the
 tile of run 32, and all 36 chains shift in ``make scan-shift`` on run 35 and
-on run 49, with the same lengths.
+on run 49 and on run 57, with the same lengths.
 
 ==========  ==========================  ============  =======  ============
 chains      flip-flops                  length        clock    polarity
@@ -211,7 +211,7 @@ chains      flip-flops                  length        clock    polarity
 ``scan_en`` is timed on ``clk``. It may switch only while the clocks run at
 the shift period, and the flow gives its paths ten core cycles for setup
 (nine for hold). The Liberty views time it in a single cycle at 1 GHz,
-where it needs up to 507 ps of setup at SS (run 49), so the parent must
+where it needs up to 593 ps of setup at SS (run 57), so the parent must
 apply the same multicycle to ``scan_en`` or time it in shift mode only.
 
 Views
@@ -304,15 +304,15 @@ netlists and SPEF, in the views' own terms: nominal delays, the views' 60 ps
 transition on every input, 4 fF on every output, and each output's pin
 capacitance added to its load as the reader does. An arc may differ by at
 most 8 ps, the hold uncertainty of both clocks, so that a view error alone
-can't make a hold check at the pins fail. On the hand-off views of run 49
+can't make a hold check at the pins fail. On the hand-off views of run 57
 it passes, with 0 of 5,857 arcs outside 8 ps at either corner:
 
 ================================  ==================  ==================
 ports                             view less flat, SS  view less flat, FF
 ================================  ==================  ==================
 in_*, csr_*, tx_in_* (inputs)     0.0 ps              0.0 ps
-out_*, csr_ack, csr_rdata         -1.4 to -0.1 ps     -1.3 to -0.2 ps
-tx_out_*                          -0.4 to -0.2 ps     -0.4 to -0.2 ps
+out_*, csr_ack, csr_rdata         -1.4 to -0.1 ps     -1.4 to -0.1 ps
+tx_out_*                          -0.3 to -0.2 ps     -0.4 to -0.2 ps
 rst_n, reg_rst_n, scan_en         0.0 ps              0.0 ps
 scan_in                           0.0 ps              0.0 ps
 scan_out                          -0.3 to -0.2 ps     -0.3 to -0.2 ps
@@ -343,23 +343,23 @@ with the project's SDC, in func and shift at SS and FF. Its port budgets
 count from the reference pins that a session of the top with the tiles'
 views chooses, as in sign-off. With the tiles' netlists read, their 46,000
 registers would join the mean arrival and move the reference about 30 ps
-earlier. On run 49, at commit 7342b28, all four sessions pass:
+earlier. On run 57, at commit 9510277, all four sessions pass:
 
 ==========  ==============  ==============
 session     setup (ps)      hold (ps)
 ==========  ==============  ==============
-func SS     +36.8           +19.7
-func FF     +140.4          +6.6
-shift SS    +834.3          +19.7
-shift FF    +912.3          +6.6
+func SS     +28.0           +19.8
+func FF     +132.0          +4.6
+shift SS    +786.7          +19.8
+shift FF    +893.8          +4.6
 ==========  ==============  ==============
 
 The add-compare-select loop has +167.9 ps in all sixteen tiles
 (runs/acs_loop.rst). The worst hold path at FF crosses a tile boundary:
 ``stream[0].tile/out_data[9]_reg`` to the spine's ``column_out_data[9]_reg``,
-+6.6 ps, where sign-off, which times the tiles through their views, reads
-+9.6 ps at the worst endpoint. Across the tile boundaries hold is at least
-+6.6 ps at FF and +19.7 ps at SS.
++4.6 ps (+6.6 ps in run 49), where sign-off, which times the tiles through
+their views, reads +9.6 ps at the worst endpoint. Across the tile
+boundaries hold is at least +4.6 ps at FF and +19.8 ps at SS.
 
 What was not run
 ----------------
@@ -370,17 +370,20 @@ What was not run
 - The top's IR drop was solved with each tile as its abstract, its power
   (15.40 mW from run 32) drawn at the instance. The tile's own drop
   comes from its own run. The two are added, not solved as one grid.
-- DRC of the top ran on 303 of the die's 1,512 windows of 10 um (run 49),
-  and that of the tile on 36 of its 56 windows (run 32). The top's 285,163
+- DRC of the top ran on 303 of the die's 1,512 windows of 10 um (run 57),
+  and that of the tile on 36 of its 56 windows (run 32). The top's 285,150
   markers in the 17 rules that stock blocks break too were not judged.
-- The power of run 49 comes from a workload simulation without cell delays,
+- The power of run 57 comes from a workload simulation without cell delays,
   so glitch power is left out.
 - Sign-off timed the top through the tile's Liberty views. Flat timing and
   the view check are the project's own scripts.
 - The TT Liberty view is written but not compared with flat timing.
 - The flow's own view of the top (``make views LEVEL=decoder_top``) is
-  still written through the tiles' views and was not checked on run 49;
-  the hand-off folder holds the flat one.
+  still written through the tiles' views. Checked on run 49's build (run
+  54), it fails: 82 arcs at SS outside 8 ps (56 on ``scan_in``, 24 on
+  ``scan_out``, 2 of ``clk``'s insertion), up to +12.2 ps, and ``clk``'s
+  earliest insertion at FF, +11.0 ps. It is not handed off; the hand-off
+  folder holds the flat view.
 - The growth of ``clk``'s insertion delay with the input transition and the
   growth of the input arcs under OCV were measured in run 10 only.
 - No view has been read into a parent design. The abstract was read back

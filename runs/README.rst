@@ -136,4 +136,28 @@ that the stage does not give.
                   --release at be2f7eb on
                   run 49: SIGNOFF PASS
                   (release 1.0)
+54  decoder_top   view check of the flow's  --     --      --     --        --      --        18_repeatability.rst
+                  own top view on run 49:
+                  FAIL (82 arcs at SS)
+55  both levels   make signoff, clean       +13.0  0       +9.4   0         0       4,366     18_repeatability.rst
+                  checkout (5d5261d),
+                  stopped after the top's
+                  sign-off: all pass but
+                  the top's record; top
+                  figures
+56  decoder_top   floorplan to global       +10.3  0       +8.9   0         --      --        18_repeatability.rst
+                  route twice at 9510277:
+                  byte for byte alike
+                  (global-route slacks)
+57  both levels   make signoff, clean       +29.4  0       +9.6   0         0       4,376     18_repeatability.rst
+                  checkout (9510277):
+                  every step passed; top
+                  figures
+58  decoder_tile  sign-off run with         +58.8  0       +8.1   0         0       3,001     18_repeatability.rst
+                  --release at 9510277 on
+                  run 57: SIGNOFF PASS
+59  decoder_top   sign-off run with         +29.4  0       +9.6   0         0       4,376     18_repeatability.rst
+                  --release at 9510277 on
+                  run 57: SIGNOFF PASS
+                  (release 1.0.1)
 ==  ============  ========================  =====  ======  =====  ========  ======  ========  ==============================

@@ -12,36 +12,39 @@ and a 24-step register-exchange survivor store. The control top
 and counters, a request-and-acknowledge register port on its own clock, and a
 two-stage transit pipeline for the transmit direction.
 
-![decoder_top after the detailed route and ECO of run 49 (M1 to M4 and the outline): sixteen tiles around the spine](doc/images/decoder_top_routed.png)
+![decoder_top after the detailed route and ECO of run 57 (M1 to M4 and the outline): sixteen tiles around the spine](doc/images/decoder_top_routed.png)
 
-**Release 1.0 is commit be2f7eb**, built by one `make signoff` in a clean
-checkout at commit 7342b28 (run 49). The two commits differ in no file
-that the flow reads: be2f7eb adds the top's figures of that build to
-runs/signoff.csv and empties signoff/pending. On that build both levels
-give **SIGNOFF PASS** with `--release` at be2f7eb (runs 52 and 53).
+**Release 1.0.1 is commit 9510277** (tag `release-1.0.1`). One `make
+signoff` in a clean checkout at that commit (run 57, runs/18) ended with
+`signoff: every step passed`: **SIGNOFF PASS** for `decoder_tile` (27
+checks) and for `decoder_top` (29 checks, the record included), and every
+project check passed. `signoff run --release` on that build, from the
+project's folder so that the lock is compared, gives SIGNOFF PASS at both
+levels (runs 58 and 59). runs/signoff.csv holds the top's figures of run
+50 (release 1.0's build); run 57's record check passed against them, so
+they were not written again.
 
-In run 49 the tile came out byte for byte equal to run 32 and passed
-sign-off (27 checks; also with `--release`, run 51). The top passed every
-check but the record: its setup slack had moved from the recorded +0.8 ps
-to +39.1 ps, beyond the record's 20 ps, since the ECO stage now reads the
-routed parasitics before the SDC and repairs the port paths to the flow's
-margin (runs/17). `signoff run --record` on the same build (run 50) passed
-with 28 checks and wrote runs/signoff.csv: setup +39.1 ps (output port
-tx_out_data[143]), hold +9.6 ps, port skew 22.5 ps against 50, clock slew
-30.6 ps against 60, IR drop 1.60%, 285.85 mW. The project's own checks all
-passed in run 49: scan shift through every chain of both levels, four-state,
-level figures, flat timing of both levels in func and shift at SS and FF
-(setup +36.8 ps, hold +19.7 ps at SS and +6.6 ps at FF), the
-add-compare-select loop at +167.9 ps in all sixteen tiles, clock pairs, and
-the view check at SS and FF (largest -1.4 ps, against 8), now that the
-top's hand-off Liberty is written from flat timing.
+Release 1.0.1 replaces release 1.0 (commit be2f7eb, tag `release-1.0`, on
+the build of run 49, runs/17). A second clean build of that flow (run 55,
+at 5d5261d) made the same tile byte for byte but another top: the fences
+listed their cells in the order of the cells' addresses, so each session
+placed the top differently. That top met every limit too, but its setup
+at SS (+13.0 ps) lay 26 ps from release 1.0's recorded +39.1 ps, beyond
+the record's 20 ps. 9510277 lists the fences' cells by name; two sessions
+now write the top's floorplan, grid, placement, clock tree and global
+route byte for byte alike (run 56). Its detailed route and later stages
+have not been run twice.
 
-What was not run: no `make signoff` has run at be2f7eb itself. The flow
-reads none of the files that it changes, and the tile has come out byte for
-byte the same in runs 32, 43 and 49 at its pinned thread count, so such a
-run is expected to build run 49's databases again, with the record then
-passing as in runs 52 and 53; the top has not been built twice at one
-commit to show it.
+In run 57 the top has setup +29.4 ps at SS (output port tx_out_data[142]),
+hold +9.6 ps at FF, port skew 26.1 ps against 50, clock slew 36.9 ps
+against 60, IR drop 1.113% on VDD and 1.358% on VSS, and draws 286.19 mW.
+The tile is byte for byte the database of runs 32, 43, 49 and 55: setup
++58.8 ps, hold +8.1 ps. The project's own checks in run 57: scan shift
+through every chain of both levels, four-state, level figures, flat timing
+of both levels in func and shift at SS and FF (setup +28.0 ps, hold +19.8
+ps at SS and +4.6 ps at FF), the add-compare-select loop at +167.9 ps in
+all sixteen tiles, clock pairs, and the view check at SS and FF (largest
+-1.4 ps, against 8).
 
 The RTL was frozen at commit 74028e2 and changed twice since: at c7f4eaf,
 for the review finding R14 (the reliability lowering after empty-column
@@ -71,12 +74,18 @@ database, with the own checks on run 45 at f5e743c. Runs 47 to 53
 the ECO stage at 96a7ac5 on run 43's routed top, run 49 the `make signoff`
 of release 1.0 in a clean checkout at 7342b28, run 50 the top's `--record`
 run on it, run 51 the tile's `--release` run on it at 7342b28, and runs 52
-and 53 both levels' `--release` runs at be2f7eb on the same build.
+and 53 both levels' `--release` runs at be2f7eb on the same build. Runs 54
+to 59 (runs/18): run 54 the view check of the flow's own top view on run
+49's build, run 55 `make signoff` in a clean checkout at 5d5261d (stopped
+after the top's sign-off run), run 56 the top's stages to global route
+twice at 9510277, run 57 the `make signoff` of release 1.0.1 in a clean
+checkout at 9510277, and runs 58 and 59 both levels' `--release` runs on
+it.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed, byte for byte the database of run 32; also with `--release` | tile `signoff run` in `make signoff`, run 49 (runs/17); runs 51 and 52 |
-| top sign-off | SIGNOFF PASS | **SIGNOFF PASS** with `--release` (run 53); in run 49 every check passed but the record (setup moved from +0.8 to +39.1 ps), recorded by run 50 | top `signoff run`, runs 49, 50 and 53 (runs/17) |
+| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed, byte for byte the database of run 32; also with `--release` | tile `signoff run` in `make signoff`, run 57 (runs/18); run 58 |
+| top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed, the record included; also with `--release` | top `signoff run` in `make signoff`, run 57 (runs/18); run 59 |
 | clock, tile | 1.0 GHz at SS, hold at FF, 5% OCV | setup +58.8 ps, hold +8.1 ps after extraction | tile `signoff run`, run 19 |
 | add-compare-select loop, tile | no negative slack | +136 ps, path metric to path metric | tile flow report, run 8 (before R14) |
 | slew, capacitance, fanout | kit limits | tile: none over (49 scan enable pins in run 8) | tile `signoff run`, run 19 |
@@ -84,21 +93,21 @@ and 53 both levels' `--release` runs at be2f7eb on the same build.
 | latency at the planned depth | at most 24 cycles | 28 at 24 steps, so 24 at the plan's depth | bench `test=workload` |
 | tile cells | planned 22,000 | 19,524 (synthesis) | run 19 |
 | top cells (own logic) | planned 12,000 | 13,264 (synthesis) | run 36 |
-| SLVT share | at most 25% per level | 0% in the tile and in the top | `make level-figures` in run 49 |
+| SLVT share | at most 25% per level | 0% in the tile and in the top | `make level-figures` in run 57 |
 | static IR drop | tile 1%, top 2% | tile: `ir` passes | tile `signoff run`, run 19 |
 | tile DRC and LVS | clean | `drc` and `lvs` pass | tile `signoff run`, run 19 |
 | tile die area | at most 5,500 um2 | 5,404.6 um2 | tile `signoff run`, run 19 |
-| clock, top | 1.0 GHz at SS, hold at FF, 5% OCV | setup +39.1 ps (transit output port), hold +9.6 ps | top `signoff run`, run 50 |
-| flat timing, both levels | func and shift at SS and FF | pass: setup +36.8 ps, hold +19.7 ps at SS, hold +6.6 ps at FF | `make flat-timing` in run 49 (runs/17) |
-| add-compare-select loop, all 16 tiles | no negative slack | +167.9 ps in every instance, flat | `make loop-report` in run 49 (runs/acs_loop.rst) |
-| top routing and DRC | clean | uncapped detailed route: 0 router markers after 19 passes, both ECO rounds 0 (run 49); `routing`, `drc` (sampled windows) and `lvs` pass | top `signoff run`, run 50 (runs/17) |
-| static IR drop, top | 2% | VDD 1.105%, VSS 1.598% | `make level-figures` in run 49; top `signoff run`, run 50 |
-| top die area | at most 146,000 um2 | 144,790 um2 | top `signoff run`, run 50 |
-| clocks, top | port skew at most 50 ps at SS, clock slew at most 60 ps at TT | port skew 22.5 ps, clock slew 30.6 ps | top `signoff run`, run 50 |
-| power, top | workload | 285.85 mW | top `signoff run`, run 50 |
-| clock at the spine-to-tile register pairs | registers within about 20 um, tree balanced to the tile | largest skew -61.3 ps at SS (stream[0].tile, input side); every boundary meets flat timing | `make clock-pairs` in run 49 |
-| hand-off views against flat timing | within 8 ps | pass: 0 of 5,857 arcs outside at SS and FF, largest -1.4 ps; the top's Liberty is written from flat timing | `make check-views` in run 49 (runs/17) |
-| scan chains | every chain shifts | 2 of 2 (tile), 36 of 36 (top) | `make scan-shift` in run 49 |
+| clock, top | 1.0 GHz at SS, hold at FF, 5% OCV | setup +29.4 ps (transit output port), hold +9.6 ps | top `signoff run`, run 57 |
+| flat timing, both levels | func and shift at SS and FF | pass: setup +28.0 ps, hold +19.8 ps at SS, hold +4.6 ps at FF | `make flat-timing` in run 57 (runs/18) |
+| add-compare-select loop, all 16 tiles | no negative slack | +167.9 ps in every instance, flat | `make loop-report` in run 57 (runs/acs_loop.rst) |
+| top routing and DRC | clean | uncapped detailed route: 0 router markers after 18 passes, the ECO's route 0 (run 57); `routing`, `drc` (sampled windows) and `lvs` pass | top `signoff run`, run 57 (runs/18) |
+| static IR drop, top | 2% | VDD 1.113%, VSS 1.358% | `make level-figures` and top `signoff run`, run 57 |
+| top die area | at most 146,000 um2 | 144,790 um2 | top `signoff run`, run 57 |
+| clocks, top | port skew at most 50 ps at SS, clock slew at most 60 ps at TT | port skew 26.1 ps, clock slew 36.9 ps | top `signoff run`, run 57 |
+| power, top | workload | 286.19 mW | top `signoff run`, run 57 |
+| clock at the spine-to-tile register pairs | registers within about 20 um, tree balanced to the tile | largest skew -60.3 ps at SS (stream[0].tile, input side); every boundary meets flat timing | `make clock-pairs` in run 57 |
+| hand-off views against flat timing | within 8 ps | pass: 0 of 5,857 arcs outside at SS and FF, largest -1.4 ps; the top's Liberty is written from flat timing | `make check-views` in run 57 (runs/18) |
+| scan chains | every chain shifts | 2 of 2 (tile), 36 of 36 (top) | `make scan-shift` in run 57 |
 | control outputs after reset | never unknown | no X in 1,291 clk and 256 reg_clk edges | `make four-state` |
 | coverage | 90% of lines and branches | 100% and 100%, top and tile | CI; tile `signoff run`, run 12 |
 | mutants | 85% (all), 70% (control) | top 100% and 100%; tile: passes with two survivors | CI; tile `signoff run`, run 23 |
@@ -192,26 +201,35 @@ top's bench.
 
 ## Open items
 
-- No `make signoff` has run at the release commit be2f7eb itself; run 49
-  ran at 7342b28, and be2f7eb changes only files that the flow does not
-  read (runs/signoff.csv, signoff/pending). See the opening section.
+- The top's detailed route, ECO and final stages have not been run twice
+  at one commit. Its stages to global route repeat byte for byte since
+  9510277 (run 56), and the tile has repeated byte for byte in five clean
+  builds, but that the top's routed database repeats is expected, not
+  shown.
 - The flow's own Liberty view of the top (`make views LEVEL=decoder_top`,
   build/decoder_top/) is still written through the tiles' scalar views,
-  which assume a 60 ps edge at every tile pin; on run 45 it differed from
-  flat timing by up to +12.2 ps at the scan ports. Only the hand-off
-  folder's flat view is checked and handed off.
-- Hold at FF is thin at the spine-to-tile boundary in flat timing: +6.6 ps
+  which assume a 60 ps edge at every tile pin. On run 49's build it fails
+  the view check (run 54): 82 arcs at SS outside 8 ps, up to +12.2 ps at
+  the scan ports, and one at FF (+11.0 ps, `clk`'s earliest insertion).
+  Only the hand-off folder's flat view is checked and handed off.
+- Hold at FF is thin at the spine-to-tile boundary in flat timing: +4.6 ps
   from `stream[0].tile/out_data[9]_reg` to `column_out_data[9]_reg` (run
-  49), where sign-off, which reads the tiles through their views, gives
-  +9.6 ps at its worst endpoint. `make clock-pairs` shows the tiles'
-  registers up to 61.3 ps before the column registers at SS
-  (stream[0].tile, input side) and up to 46.7 ps after them on the output
-  side, since the tree balances to the early view's insertion.
+  57; +6.6 ps on the same path in run 49), where sign-off, which reads the
+  tiles through their views, gives +9.6 ps at its worst endpoint.
+  `make clock-pairs` shows the tiles' registers up to 60.3 ps before the
+  column registers at SS (stream[0].tile, input side) and up to 47.7 ps
+  after them on the output side, since the tree balances to the early
+  view's insertion.
 - The flow's final report (reports/final.txt) still reads the SDC before
   the extracted wires, so its port reference differs from sign-off's: it
-  gave a worst setup of +41.8 ps at SS with the flow's 10 ps port margin,
-  where sign-off gave +39.1 ps without it (run 49). The ECO stage, which
+  gave a worst setup of +33.0 ps at SS with the flow's 10 ps port margin,
+  where sign-off gave +29.4 ps without it (run 57). The ECO stage, which
   repairs, reads them first.
+- The setup figure that the record holds to 20 ps is set by where the
+  ECO's repair of the transit output paths stops: +39.1, +13.0 and +29.4
+  ps in runs 49, 55 and 57, three placements of one design. A flow change
+  that moves the top's placement can fail the record while every limit is
+  met.
 - Four tiles' rst pins see up to 90 ps (placement estimate, run 40), over
   the tiles' views' 60 ps; rst is no port arc of the top, and flat timing
   covers it.
@@ -219,7 +237,8 @@ top's bench.
   about two for each input, and come from the specification's input hold
   budget, which counts from the mean clock arrival
   (scripts/hold_buffers.tcl, runs/14). They are left as its cost.
-- The top's detailed route holds up to 24.8 GB (run 49), and a second
+- The top's detailed route holds up to 24.8 GB (run 49; 21.0 GB in run
+  57), and a second
   route beside it ran the machine out of memory (run 29): run one top
   route at a time.
 - Only about a quarter of the transit repeater segments cross the north
