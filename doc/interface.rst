@@ -85,7 +85,8 @@ bits                           contents
 ``out_data[7j+6:7j+3]``        the point bits of symbols 0 to 3 of the step
                                (bit ``7j+3`` for symbol 0)
 ``out_reliability[4j+3:4j]``   the step's reliability, 0..8
-``out_erasure[j]``             reliability below THRESHOLD
+``out_erasure[j]``             reliability below THRESHOLD, and bit ``j mod 16``
+                               of ERASE_MASK clear
 =============================  ==================================================
 
 All of ``out_data``, ``out_reliability`` and ``out_erasure`` are zero in every
@@ -111,10 +112,16 @@ Registers
 =======  =============  ============  ===============================================
 address  register       access        contents
 =======  =============  ============  ===============================================
-0x00     ID             read          ``0x5644_01NN``: "VD", version 1, and
-                                      ``NN`` = SURVIVOR_STEPS (0x18 at 24 steps)
+0x00     ID             read          ``0x5644_02NN``: "VD", version 2, and
+                                      ``NN`` = SURVIVOR_STEPS (0x18 at 24 steps).
+                                      Release 1.0.1 reads ``0x5644_01NN``
+                                      (version 1) and has no ERASE_MASK.
 0x04     THRESHOLD      read, write   bits 3:0. A step is erased when its
                                       reliability is below it. Bits 31:4 read 0.
+0x08     ERASE_MASK     read, write   bits 15:0, bit ``s`` for stream ``s``.
+                                      While bit ``s`` is set, steps ``s`` and
+                                      ``s+16`` are never erased. Bits 31:16
+                                      read 0 and ignore writes.
 0x40+4s  ERASURES(s)    read clears,  erasure flags of stream ``s`` (steps ``s`` and
          s = 0..15      write loads   ``s+16``) on valid words, 32 bits, saturating
                                       at 0xFFFF_FFFF
@@ -122,8 +129,8 @@ address  register       access        contents
 
 All other addresses, including those that are not a multiple of 4, read zero
 and ignore writes, and are acknowledged. A write to ID is ignored. A write
-acknowledges with ``csr_rdata`` zero. After a core reset THRESHOLD and every
-counter are 0.
+acknowledges with ``csr_rdata`` zero. After a core reset THRESHOLD,
+ERASE_MASK and every counter are 0.
 
 Counting
 ~~~~~~~~
@@ -157,6 +164,38 @@ Seen at the ports, the change falls between two output words: every output
 word up to some word uses the old value and every later one the new. Every word at the output ports before ``csr_req``
 rises uses the old value, and every word after ``csr_ack`` rises uses the new
 one. Between the two the switching word is not specified.
+
+ERASE_MASK
+~~~~~~~~~~
+
+ERASE_MASK came with release 1.1. While bit ``s`` is set, ``out_erasure[s]``
+and ``out_erasure[s+16]`` are 0 whatever the reliability and THRESHOLD.
+``out_data`` and ``out_reliability`` do not depend on the mask. ERASURES(s)
+counts the flags seen at the ports, as described under Counting, so it counts
+nothing from a masked stream. With ERASE_MASK at 0 the block behaves cycle for
+cycle as release 1.0.1, apart from the value of ID.
+
+A write of ERASE_MASK is served at one edge of clk, ``s``, and switches by the
+same rule as THRESHOLD. Each stream's erasure compare reads its own copy of its
+mask bit, which follows one edge later, and sits in the column register. The
+output ports therefore show flags formed with the new mask from edge ``s + 3``
+on. Put the other way, the output word registered at edge ``u`` carries flags
+formed with ERASE_MASK and THRESHOLD as both stood after edge ``u - 3``. A word
+is flagged with the mask that stands as it passes the column register, however
+long before the write it entered. Seen at the ports, the change falls between
+two output words, the same word for every stream. Every word at the output
+ports before ``csr_req`` rises uses the old mask, and every word after
+``csr_ack`` rises uses the new one. The counters count one edge behind the
+ports, so a stream masked at edge ``s`` adds nothing to its counter from edge
+``s + 4`` on, and a write that clears the bit lets it count again from that
+write's own ``s + 4``.
+
+For example, with THRESHOLD at 15 every step of a valid word is flagged,
+because reliability is at most 8. After a write of 0x0001 served at edge
+``s``, steps 0 and 16 of a valid word registered at the output port at edge
+``s + 2`` are still flagged, and those of every valid word from edge ``s + 3``
+on are not. The other 30 flags stay set. The bench run ``test=mask`` writes
+random masks in mid-traffic as well as the cases under Requests that meet.
 
 Handshake
 ~~~~~~~~~
@@ -196,10 +235,13 @@ reset       minimum length                  clears
 ==========  ==============================  ===================================
 rst_n       16 clk cycles                   the datapath's valid bits, path
                                             metrics, output port registers,
-                                            THRESHOLD and every ERASURES counter
+                                            THRESHOLD, ERASE_MASK and every
+                                            ERASURES counter
 reg_rst_n   4 reg_clk cycles                the register port on both sides of
                                             the crossing: request, done level,
-                                            read data hold, csr_ack, csr_rdata
+                                            read data hold, csr_ack, csr_rdata.
+                                            It leaves THRESHOLD, ERASE_MASK and
+                                            the counters as they are.
 ==========  ==============================  ===================================
 
 The transit pipeline has no reset.
@@ -225,7 +267,7 @@ at edge ``e0 + 5`` or later. An acknowledge given before the core reset stays
 high until the host drops ``csr_req``, and ``csr_rdata`` stays stable under
 it. The core reset starts no request and withdraws no acknowledge. A request
 served before edge ``k+3`` stands, except that the reset then clears the
-THRESHOLD or counter that it wrote.
+THRESHOLD, ERASE_MASK or counter that it wrote.
 
 Register port reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -238,7 +280,8 @@ not acknowledged before the reset. If it is served, it is served exactly
 as the host gave it, even when the host's outputs change while the reset
 starts, because the address, data and direction are taken into registers on
 reg_clk when the request is accepted, and the reset does not clear them.
-Otherwise the datapath, THRESHOLD and the counters are not touched.
+Otherwise the datapath, THRESHOLD, ERASE_MASK and the counters are not
+touched, and the flags keep following ERASE_MASK and THRESHOLD.
 
 Let ``f0`` be the first edge of reg_clk that samples ``reg_rst_n`` high. The
 register port first samples ``csr_req`` at edge ``f0 + 2``. A request that
@@ -272,7 +315,8 @@ Requests that meet
 ------------------
 
 The register port serves one request at a time, so two requests never meet
-each other. They do meet the erasure flags, words in flight and the resets.
+each other at one edge. They do meet the erasure flags, words in flight and
+the resets, and two writes in a row meet in the flags of the words in flight.
 The table gives the outcome in each such case and the bench run
 (``+test=NAME``) that checks it. Edge ``s`` is the clk edge that serves a
 request. It cannot be seen at the ports, so a testbench allows every edge
@@ -300,13 +344,44 @@ from the one that samples ``csr_req`` to the rise of ``csr_ack``, and ``k``,
        from edge ``s + 3`` on. Words that entered before the write can leave
        with the new value.
      - ``full_rate``, ``registers``
+   * - an ERASE_MASK write and flags of words already in flight
+     - The flags switch to the new mask once, at the same word for every
+       stream, between two output words, from edge ``s + 3`` on. A word that reaches
+       the column register at edge ``s + 2`` or later takes the new mask,
+       even if it entered long before the write. ``out_data`` and
+       ``out_reliability`` are unchanged.
+     - ``mask``
+   * - an ERASE_MASK write and a THRESHOLD write back to back, in either
+       order
+     - Each write switches the flags between two output words, from three
+       edges after the edge that served it. Both values of a word are taken
+       after the same edge, so a word can see the first write's new value
+       with the second write's old one, and never the reverse.
+     - ``mask``
+   * - an ERASE_MASK write and a clearing read of the same stream's counter,
+       in either order
+     - The read returns the count before its edge. The counter counts exactly
+       the flags seen at ``out_erasure``, so the flags of words that leave
+       with the old mask after the write are still counted, and the stream
+       adds nothing once its words leave with the new mask. A read that follows the write's acknowledge returns
+       every flag up to its edge, and a second read returns 0 if the bit
+       stays set. The sum rule under Counting holds with masked streams.
+     - ``mask``
    * - a request and the start of a core reset
      - A request served at ``k + 2`` or earlier stands, and the reset clears
-       at ``k + 3`` the THRESHOLD or counter that it wrote. A request not yet
-       served waits and is served once, at ``e0 + 5`` or later. An
-       acknowledge already given stays high until ``csr_req`` falls, with
-       ``csr_rdata`` unchanged.
-     - ``core_reset_csr``
+       at ``k + 3`` the THRESHOLD, ERASE_MASK or counter that it wrote. A
+       request not yet served waits and is served once, at ``e0 + 5`` or
+       later. An acknowledge already given stays high until ``csr_req``
+       falls, with ``csr_rdata`` unchanged.
+     - ``core_reset_csr``, ``mask_reset``
+   * - an ERASE_MASK write in the first cycle that the core serves after a
+       core reset
+     - ERASE_MASK reads 0 from ``k + 3`` until the write is served, once, at
+       ``e0 + 5`` or later. The write then stands. A write that waited
+       through the reset is served before the first word accepted after the
+       reset reaches the column register, so every such word takes the new
+       mask.
+     - ``mask_reset``
    * - input words and a register request in the first cycles after a core
        reset
      - The input port ignores ``in_valid`` up to ``e0 + 4`` and takes the
@@ -321,6 +396,15 @@ from the one that samples ``csr_req`` to the rise of ``csr_ack``, and ``k``,
        acknowledged. A clearing read served before the reset loses the
        count that it read.
      - ``reg_reset``, ``reg_reset_write``
+   * - ``reg_rst_n`` falls during an ERASE_MASK write
+     - The write is served as given or not at all, as for any write. If it
+       is served, that is at the first clk edge after ``reg_rst_n`` falls or
+       earlier, so from the fourth clk edge after the fall the flags follow
+       the value that ERASE_MASK reads after the reset. A write that the host
+       holds through the reset is taken again after it, as described under
+       the register port reset, so ERASE_MASK ends at the written value.
+       ``reg_rst_n`` never clears ERASE_MASK.
+     - ``mask_reset``
    * - ``reg_rst_n`` falls during a request that the host holds through it
      - The port takes the request again at ``f0 + 2`` and serves and
        acknowledges it once more, as described under the register port

@@ -10,7 +10,7 @@ is decoded by its own tile (``decoder_tile``) at two trellis steps per cycle,
 with a branch-metric unit, a look-ahead stage that merges two steps, radix-4
 add-compare-select on 8-bit modulo path metrics and a register-exchange
 survivor store. The control top (``decoder_top``) holds the input and output
-pipelines, the erasure threshold and counters, the register port and a
+pipelines, the erasure threshold, mask and counters, the register port and a
 two-stage pass-through pipeline for the transmit direction.
 
 The block runs at 1.0 GHz, so it decodes 32 x 4 = 128 symbols per ns
@@ -303,9 +303,11 @@ Erasures
 
 The top compares each output step's reliability with the 4-bit THRESHOLD
 register. ``out_erasure[j]`` is ``out_valid`` and (reliability of step ``j``
-below THRESHOLD). A THRESHOLD of 0 flags nothing. Each stream's counter adds
-its two flags of every valid output word. The register view is in the
-interface specification.
+below THRESHOLD) and (bit ``j mod 16`` of ERASE_MASK clear). A THRESHOLD of 0
+flags nothing, and a set bit ``s`` of ERASE_MASK clears both flags of stream
+``s``, with its data and reliability unchanged. Each stream's counter adds its
+two flags of every valid output word, so a masked stream counts nothing. The
+register view is in the interface specification.
 
 Pipeline
 --------
@@ -395,9 +397,9 @@ tile and the top's own core registers leave reset in the same cycle. The
 interface specification gives the cycles.
 
 Under the core reset the valid bits, the path metrics, the erasure counters,
-THRESHOLD and the output port registers are cleared. The other data registers
-have no reset: they are loaded under valid before they are read, and the
-output select zeroes every column whose tag is clear.
+THRESHOLD, ERASE_MASK and the output port registers are cleared. The other
+data registers have no reset: they are loaded under valid before they are
+read, and the output select zeroes every column whose tag is clear.
 
 The testbench holds every reset for exactly its minimum length (16 clk cycles
 for ``rst_n``, 4 reg_clk cycles for ``reg_rst_n``). In a run with a random
