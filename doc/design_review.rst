@@ -155,7 +155,8 @@ a directed bench run before anything was changed.
        reg_clk registers when the request is accepted, and the reset does
        not clear them, so a write is served as requested or not at all. The
        interface specification now says so.
-     - ``test=reg_reset_write`` asserts reg_rst_n in each cycle of a write
+     - ``test=reg_reset`` (``test=reg_reset_write`` in release 1.0.1's
+       bench) asserts reg_rst_n in each cycle of a write
        while the host clears its outputs skewed, and checks that only the
        addressed register can change.
    * - R13
@@ -220,3 +221,100 @@ anything was changed.
        reliability 0 and erased at THRESHOLD 4 and which are kept. On the
        design before the change it misses the word before A at 7 idle words
        and both words at 8 and more.
+
+ECO 1: erasure mask
+-------------------
+
+The change that adds ERASE_MASK (the specification's section on ECO 1) was
+reviewed the same way, by a reader who had no part in it and was given the
+requirements, the change as requested, the interface's new text and the RTL
+change, with the first ECO script's edit run to read. The reader worked the
+cases through the RTL in scratch simulations of both releases, and ran no
+timing on the routed top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The first ECO script gave each new register the clock net, scan
+       enable and chain place of the nearest scan flip-flop, and took a
+       flip-flop for a reg_clk one only if its clock pin sat on the reg_clk
+       port's net, which after the clock tree none does. ERASE_MASK bit 1 and
+       stream 3's mask copy went onto reg_clk leaves and chain 35, and bits 7
+       and 15 onto the transit stage's clock tap. A write of 0x0002 then set
+       bit 1 only when a reg_clk edge fell inside the one-cycle service, and
+       stream 3 switched up to five words late through an unsynchronized
+       crossing. Timing and the scan shift check would pass.
+     - high
+     - Each new register stands with the register whose job it shares (a
+       stream's mask copy with that stream's THRESHOLD copy, an ERASE_MASK
+       bit with THRESHOLD) and takes its place, fence, clock net, scan
+       enable and chain position. The script traces each new clock pin back
+       to its port and stops if it is not clk, or if a clk register would
+       enter chain 35.
+     - The ECO's sign-off run (equiv, crossings) and its scan shift check,
+       runs/19.
+   * - E2
+     - The released bench wrote 0xFFFF_FFFF to 0x08 as an unmapped address
+       and expected 0 back, so on the patched RTL ``test=registers`` masked
+       every stream and failed. A bench that expects ID version 2 fails on
+       release 1.0.1 at the ID read alone, so a failing ``test=mask`` there
+       would show nothing about the mask. A host of release 1.0.1 may have
+       written 0x08, which release 1.1 takes as a mask.
+     - medium
+     - The bench's unmapped addresses leave out 0x08 and take 0x09 to 0x0B.
+       A wrong ID prefix fails on a line of its own while the depth is read
+       from the low byte, so a run on release 1.0.1 goes on to the mask
+       checks. The interface says what release 1.0.1 does at 0x08.
+     - ``test=registers`` and ``test=mask``. ``test=mask`` on the release
+       1.0.1 RTL fails with 14,643 mismatches, the first after the ID on
+       reads of ERASE_MASK after a write (runs/19).
+   * - E3
+     - The row for a register port reset during an ERASE_MASK write said the
+       flags follow the register's value from the fourth clk edge after the
+       fall. With a write that the host holds through the reset and that was
+       not served before it, the write is served after the reset, and 35
+       words in between carried the old mask while a later read gives the
+       new one.
+     - medium
+     - The row now separates a dropped request (served at the first edge
+       after the fall or earlier, or not at all) from a held one (served
+       again after the reset, with the flags switching three edges after
+       that service).
+     - ``test=mask``, with the host dropping and with the host holding the
+       request through the reset.
+   * - E4
+     - The row's "first clk edge after the fall" holds exactly only in
+       simulation: the request synchronizer's clear can miss one edge in
+       silicon, and the write is then served an edge later.
+     - low
+     - The row gives both edges (first, or second in silicon; fourth, or
+       fifth).
+     - Wording. The bench keeps the simulation's edge.
+   * - E5
+     - The switching edges ``s + 2``, ``s + 3`` and ``s + 4`` cannot be seen
+       at the ports, since the service edge cannot. A design without the mask
+       copy, or with one register more, switches within the window that a
+       ports-only check allows.
+     - low
+     - None at the ports, since the bench may not reach inside the design.
+       The bench checks that every switch is three edges after some service
+       edge in the window and prints where the switches fell: in all 19
+       switches of ``test=mask`` the service edge was the second after the
+       first clk edge to sample the request, which is the synchronizer's
+       depth, so each switch fell where the specification puts it.
+     - ``test=mask`` (its printed switch offsets). The edges themselves rest
+       on the RTL and this review.
+   * - E6
+     - The ERASE_MASK text said a set bit clears the flags without the three
+       edges after the write, and did not say what release 1.0.1 does at
+       0x08.
+     - low
+     - Both are stated in the interface's ERASE_MASK section.
+     - Wording.

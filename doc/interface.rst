@@ -168,8 +168,10 @@ one. Between the two the switching word is not specified.
 ERASE_MASK
 ~~~~~~~~~~
 
-ERASE_MASK came with release 1.1. While bit ``s`` is set, ``out_erasure[s]``
-and ``out_erasure[s+16]`` are 0 whatever the reliability and THRESHOLD.
+ERASE_MASK came with release 1.1; in release 1.0.1 address 0x08 reads 0 and
+ignores writes. While bit ``s`` is set, ``out_erasure[s]`` and
+``out_erasure[s+16]`` are 0 whatever the reliability and THRESHOLD, from the
+third edge after the write that set it, as given below.
 ``out_data`` and ``out_reliability`` do not depend on the mask. ERASURES(s)
 counts the flags seen at the ports, as described under Counting, so it counts
 nothing from a masked stream. With ERASE_MASK at 0 the block behaves cycle for
@@ -373,7 +375,7 @@ from the one that samples ``csr_req`` to the rise of ``csr_ack``, and ``k``,
        request not yet served waits and is served once, at ``e0 + 5`` or
        later. An acknowledge already given stays high until ``csr_req``
        falls, with ``csr_rdata`` unchanged.
-     - ``core_reset_csr``, ``mask_reset``
+     - ``core_reset_csr``, ``mask``
    * - an ERASE_MASK write in the first cycle that the core serves after a
        core reset
      - ERASE_MASK reads 0 from ``k + 3`` until the write is served, once, at
@@ -381,7 +383,7 @@ from the one that samples ``csr_req`` to the rise of ``csr_ack``, and ``k``,
        through the reset is served before the first word accepted after the
        reset reaches the column register, so every such word takes the new
        mask.
-     - ``mask_reset``
+     - ``mask``
    * - input words and a register request in the first cycles after a core
        reset
      - The input port ignores ``in_valid`` up to ``e0 + 4`` and takes the
@@ -395,16 +397,19 @@ from the one that samples ``csr_req`` to the rise of ``csr_ack``, and ``k``,
      - The request is served as given or not at all, and is not
        acknowledged. A clearing read served before the reset loses the
        count that it read.
-     - ``reg_reset``, ``reg_reset_write``
+     - ``reg_reset`` (``reg_reset_write`` in release 1.0.1's bench)
    * - ``reg_rst_n`` falls during an ERASE_MASK write
-     - The write is served as given or not at all, as for any write. If it
-       is served, that is at the first clk edge after ``reg_rst_n`` falls or
-       earlier, so from the fourth clk edge after the fall the flags follow
-       the value that ERASE_MASK reads after the reset. A write that the host
-       holds through the reset is taken again after it, as described under
-       the register port reset, so ERASE_MASK ends at the written value.
+     - If the host drops the request, the write is served as given or not
+       at all, as for any write. If it is served, that is at the first clk
+       edge after ``reg_rst_n`` falls or earlier (in silicon the second, since
+       the request synchronizer's clear can miss one edge), so from the fourth
+       (fifth) clk edge after the fall the flags follow the value that
+       ERASE_MASK then holds. A write that the host holds through the reset
+       and that was not served before it is served after it, as described
+       under the register port reset, and the flags switch three edges after
+       that service. A write served twice changes nothing the second time.
        ``reg_rst_n`` never clears ERASE_MASK.
-     - ``mask_reset``
+     - ``mask``
    * - ``reg_rst_n`` falls during a request that the host holds through it
      - The port takes the request again at ``f0 + 2`` and serves and
        acknowledges it once more, as described under the register port

@@ -438,7 +438,8 @@ specification.
      - ``test=reg_reset``
    * - reg_rst_n in each clk cycle of a write, with the host's outputs
        cleared unevenly
-     - ``test=reg_reset_write``
+     - ``test=reg_reset`` (``test=reg_reset_write`` in release 1.0.1's
+       bench)
    * - both together in each clk cycle of a write and of a read
      - ``test=both_resets``
 
@@ -601,3 +602,38 @@ count of tagged columns and the read at the oldest word's rank. It saves
 about as much by selecting the winner's three compare differences before
 taking their minimum, in place of taking all four candidates' margins first.
 Nothing was added to reach the estimate.
+
+ECO 1: erasure mask
+-------------------
+
+Release 1.1 adds ERASE_MASK (see the interface's register table) to the
+routed top of release 1.0.1 as a functional ECO. The released RTL, bench and
+flow stay as they are, so that make still rebuilds and signs off release
+1.0.1. The change is a patch to a copy of the sources (eco/), and a script
+puts its logic into the routed top: the registers whose next state the change
+alters are found by simulating the released routed netlist and the patched
+synthesis on the same random register states, and their new input cones are
+copied gate by gate from the patched synthesis, back to nets that the routed
+netlist already carries. Cells that no longer drive anything are removed. The
+new flip-flops become scan flip-flops in the core chains, next to the nearest
+scan flip-flop, and take its clock net. The new cells are placed with every
+other cell locked, the touched nets are routed again, and the release's own
+ECO, fill and GDS stages follow.
+
+The patch was sized before the first layout run, from the patched synthesis
+against the routed top of run 57:
+
+====================  =========  ==============================================
+item                  estimate   basis
+====================  =========  ==============================================
+flip-flops added      32         16 ERASE_MASK bits, one mask copy per stream
+registers changed     48         32 erasure flags, read data bits 15:0
+cells copied          434        each column's 4-bit compare with the mask,
+                                 the mask's load and the read multiplexer
+cells removed         about 320  the old compares and read multiplexer
+nets to route         about 930  the new nets and those that gain or lose pins
+====================  =========  ==============================================
+
+The ECO's sign-off configuration bounds its size at about twice this
+estimate, which leaves room for the timing repair of the new paths: at most
+900 cells added and 2,000 nets routed again.
