@@ -186,7 +186,10 @@ clean-level:
 # same count: the tile's flow and the top's stages up to the detailed route
 # share the 15 cores as 8 and 7, the top's ECO and later stages take 12
 # beside the tile's sign-off run on 3, and the top's sign-off run takes 12.
-# The hand-off views are written four at a time, each sta session on 2.
+# ECO 1 (eco/eco.mk) follows the release's own checks on 12, alone, since
+# its detailed route beside another was stopped for memory; then come its
+# sign-off run, hand-off views and own checks. The hand-off views are
+# written four at a time, each sta session on 2.
 TILE_THREADS ?= 8
 TOP_THREADS ?= 7
 TOP_FLOW_THREADS ?= 12
@@ -208,7 +211,11 @@ signoff:
 	step=top-signoff; run "signoff decoder_top" signoff run signoff/decoder_top.toml -j $(TOP_SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/decoder_top; \
 	step=handoff; run "hand-off views" $(MAKE) -j 4 --no-print-directory handoff; \
 	step=own-checks; run "own checks" $(MAKE) -k --no-print-directory own-checks flat-timing clock-pairs loop-report check-views; \
+	step=eco1-flow; run "ECO 1 on decoder_top to GDS" $(MAKE) --no-print-directory eco1-gds; \
+	step=eco1-signoff; run "signoff decoder_top-eco1" $(MAKE) --no-print-directory eco1-signoff; \
+	step=eco1-handoff; run "ECO 1 hand-off views" $(MAKE) -j 4 --no-print-directory eco1-handoff; \
+	step=eco1-checks; run "ECO 1 own checks" $(MAKE) -k --no-print-directory eco1-checks; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
-include ci.mk checks.mk flat.mk views.mk
+include ci.mk checks.mk flat.mk views.mk eco/eco.mk

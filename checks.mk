@@ -10,9 +10,12 @@ scan-shift:
 	CHECK_OUT=$(CHECKS_OUT)/scan_shift_$(LEVEL) tclsh scripts/scan_shift.tcl 2>&1 | tee $(CHECKS_OUT)/scan_shift_$(LEVEL).log
 
 # The top's RTL in Icarus; FOUR_STATE_ARGS passes plusargs to the bench
+FOUR_STATE_DESIGN ?= design.json
+FOUR_STATE_BENCH ?= tb/four_state_tb.sv
+
 four-state:
 	mkdir -p $(CHECKS_OUT)
-	CHECK_OUT=$(CHECKS_OUT)/four_state DESIGN_JSON=design.json \
+	CHECK_OUT=$(CHECKS_OUT)/four_state DESIGN_JSON=$(FOUR_STATE_DESIGN) FOUR_STATE_BENCH=$(FOUR_STATE_BENCH) \
 	  tclsh scripts/four_state.tcl $(FOUR_STATE_ARGS) 2>&1 | tee $(CHECKS_OUT)/four_state.log
 
 # LEVEL's final database, with the IR drop from its sign-off report
@@ -29,11 +32,14 @@ own_checks := \
   "level-figures LEVEL=decoder_tile OUT=build/decoder_tile" \
   "level-figures LEVEL=decoder_top OUT=build/decoder_top"
 
+# Every make call of a list runs, and the recipe fails if any of them failed
+run_checks = failed=0; \
+  for check in $(2); do \
+    if $(MAKE) --no-print-directory $$check; then echo "$(1): $$check passed"; \
+    else failed=$$((failed + 1)); echo "$(1): $$check FAILED"; fi; \
+  done; \
+  echo "$(1): $$failed failed"; \
+  test $$failed -eq 0
+
 own-checks:
-	failed=0; \
-	for check in $(own_checks); do \
-	  if $(MAKE) --no-print-directory $$check; then echo "own checks: $$check passed"; \
-	  else failed=$$((failed + 1)); echo "own checks: $$check FAILED"; fi; \
-	done; \
-	echo "own checks: $$failed failed"; \
-	test $$failed -eq 0
+	$(call run_checks,own checks,$(own_checks))

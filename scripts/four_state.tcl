@@ -2,8 +2,9 @@
 #
 #   tclsh scripts/four_state.tcl [+check_from_start] [+x_input]
 #
-# CHECK_OUT (build/checks/four_state) and DESIGN_JSON (design.json) may be set
-# in the environment. Plusargs are passed to the bench.
+# CHECK_OUT (build/checks/four_state), DESIGN_JSON (design.json) and
+# FOUR_STATE_BENCH (tb/four_state_tb.sv) may be set in the environment.
+# Plusargs are passed to the bench.
 
 package require json
 
@@ -19,7 +20,7 @@ proc fail {message} {
 
 set check_out [setting CHECK_OUT build/checks/four_state]
 set design_json [setting DESIGN_JSON design.json]
-set bench tb/four_state_tb.sv
+set bench [setting FOUR_STATE_BENCH tb/four_state_tb.sv]
 
 foreach tool {iverilog vvp} {
   if {[auto_execok $tool] eq ""} { fail "$tool is not on PATH" }
