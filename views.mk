@@ -6,7 +6,9 @@ VIEWS_OUT ?= build/views
 VIEW_DIR ?= $(HANDOFF_OUT)
 VIEW_CORNERS ?= SS FF
 VIEW_THREADS ?= 2
-LOOP_RECORD ?= runs/acs_loop.rst
+# Only record-loop-report names the committed copy, so that no other run
+# writes into the checkout
+LOOP_RECORD :=
 RUN ?=
 view_sta = $(STA) -no_init -no_splash -threads $(VIEW_THREADS) -exit
 handoff_env = HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_TOP=$(HANDOFF_TOP) TILE_VIEWS=$(TILE_VIEWS)
@@ -17,7 +19,7 @@ handoff_work = $(HANDOFF_OUT)/work
 sta_log_clean = if grep -E '^(Warning|Error)' $(1) | grep -vqE '^Warning 198: .*module (TAPCELL|FILLER|DECAP)[A-Za-z0-9_]* not found'; then \
   grep -E '^(Warning|Error)' $(1) | grep -vE '^Warning 198: ' | head -5; echo "$(1): a warning or error that no check expects"; false; fi
 
-.PHONY: handoff check-views loop-report handoff-force
+.PHONY: handoff check-views loop-report record-loop-report handoff-force
 
 # Nothing here names a file of a build folder as a prerequisite: the flow's
 # own rules would then remake the level, so every view is written afresh.
@@ -100,9 +102,10 @@ check-views:
 	done; \
 	test $$failed -eq 0
 
-# Worst add-compare-select loop path of every tile, flat, into LOOP_RECORD.
-# RUN names the run whose databases are timed. A session with a warning
-# leaves the record as it was, and a failing loop is recorded as such.
+# Worst add-compare-select loop path of every tile, flat, into
+# FLAT_OUT/acs_loop.rst. RUN names the run whose databases are timed. A
+# session with a warning leaves LOOP_RECORD as it was, and a failing loop is
+# recorded as such.
 loop-report:
 	mkdir -p $(FLAT_OUT)
 	rm -f $(FLAT_OUT)/acs_loop.rst
@@ -115,3 +118,8 @@ loop-report:
 	else status=1; fi; \
 	tail -n 1 $(FLAT_OUT)/loop_report.log; \
 	test $$status -eq 0
+
+# The committed copy, runs/acs_loop.rst, refreshed when a release is recorded
+record-loop-report:
+	test -n "$(RUN)" || { echo "record-loop-report: RUN must name the run whose build is timed"; exit 1; }
+	$(MAKE) --no-print-directory loop-report RUN=$(RUN) LOOP_RECORD=runs/acs_loop.rst
