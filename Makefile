@@ -47,7 +47,7 @@ level_views := $(if $(is_top),$(call tile_views,$(TILE_EARLY)))
 final_views := $(if $(is_top),$(call tile_views,$(TILE_VIEWS)))
 level_files = $(wildcard flow/$(LEVEL)/*.tcl)
 
-.PHONY: synth floorplan pdn place cts grt route eco finish gds views early-views images density-map ci-place check-floorplan clean-level signoff grid-drc
+.PHONY: synth floorplan pdn place cts grt route eco finish gds views early-views images picture density-map ci-place check-floorplan clean-level signoff grid-drc
 
 synth: $(OUT)/1_synth.v
 floorplan: $(OUT)/2_floorplan.odb
@@ -155,6 +155,15 @@ images: $(OUT)/4_place.png $(patsubst %.def,%.png,$(wildcard $(OUT)/final.def))
 
 $(OUT)/%.png: $(OUT)/%.def flow/scripts/image.py
 	$(KLAYOUT) -zz -rd flow_home=$(FLOW_HOME) -rd source=$< -rd image=$@ -r flow/scripts/image.py
+
+# The README's picture: the top's merged GDS, which holds the tiles' layout,
+# cropped to the die
+PICTURE_GDS ?= build/decoder_top/final.gds
+PICTURE_OUT ?= build/pictures
+
+picture:
+	mkdir -p $(PICTURE_OUT)
+	$(KLAYOUT) -zz -rd gds=$(PICTURE_GDS) -rd image=$(PICTURE_OUT)/decoder_top_routed.png -r scripts/layout_picture.py
 
 # Cell density in 4 um bins of a stage's database (MAP_STAGE=5_cts)
 MAP_STAGE ?= 5_cts
