@@ -47,7 +47,7 @@ level_views := $(if $(is_top),$(call tile_views,$(TILE_EARLY)))
 final_views := $(if $(is_top),$(call tile_views,$(TILE_VIEWS)))
 level_files = $(wildcard flow/$(LEVEL)/*.tcl)
 
-.PHONY: synth floorplan pdn place cts grt route eco finish gds views early-views images picture density-map ci-place check-floorplan clean-level signoff grid-drc
+.PHONY: synth floorplan pdn place cts grt route eco finish gds views early-views images picture density-map ci-place check-floorplan clean-level signoff grid-drc stage-hashes
 
 synth: $(OUT)/1_synth.v
 floorplan: $(OUT)/2_floorplan.odb
@@ -186,6 +186,14 @@ check-floorplan:
 clean-level:
 	rm -rf $(OUT)
 
+# sha256 of every stage's database and outputs at both levels, so that the
+# record of two builds can name the first stage at which they part
+HASHES_OUT ?= build
+
+stage-hashes:
+	mkdir -p $(HASHES_OUT)
+	python3 scripts/stage_hashes.py build/decoder_tile build/decoder_top | tee $(HASHES_OUT)/stage_hashes.txt
+
 # Every level from RTL to GDS, its sign-off run and the project's own checks.
 # Each step runs even when an earlier one fails, so one run lists every miss.
 # The tile's detailed route and the top's stages up to its detailed route run
@@ -217,6 +225,7 @@ signoff:
 	step=top-signoff; run "signoff decoder_top" signoff run signoff/decoder_top.toml -j $(TOP_SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/decoder_top; \
 	step=handoff; run "hand-off views" $(MAKE) -j 4 --no-print-directory handoff; \
 	step=own-checks; run "own checks" $(MAKE) -k --no-print-directory own-checks flat-timing clock-pairs loop-report check-views; \
+	step=stage-hashes; run "stage hashes" $(MAKE) --no-print-directory stage-hashes; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
