@@ -177,8 +177,9 @@ has +167.9 ps in all sixteen tiles (runs/acs_loop.rst, written again with
 output side. The view check compared 5,857 arcs at each corner, none
 outside 8 ps.
 
-The layout picture (doc/images/decoder_top_routed.png) is run 57's final
-DEF, drawn by flow/scripts/image.py.
+The layout picture (doc/images/decoder_top_routed.png) was run 57's final
+DEF, drawn by flow/scripts/image.py. It is now drawn from run 57's merged
+GDS by ``make picture`` (19_second_clean_build.rst).
 
 Release (runs 58 and 59)
 ------------------------

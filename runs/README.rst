@@ -3,7 +3,7 @@ Runs
 
 One row per run that decided something. Slacks are at SS (setup) and FF
 (hold) with 5% OCV, in ps; area is the placed cell area. A dash is a figure
-that the stage does not give.
+that the stage does not give or, for run 60, that its build did not keep.
 
 ==  ============  ========================  =====  ======  =====  ========  ======  ========  ==============================
 #   level         stage reached             WNS    TNS     hold   overflow  DRC     area um2  record
@@ -160,4 +160,154 @@ that the stage does not give.
                   --release at 9510277 on
                   run 57: SIGNOFF PASS
                   (release 1.0.1)
+60  both levels   make signoff, clean       +31.0  0       +8.4   --        0       --        19_second_clean_build.rst
+                  checkout (73b8e95):
+                  every step passed; top
+                  routed unlike run 57;
+                  build not kept
 ==  ============  ========================  =====  ======  =====  ========  ======  ========  ==============================
+
+History
+-------
+
+The RTL was frozen at commit 74028e2 and has changed twice since. Commit
+c7f4eaf answers the review finding R14, the reliability lowering after
+empty-column shifts. At 840644b the erasure counters take column 6's copy of
+the pipeline reset instead of sharing column 7's with the output port,
+because that 900-load net missed setup by 24.5 ps at global route. The
+function is unchanged and the top's bench passes. A later RTL change needs a
+reason from a report, a review or a failing test, stated in its commit.
+
+Release 1.0 is commit be2f7eb (tag ``release-1.0``) on the build of run 49,
+a ``make signoff`` in a clean checkout at 7342b28 (17_release.rst). Run 50
+wrote the top's figures into runs/signoff.csv with ``--record``, and runs 52
+and 53 are both levels' ``--release`` runs at be2f7eb on that build.
+
+A second clean build of that flow (run 55, at 5d5261d) made the same tile
+byte for byte but another top, because the fences listed their cells in the
+order of the cells' addresses and each session placed the top differently.
+That top met every limit too, but its setup at SS (+13.0 ps) lay 26 ps from
+the +39.1 ps recorded for release 1.0, beyond the record's 20 ps. Commit
+9510277 lists the fences' cells by name, and two sessions now write the
+top's floorplan, grid, placement, clock tree and global route byte for byte
+alike (run 56).
+
+Release 1.0.1 is commit 9510277 (tag ``release-1.0.1``) on the build of run
+57, a ``make signoff`` in a clean checkout that ended with ``signoff: every
+step passed`` (18_repeatability.rst). Both levels gave SIGNOFF PASS, the tile
+with 27 checks and the top with 29, the record included, and every project
+check passed. ``signoff run --release`` on that build, from the project's
+folder so that the lock is compared, gives SIGNOFF PASS at both levels (runs
+58 and 59). runs/signoff.csv still holds the top's figures of run 50, and
+run 57's record check passed against them, so they were not written again.
+
+A second clean ``make signoff`` at 73b8e95 (run 60), whose flow is that of
+9510277, also passed every step, but its routed top is another database than
+run 57's (19_second_clean_build.rst). ``make signoff`` now ends by writing
+the sha256 of every stage's files, so that the next pair of builds can name
+the stage at which they part.
+
+Runs and commits
+~~~~~~~~~~~~~~~~
+
+Each record names the build of its runs. Runs before 11 are described in
+their own records.
+
+=========  ===========================================================  ======
+runs       commits and databases                                        record
+=========  ===========================================================  ======
+11 to 17   250cdfd to e9ea0af                                           8, 10,
+                                                                        11
+18 to 22   e9ea0af and 6e9b9c3                                          12
+23 to 26   112f3b1 and later commits of that series                     13
+27 to 32   bdb3068 to 840644b: the top's run 31 at 840644b, the         14
+           tile's run 32 from bdb3068, whose tile stages the later
+           commits do not change
+35, 36     the top at 8d4cb4f on run 34's placement (e6fc40c), with     15
+           the own checks at b54b7b8 and fa29103
+40         a trial to global route at 8d6f6ca on run 34's placement     16
+41 to 43   ``make signoff`` in clean checkouts at 8d6f6ca, 35c7bf5 and  16
+           d95ddbf
+44         the tile's ``--release`` run on run 43                       16
+45, 46     the top's ECO stage and sign-off at 3b6bb48 on run 43's      16
+           routed database, with the own checks on run 45 at f5e743c
+47         the flat hand-off view on run 45's databases                 17
+48         the ECO stage at 96a7ac5 on run 43's routed top              17
+49         ``make signoff`` of release 1.0, clean checkout at 7342b28   17
+50         the top's ``--record`` run on run 49                         17
+51         the tile's ``--release`` run on run 49, at 7342b28           17
+52, 53     both levels' ``--release`` runs at be2f7eb on run 49         17
+54         the view check of the flow's own top view on run 49's build  18
+55         ``make signoff`` in a clean checkout at 5d5261d, stopped     18
+           after the top's sign-off run
+56         the top's stages to global route twice at 9510277            18
+57         ``make signoff`` of release 1.0.1, clean checkout at         18
+           9510277
+58, 59     both levels' ``--release`` runs on run 57                    18
+60         ``make signoff`` in a clean checkout at 73b8e95, build not   19
+           kept
+=========  ===========================================================  ======
+
+Open items
+----------
+
+- The top's routed database differs between clean builds: runs 57 and 60,
+  both at the flow of 9510277, routed the top differently. The stages up to
+  global route repeat byte for byte (run 56), but where the two builds part
+  after that was not found, since run 60's build was not kept. The stage
+  hashes that ``make signoff`` now writes will name that stage for the next
+  pair of builds.
+- The setup figure that the record holds to 20 ps is set by where the ECO's
+  repair of the transit output paths stops: +39.1, +13.0, +29.4 and +31.0 ps
+  in runs 49, 55, 57 and 60. A flow change that moves the top's placement
+  or route can fail the record while every limit is met.
+- Hold at FF is thin at the spine-to-tile boundary in flat timing: +4.6 ps
+  from ``stream[0].tile/out_data[9]_reg`` to ``column_out_data[9]_reg`` in
+  run 57 (+6.6 ps on the same path in run 49), where sign-off, which reads
+  the tiles through their views, gives +9.6 ps at its worst endpoint. Run
+  60 printed +4.9 ps, on a path that its kept figures do not name. ``make clock-pairs`` shows the tiles' registers up to 60.3
+  ps before the column registers at SS (stream[0].tile, input side) and up
+  to 47.7 ps after them on the output side, since the tree balances to the
+  early view's insertion.
+- The flow's own Liberty view of the top (``make views LEVEL=decoder_top``)
+  is still written through the tiles' scalar views, which assume a 60 ps
+  edge at every tile pin. On run 49's build it fails the view check (run
+  54): 82 arcs at SS outside 8 ps, up to +12.2 ps at the scan ports, and one
+  at FF (+11.0 ps, ``clk``'s earliest insertion). Only the hand-off folder's
+  flat view is checked and handed off.
+- The flow's final report (reports/final.txt) still reads the SDC before the
+  extracted wires, so its port reference differs from sign-off's. It gave a
+  worst setup of +33.0 ps at SS with the flow's 10 ps port margin, where
+  sign-off gave +29.4 ps without it (run 57). The ECO stage, which repairs,
+  reads them first.
+- Four tiles' rst pins see up to 90 ps (placement estimate, run 40), over the
+  tiles' views' 60 ps. rst is no port arc of the top, and flat timing covers
+  it.
+- Seven in ten of the top's hold buffers serve the input port registers,
+  about two for each input, and come from the specification's input hold
+  budget, which counts from the mean clock arrival (scripts/hold_buffers.tcl,
+  14_top_transit_order.rst). They are left as its cost.
+- The top's detailed route holds up to 24.8 GB (run 49; 21.0 GB in run 57),
+  and a second route beside it ran the machine out of memory (run 29), so
+  one top route runs at a time. Run 60 printed a peak resident memory of
+  34.5 GB for its whole ``make signoff``.
+- Only about a quarter of the transit repeater segments cross the north
+  row's tiles on M6. The bits near the row's edges run through the spine's
+  top and the north strip on M2 and M4 (scripts/net_layers.py,
+  14_top_transit_order.rst). No per-net layer range was tried.
+- Two tile mutants survive in run 57, of the two kinds that runs 11 and 12
+  left: the reset value of a column's hold count (survivor_store.sv line
+  214), which cannot be observed, and a stuck-at on one input of the
+  margin's comparison (line 76), which a tie of the two compared values
+  makes harmless. Neither is proved
+  equivalent by the tool. Run 19 left another alive on the rank select's OR
+  chain, and ``test=gap`` now ends with noiseless bursts that drain the
+  store in each end state and fails unless bit 3 of both steps was read at
+  every rank and best state of every stream (1,536 of 1,536), which catches
+  it (run 23).
+- A global route with M2's capacity cut to 0.5, to move long wires off the
+  pin layer, was still removing overflow after 22 extra iterations and was
+  stopped. The top keeps one adjustment (0.15).
+- ``test=gap`` and ``test=reliability`` measure the store at 24 steps only,
+  and the reliability cases' expectations for word B at 12 and 16 idle words
+  assume that depth.
