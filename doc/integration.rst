@@ -10,13 +10,11 @@ parent feeds it over supply pins on M9. Inside are the sixteen tiles in two
 rows and the spine between them, as the specification's physical plan
 describes.
 
-Figures below name their run. Release 1.0.1 is the build of run 57, a
-``make signoff`` in a clean checkout at commit 9510277, whose tile is byte
-for byte that of run 32 (runs/18). Clocks, power, views and flat timing
-are given for run 57 and its sign-off runs; the outline, pins, grid and
-scan chains, which the floorplan and grid scripts fix, are given for run
-35 (commit 8d4cb4f) and its sign-off run 36, and a few figures still come
-from run 10, where the text says so.
+The views handed off are those of release 1.0.1, the build of run 57, a
+``make signoff`` in a clean checkout at commit 9510277. Every figure below
+comes from that build: its hand-off folder (build/handoff), its sign-off
+reports, its own checks and its final databases. Two figures could not be
+had from it, and the text says so where they stand.
 
 Outline and placement
 ---------------------
@@ -26,6 +24,7 @@ item                   value
 =====================  =====================================================
 outline                718.848 x 201.42 um (0.1448 mm2), LEF class BLOCK
 core                   1.08 to 717.768 um in x, 1.08 to 200.34 um in y
+                       (716.688 x 199.26 um)
 routing inside         M2 to M7 for signals, the grid on M1, M2 and M6 to M9
 obstructions           M1 to M7 over the whole outline, M8 on each mesh
                        strap, none on M9
@@ -40,7 +39,7 @@ on M9 between the supply pins. Both layers carry the mesh as pairs of 1.6 um
 straps, 1.6 um apart at a pitch of 10.8 um, which leaves 6.0 um free between
 one pair and the next. M8 holds 37 horizontal straps across the width (19 VSS
 and 18 VDD), and M9 the 132 vertical supply pins of the power section
-(run 35).
+(hand-off LEF and final DEF of run 57).
 
 A quarter turn would put the west and east pins, which are on the
 horizontal layers M4 and M6, on horizontal edges, so it is not allowed. A
@@ -53,7 +52,7 @@ Pins
 
 Every signal pin sits on the outline. Spans are measured from the south
 edge for the west and east edges and from the west edge for the north edge
-(run 35).
+(hand-off LEF of run 57).
 
 =================================================  =====  ======  ==============
 ports                                              edge   layers  span (um)
@@ -108,11 +107,13 @@ at TT (run 57).
 
 The views' insertion delays are scalar values for a 60 ps edge and do not
 follow the edge that the parent delivers. A slower edge delays the whole
-tree, because the first buffer sees it. In run 10 the insertion delay of
-``clk`` at SS grew by 7, 13 and 20 ps for an input transition of 25, 50 and
-100 ps against an ideal edge, and this was not measured again on run 35.
-The parent should drive ``clk`` with an edge near 60 ps or add the
-difference to its skew budget.
+tree, because the first buffer sees it. How much cannot be had from run
+57's build, whose reports time ``clk`` at the views' 60 ps only. It was
+measured once, on run 10, an earlier top with another clock tree, where the
+insertion delay of ``clk`` at SS grew by 7, 13 and 20 ps for an input
+transition of 25, 50 and 100 ps against an ideal edge. The parent should
+drive ``clk`` with an edge near 60 ps or add the difference to its skew
+budget.
 
 Resets
 ------
@@ -136,7 +137,7 @@ alone leaves the other running, and the transit path has no reset.
 Power
 -----
 
-The block is fed over its M9 pins alone. In run 35 these are the mesh's
+The block is fed over its M9 pins alone. In run 57 these are the mesh's
 66 VDD and 66 VSS straps, each 1.6 um wide and 199.278 um long (y from
 1.071 to 200.349 um), in pairs at a pitch of 10.8 um. The VSS straps start
 at x = 4.28 + 10.8k um and the VDD straps at x = 7.48 + 10.8k um (left
@@ -152,7 +153,7 @@ supply to these pins is not part of it and is the parent's to budget.
 ==========  ==============  =====================  ==========
 level       share           measured (VDD, VSS)    run
 ==========  ==============  =====================  ==========
-tile        1%              0.202%, 0.175%         run 32
+tile        1%              0.202%, 0.175%         run 57
 top         2%              1.113%, 1.358%         run 57
 ==========  ==============  =====================  ==========
 
@@ -195,9 +196,8 @@ The block has 36 chains, each with its own scan input and output. In shift
 mode both clocks run at 10 ns (100 MHz) in phase, ``scan_en`` is high, and
 every chain shifts one bit at each rising edge of its clock. ``scan_en``
 also opens every clock gate. Chains may invert, because the kit's scan
-flip-flop has only an inverting output. Lengths are those of run 35 with the
-tile of run 32, and all 36 chains shift in ``make scan-shift`` on run 35 and
-on run 49 and on run 57, with the same lengths.
+flip-flop has only an inverting output. Lengths and polarities are those
+that ``make scan-shift`` found on run 57, where all 36 chains shift.
 
 ==========  ==========================  ============  =======  ============
 chains      flip-flops                  length        clock    polarity
@@ -267,8 +267,12 @@ The SDC files stand alone, in ps and fF. Each port budget names the
 register whose clock arrival was nearest the mean at all three corners as
 its reference pin, so the file fits this netlist alone. Sign-off picks that
 register at each corner, so the worst slacks with the written file differ
-from sign-off's by up to 4.1 ps (setup at FF, the hand-off of run 35 against
-run 36).
+from sign-off's by up to 4.5 ps in run 57 (setup at FF, +137.5 ps against
++133.0 ps). Hold differs by at most 0.4 ps.
+
+The views describe run 57's databases, whose sha256 sums stand in
+build/handoff/SHA256SUMS. A second clean build of the same flow (run 60)
+routed the top differently, so a rebuilt top needs views of its own.
 
 Liberty views
 ~~~~~~~~~~~~~
@@ -277,13 +281,12 @@ The Liberty views are written from flat timing: the top's netlist and
 SPEF, with each of the sixteen tiles read as the tile's netlist and SPEF,
 one corner a session (scripts/handoff_liberty.tcl). Written from the top
 with the tiles' own Liberty views, as the flow's ``views`` target still
-writes the top's, the arcs that cross a tile took the tiles' scalar arcs
-at a 60 ps edge (see below). The port budgets count from the reference
-pins that a session of the top with the tiles' views chooses (flat
-timing's reference step): with the tiles' registers in the mean, another
-register became the reference, and every clock-to-output arc at SS came
-out 10 to 13 ps above flat timing on run 45, although the writer sets its
-own input and output delays.
+writes the top's, the arcs that cross a tile would take the tiles' scalar
+arcs at a 60 ps edge. The port budgets count from the reference pins that
+a session of the top with the tiles' views chooses (flat timing's reference
+step), as sign-off's do. With the tiles' registers in the mean another
+register would become the reference, and every clock-to-output arc would
+move with it, although the writer sets its own input and output delays.
 
 The Liberty views are written at nominal delay, without uncertainty or
 OCV. Every data input and both clock pins get a fixed 60 ps transition in
@@ -293,11 +296,13 @@ transition, a clock-to-output table against the load at each output, and the
 insertion delays above. ``VDD`` and ``VSS`` appear as pins without arcs.
 
 The parent's derates apply to the clock-to-output arcs as to any cell arc,
-but the setup and hold arcs carry no OCV. With sign-off's 5% at SS, both the
-setup and the hold requirement of an input grew by up to 38 ps on
-``tx_in_data`` and 28 ps on ``in_symbols`` in run 10. This was not measured
-again on run 35, and the parent should keep that much hold margin at the
-``in_*`` and ``tx_in_*`` pins beyond what the views show.
+but the setup and hold arcs carry no OCV. How much sign-off's 5% at SS adds
+to the setup and hold requirement of an input cannot be had from run 57's
+build, whose views are written without OCV and whose reports give slacks,
+not requirements. It was measured once, on run 10, where both grew by up to
+38 ps on ``tx_in_data`` and 28 ps on ``in_symbols``. The parent should keep
+that much hold margin at the ``in_*`` and ``tx_in_*`` pins beyond what the
+views show.
 
 ``make check-views`` compares every arc with flat timing of both levels'
 netlists and SPEF, in the views' own terms: nominal delays, the views' 60 ps
@@ -319,21 +324,10 @@ scan_out                          -0.3 to -0.2 ps     -0.3 to -0.2 ps
 clock insertion                   0.0 ps              0.0 ps
 ================================  ==================  ==================
 
-The check has failed on every view that was wrong:
-
-- run 35, views through the tiles' Liberty views while the top's long scan
-  nets reached the tiles' scan pins at up to 248 ps: 103 arcs at SS and 58
-  at FF, up to -38.8 ps (setup of ``scan_in[13]``);
-- run 45, the same kind of view once the top had a buffer beside every
-  tile scan and clock pin (runs/16), which gives those pins 16 to 54 ps
-  where the tiles' scalar views assume 60 ps: 85 arcs at SS and 1 at FF,
-  up to +12.2 ps;
-- run 47, a flat view whose port budgets counted from the register nearest
-  the mean over every register, the tiles' included: all 1,422
-  clock-to-output arcs at SS, 8.1 to 13.0 ps high;
-- views written before the net-name ECO of run 10, when 19 clock nets had
-  no parasitics, differed by up to 126 ps and at every arc of ``clk``, and a
-  view written from the global route of run 10 by up to 148 ps.
+The check has failed on every wrong view it was given, among them views
+written through the tiles' Liberty views and a flat view with the wrong
+reference register. The run records of runs 10, 35, 45, 47 and 54 give
+those failures.
 
 Flat timing
 -----------
@@ -341,9 +335,9 @@ Flat timing
 ``make flat-timing`` times both levels' netlists and SPEF in one session
 with the project's SDC, in func and shift at SS and FF. Its port budgets
 count from the reference pins that a session of the top with the tiles'
-views chooses, as in sign-off. With the tiles' netlists read, their 46,000
-registers would join the mean arrival and move the reference about 30 ps
-earlier. On run 57, at commit 9510277, all four sessions pass:
+views chooses, as in sign-off. With the tiles' netlists read, their 46,128
+registers would otherwise join the mean arrival and move the reference. On
+run 57, at commit 9510277, all four sessions pass:
 
 ==========  ==============  ==============
 session     setup (ps)      hold (ps)
@@ -357,8 +351,8 @@ shift FF    +893.8          +4.6
 The add-compare-select loop has +167.9 ps in all sixteen tiles
 (runs/acs_loop.rst). The worst hold path at FF crosses a tile boundary:
 ``stream[0].tile/out_data[9]_reg`` to the spine's ``column_out_data[9]_reg``,
-+4.6 ps (+6.6 ps in run 49), where sign-off, which times the tiles through
-their views, reads +9.6 ps at the worst endpoint. Across the tile
++4.6 ps, where sign-off, which times the tiles through their views, reads
++9.6 ps at the worst endpoint. Across the tile
 boundaries hold is at least +4.6 ps at FF and +19.8 ps at SS.
 
 What was not run
@@ -366,12 +360,13 @@ What was not run
 
 - LVS of the top traced the GDS's metal to the pins of each tile and did
   not look inside, as the kit has no LVS deck. The tile's inside was checked
-  by its own run (run 32), on the same GDS file.
+  by the tile's own sign-off run in run 57, on the same GDS file.
 - The top's IR drop was solved with each tile as its abstract, its power
-  (15.40 mW from run 32) drawn at the instance. The tile's own drop
-  comes from its own run. The two are added, not solved as one grid.
-- DRC of the top ran on 303 of the die's 1,512 windows of 10 um (run 57),
-  and that of the tile on 36 of its 56 windows (run 32). The top's 285,150
+  (15.40 mW, the tile's sign-off run in run 57) drawn at the instance. The
+  tile's own drop comes from its own run. The two are added, not solved as
+  one grid.
+- DRC of the top ran on 303 of the die's 1,512 windows of 10 um, and that of
+  the tile on 36 of its 56 windows (run 57). The top's 285,150
   markers in the 17 rules that stock blocks break too were not judged.
 - The power of run 57 comes from a workload simulation without cell delays,
   so glitch power is left out.
@@ -385,6 +380,7 @@ What was not run
   earliest insertion at FF, +11.0 ps. It is not handed off; the hand-off
   folder holds the flat view.
 - The growth of ``clk``'s insertion delay with the input transition and the
-  growth of the input arcs under OCV were measured in run 10 only.
+  growth of the input arcs under OCV were measured in run 10 only. Run 57's
+  build does not give them.
 - No view has been read into a parent design. The abstract was read back
   into OpenROAD, and the SDC into OpenSTA, alone.
