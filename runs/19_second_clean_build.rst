@@ -133,6 +133,10 @@ sixteen tiles) and left the committed copy as it was::
 
     loop report: PASS
 
+``make record-loop-report RUN=57`` wrote the same file into runs/ but for its
+commit line, which named the commit it ran at. The committed copy was kept
+as run 57 wrote it.
+
 The layout picture
 ------------------
 
@@ -146,6 +150,30 @@ picture is drawn at three times its size and averaged down, because
 KLayout's own oversampling draws every wire at least one pixel wide and
 fills the dense areas solid. The committed picture is that of run 57's
 build.
+
+Run 57's sign-off folders written again
+---------------------------------------
+
+A dry run of ``make signoff`` (``make -n``) in a clone whose build folder
+pointed at run 57's build still ran the recipe's own commands, since the
+recipe calls make. Before it was stopped, it had run both levels' sign-off
+runs again into run 57's build/signoff, each of which empties its folder
+first, and written build/signoff/tile-flow.log with the dry run's command
+list. The tile's sign-off folder holds that new run (at 73b8e95, three
+jobs). The top's run was stopped midway, and the top's folder was written
+again by a whole sign-off run from run 57's checkout at 9510277 on four
+jobs::
+
+    SIGNOFF PASS decoder_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS decoder_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Both read the databases of run 57, which were not touched, and every figure
+in both reports equals the first runs' but the RTL simulation's time (tile
+0.736 s against 0.653 s, top 8.099 s against 9.127 s). The first runs'
+report.json files and the original tile-flow.log and tile-signoff.log are
+lost. The figures in the README and these records are the same in both.
+A dry run of ``make signoff`` is not safe, and a build folder that must stay
+as it is should be read through a copy or with its files write-protected.
 
 What was not run
 ----------------
