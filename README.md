@@ -118,7 +118,7 @@ checks and the report targets can also be run alone:
 | `make scan-shift LEVEL=...` | shifts a pattern through every scan chain of the routed netlist (Verilator) |
 | `make four-state` | no unknown value on out_valid, csr_ack or tx_out_valid after both resets (Icarus, RTL) |
 | `make level-figures LEVEL=...` | SLVT share, utilization, channels and spine, IR drop against each level's share |
-| `make flat-timing` | both levels' netlists and SPEF in one sta session, func and shift at SS and FF, with the port budgets from the reference pins of a session of the top with the tiles' views |
+| `make flat-timing` | both levels' netlists and SPEF in one sta session, func and shift at SS and FF, with the port budgets from the reference pins of a session of the top with the tiles' views, and the loop of all sixteen tiles at SS into build/flat/acs_loop.txt |
 | `make clock-pairs` | clock arrival and skew at the spine-to-tile register pairs |
 | `make loop-report` | the worst add-compare-select loop path of each of the sixteen tiles, flat at SS, into build/flat/acs_loop.rst |
 | `make record-loop-report RUN=N` | the loop report again, copied to runs/acs_loop.rst, when a release is recorded |
