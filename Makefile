@@ -47,7 +47,7 @@ level_views := $(if $(is_top),$(call tile_views,$(TILE_EARLY)))
 final_views := $(if $(is_top),$(call tile_views,$(TILE_VIEWS)))
 level_files = $(wildcard flow/$(LEVEL)/*.tcl)
 
-.PHONY: synth floorplan pdn place cts grt route eco finish gds views early-views images density-map ci-place check-floorplan clean-level signoff grid-drc
+.PHONY: synth floorplan pdn place cts grt route eco finish gds views early-views images picture density-map ci-place check-floorplan clean-level signoff grid-drc stage-hashes
 
 synth: $(OUT)/1_synth.v
 floorplan: $(OUT)/2_floorplan.odb
@@ -156,6 +156,15 @@ images: $(OUT)/4_place.png $(patsubst %.def,%.png,$(wildcard $(OUT)/final.def))
 $(OUT)/%.png: $(OUT)/%.def flow/scripts/image.py
 	$(KLAYOUT) -zz -rd flow_home=$(FLOW_HOME) -rd source=$< -rd image=$@ -r flow/scripts/image.py
 
+# The README's picture: the top's merged GDS, which holds the tiles' layout,
+# cropped to the die
+PICTURE_GDS ?= build/decoder_top/final.gds
+PICTURE_OUT ?= build/pictures
+
+picture:
+	mkdir -p $(PICTURE_OUT)
+	$(KLAYOUT) -zz -rd gds=$(PICTURE_GDS) -rd image=$(PICTURE_OUT)/decoder_top_routed.png -r scripts/layout_picture.py
+
 # Cell density in 4 um bins of a stage's database (MAP_STAGE=5_cts)
 MAP_STAGE ?= 5_cts
 density-map: $(OUT)/$(MAP_STAGE).odb scripts/density_map.tcl scripts/density_map.py
@@ -176,6 +185,15 @@ check-floorplan:
 
 clean-level:
 	rm -rf $(OUT)
+
+# sha256 of every stage's database and outputs at both levels and of ECO 1,
+# so that the record of two builds can name the first stage at which they part
+HASHES_OUT ?= build
+
+stage-hashes:
+	mkdir -p $(HASHES_OUT)
+	python3 scripts/stage_hashes.py build/decoder_tile build/decoder_top $(wildcard build/eco1/synth build/decoder_top-eco1) \
+	  | tee $(HASHES_OUT)/stage_hashes.txt
 
 # Every level from RTL to GDS, its sign-off run and the project's own checks.
 # Each step runs even when an earlier one fails, so one run lists every miss.
@@ -215,6 +233,7 @@ signoff:
 	step=eco1-signoff; run "signoff decoder_top-eco1" $(MAKE) --no-print-directory eco1-signoff; \
 	step=eco1-handoff; run "ECO 1 hand-off views" $(MAKE) -j 4 --no-print-directory eco1-handoff; \
 	step=eco1-checks; run "ECO 1 own checks" $(MAKE) -k --no-print-directory eco1-checks; \
+	step=stage-hashes; run "stage hashes" $(MAKE) --no-print-directory stage-hashes; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
