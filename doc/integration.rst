@@ -355,6 +355,20 @@ The add-compare-select loop has +167.9 ps in all sixteen tiles
 +9.6 ps at the worst endpoint. Across the tile
 boundaries hold is at least +4.6 ps at FF and +19.8 ps at SS.
 
+ECO 1 views
+-----------
+
+ECO 1 (release 1.1, not yet tagged) changes only the top's own logic, so
+its outline, pins, power pins and tile placement are those above, which the
+ECO's sign-off run holds by its [frozen] table. ``make eco1-handoff`` writes
+the same set of views from the ECO's build into build/handoff-eco1, and the
+ECO's own checks compare its Liberty with flat timing as for the release.
+On run 57's routed top (run 66, runs/20_eco1.rst) they pass with 0 of 5,857
+arcs outside 8 ps. A parent that integrated release 1.0.1 sees one change at
+the ports: ERASE_MASK at 0x08 and ID version 2, as the interface gives them.
+The figures of this document stay those of release 1.0.1 until release 1.1
+is built from a clean checkout.
+
 What was not run
 ----------------
 

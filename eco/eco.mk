@@ -18,7 +18,7 @@ eco_env = LEVEL=decoder_top OUT=$(ECO_OUT) DESIGN_JSON=$(ECO_SOURCE)/design.json
 eco_openroad = $(eco_env) $(OPENROAD) -exit -no_init -threads $(ECO_THREADS)
 kit_liberty := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_*.lib*
 
-.PHONY: eco1-source eco1-synth eco1-patch eco1-edit eco1 eco1-gds eco1-record eco1-handoff eco1-signoff eco1-checks
+.PHONY: eco1-source eco1-synth eco1-patch eco1-edit eco1 eco1-gds eco1-record eco1-paths eco1-picture eco1-handoff eco1-signoff eco1-checks
 
 eco1-source: $(ECO_SOURCE)/design.json
 eco1-synth: $(ECO_SOURCE)/synth/1_synth.v
@@ -83,19 +83,30 @@ eco1-record:
 eco1-handoff:
 	$(MAKE) --no-print-directory handoff HANDOFF_TOP=$(ECO_OUT) HANDOFF_OUT=$(ECO_HANDOFF)
 
+eco1-paths:
+	$(eco_openroad) eco/new_paths.tcl 2>&1 | tee $(ECO_OUT)/new_paths.log | grep '^eco1 paths:'
+
+# Where the ECO's cells went and what it removed, over the die
+eco1-picture:
+	mkdir -p $(PICTURE_OUT)
+	$(KLAYOUT) -zz -rd base_def=$(ECO_START)/final.def -rd eco_def=$(ECO_OUT)/final.def \
+	  -rd tile_lef=$(TILE_VIEWS)/decoder_tile.lef -rd image=$(PICTURE_OUT)/eco1_cells.png -r eco/picture.py
+
 eco1-signoff:
 	signoff run signoff/decoder_top-eco1.toml -j $(TOP_SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/decoder_top-eco1
 
 # The project's own checks on the ECO's build: scan shift through every
 # chain, four-state on the patched RTL, flat timing, clock pairs, the loop
-# report and the view check of the ECO's hand-off views
+# report, the view check of the ECO's hand-off views and the slack of the new
+# paths
 eco_checks := \
   "scan-shift LEVEL=decoder_top OUT=$(ECO_OUT) CHECKS_OUT=$(ECO_CHECKS)" \
   "four-state CHECKS_OUT=$(ECO_CHECKS) FOUR_STATE_DESIGN=$(ECO_SOURCE)/design.json FOUR_STATE_BENCH=$(ECO_SOURCE)/src/tb/four_state_tb.sv" \
   "flat-timing FLAT_TOP=$(ECO_OUT) FLAT_OUT=$(ECO_CHECKS)/flat" \
   "clock-pairs FLAT_TOP=$(ECO_OUT) FLAT_OUT=$(ECO_CHECKS)/flat" \
-  "loop-report FLAT_TOP=$(ECO_OUT) FLAT_OUT=$(ECO_CHECKS)/flat LOOP_RECORD=" \
-  "check-views FLAT_TOP=$(ECO_OUT) VIEW_DIR=$(ECO_HANDOFF) VIEWS_OUT=$(ECO_CHECKS)/views"
+  "loop-report FLAT_TOP=$(ECO_OUT) FLAT_OUT=$(ECO_CHECKS)/flat" \
+  "check-views FLAT_TOP=$(ECO_OUT) VIEW_DIR=$(ECO_HANDOFF) VIEWS_OUT=$(ECO_CHECKS)/views" \
+  "eco1-paths"
 
 eco1-checks:
 	$(call run_checks,ECO checks,$(eco_checks))

@@ -165,6 +165,31 @@ that the stage does not give or, for run 60, that its build did not keep.
                   every step passed; top
                   routed unlike run 57;
                   build not kept
+61  both levels   make signoff, clean       --     --      --     --        --      --        20_eco1.rst
+                  checkout (87c1af6):
+                  top route killed by the
+                  out-of-memory handler
+                  beside an ECO route;
+                  stopped
+62  decoder_top   ECO 1 edit trials on run  --     --      --     --        --      --        20_eco1.rst
+                  57's route: nearest-flop
+                  clocking (E1), DPL-0017,
+                  out of memory; not kept
+63  decoder_top   ECO 1 edit, repair,       +21.7  0       +5.4   0         0       --        20_eco1.rst
+                  finish and GDS on run
+                  57's route (6cb215c;
+                  flow's view)
+64  decoder_top   sign-off run of           +31.7  0       +9.6   0         0       4,406     20_eco1.rst
+                  decoder_top-eco1 on run
+                  63: 30 pass, record
+                  fails (no row)
+65  decoder_top   the same with --record:   +31.7  0       +9.6   0         0       4,406     20_eco1.rst
+                  SIGNOFF PASS (record
+                  written)
+66  decoder_top   ECO 1 hand-off views and  +29.2  0       +5.0   --        --      --        20_eco1.rst
+                  own checks on run 63:
+                  every check passes
+                  (flat timing)
 ==  ============  ========================  =====  ======  =====  ========  ======  ========  ==============================
 
 History
@@ -311,3 +336,23 @@ Open items
 - ``test=gap`` and ``test=reliability`` measure the store at 24 steps only,
   and the reliability cases' expectations for word B at 12 and 16 idle words
   assume that depth.
+- ECO 1 passed sign-off on run 57's routed top (runs 64 and 65) and its own
+  checks (run 66), but no clean ``make signoff`` has yet built the release
+  and the ECO in one run, so release 1.1 is not tagged. Runs 63 to 66 ran
+  from a working tree around 6cb215c, not from a clean checkout.
+- The ECO's [frozen] exceptions name the 321 cells that its edit removes.
+  Their names come from synthesis and from repair at global route, which
+  repeat, but a build whose dead cells are named otherwise fails the frozen
+  check until ``make eco1-record`` copies the edit's list and it is
+  committed.
+- The bench cannot see the service edge of a register write, so the mask's
+  switching edges (``s + 2`` to ``s + 4``) rest on the RTL and the review
+  (E5). The bench prints where each switch fell, and all 19 fell where the
+  specification puts them.
+- eco/cones.py finds changed registers and reusable nets by random
+  simulation (65,536 states). A change whose effect needs a rarer state than
+  about one in 10,000 could be missed or a net wrongly reused. Sign-off's
+  equivalence check would then fail; it passed for ECO 1.
+- ECO 1's new registers raise the worst clock slew at TT from 36.9 to 38.0
+  ps (``erase_mask[13]_reg/CLK``, on the leaf of ``registers.threshold[0]``),
+  well inside the 60 ps limit.

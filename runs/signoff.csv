@@ -31,3 +31,20 @@ decoder_top,setup_slack_ns,0.039058
 decoder_top,synth_cells,13264
 decoder_top,timed_endpoints,20873
 decoder_top,wire_length_um,943779
+decoder_top-eco1,bench_latency_cycles,28
+decoder_top-eco1,bench_survivor_steps,24
+decoder_top-eco1,bench_throughput_gbaud,121.6
+decoder_top-eco1,cell_area_um2,4405.92
+decoder_top-eco1,core_area_um2,142807
+decoder_top-eco1,die_area_um2,144790
+decoder_top-eco1,excepted_endpoints,2416
+decoder_top-eco1,exceptions,7
+decoder_top-eco1,hold_slack_ns,0.009564
+decoder_top-eco1,latency_at_planned_depth,24
+decoder_top-eco1,max_delays_ns,3
+decoder_top-eco1,period_ns,1
+decoder_top-eco1,power_mw,286.273
+decoder_top-eco1,setup_slack_ns,0.031682
+decoder_top-eco1,synth_cells,13419
+decoder_top-eco1,timed_endpoints,21033
+decoder_top-eco1,wire_length_um,958973

@@ -64,8 +64,31 @@ were part of run 57's sign-off runs at both levels.
 
 ### ECO 1 (release 1.1)
 
-ECO 1 is not yet signed off. Its figures will stand here beside run 57's once
-its own sign-off run passes.
+ECO 1 adds the per-stream erasure mask ERASE_MASK (the interface's ERASE_MASK
+section) to the routed top of run 57 as a functional ECO. On that build its
+sign-off run (run 64) passed all 30 checks it judges, equivalence with the
+patched RTL's synthesis and the [frozen] table included, and failed only
+the record, which had no row for it yet. The `--record` run on the same
+build (run 65) gave SIGNOFF PASS and wrote that row. Runs 63 to 66 are at 6cb215c and the commits after it
+(runs/20_eco1.rst). No clean `make signoff` with the ECO has run, so
+release 1.1 is not tagged and ECO 1 is not yet signed off from a clean
+checkout.
+
+![ECO 1 on run 57's routed top: cells added in red, cells removed in blue, tiles in grey, drawn by make eco1-picture](doc/images/eco1_cells.png)
+
+| target | specification | ECO 1 on run 57 (runs 63, 64, 66) | run 57 |
+|---|---|---|---|
+| size of the ECO | at most 900 cells added, 2,000 nets routed again | 508 added, 321 removed, 2 resized, 0 moved; 1,512 nets routed again | -- |
+| clock, top | 1.0 GHz at SS, hold at FF | setup +31.7 ps, hold +9.6 ps | +29.4, +9.6 ps |
+| flat timing, both levels | func and shift at SS and FF | setup +29.2 ps, hold +19.3 ps at SS and +5.0 ps at FF | +28.0, +19.8, +4.6 ps |
+| new paths | no negative slack | mask broadcast +429.2 ps, erasure compares +489.4 ps, read data +870.1 ps (setup); hold at least +11.1 ps | -- |
+| add-compare-select loop | no negative slack | +167.9 ps in every tile | +167.9 ps |
+| port skew, clock slew | 50 ps, 60 ps | 26.7 ps (clk), 38.0 ps | 26.1, 36.9 ps |
+| static IR drop, top | 2% per rail | 1.113% (VDD), 1.358% (VSS) | 1.113%, 1.358% |
+| power, top | (workload) | 286.27 mW | 286.19 mW |
+| scan chains | every chain shifts | 36 of 36; chains 32 to 34 hold 1,162, 1,180 and 1,164 | 1,158 each |
+| hand-off views against flat timing | within 8 ps | 0 of 5,857 arcs outside 8 ps at SS and FF, largest -1.4 ps | 0 of 5,857, -1.4 ps |
+| bench, coverage, mutants | pass, 90%, 85% and 70% | 12 runs pass; 100% and 100%; 100% and 100% | as above |
 
 ## Using it
 
@@ -76,7 +99,7 @@ for CI and `make signoff`), `yosys` with `read_slang`, `openroad` and `sta`,
 `python3` and GNU make, and the ASAP7 platform under `$FLOW_HOME`.
 
 The test command, which CI runs, is `make ci`. It runs the bench, coverage
-and mutants on the RTL, takes the tile through placement with its floorplan
+and mutants on the RTL, the bench of ECO 1's patched copy, takes the tile through placement with its floorplan
 and scan check, runs `signoff run --early` on the placed tile and on the
 top's synthesized netlist, and takes the top through its floorplan, with tile
 views written from the placed tile, and checks it.
@@ -131,13 +154,34 @@ Every report goes into the build folder, and no target but
 moved with `CHECKS_OUT`, `FLAT_OUT`, `VIEWS_OUT`, `HANDOFF_OUT`, `HASHES_OUT`
 and `PICTURE_OUT`, for example to time a kept build without writing into it.
 
+ECO 1, the erasure mask of release 1.1, is a functional ECO on the release's
+routed top, made as the specification's section on ECO 1 describes: the
+released RTL, bench and flow stay as they are, eco/erase_mask.patch changes a
+copy of the sources, and eco/ holds the scripts that put the change into the
+routed database. Its targets run after the release's in `make signoff`, and
+each can be run alone:
+
+| target | what it does |
+|---|---|
+| `make eco1-source` | the patched copy of the sources and its design description, in build/eco1/ |
+| `make eco1-synth`, `make eco1-patch` | the copy's synthesis, and the cones that differ from the routed top's netlist (eco/cones.py) |
+| `make eco1-edit` | the patch in the routed top, with scan, placement of the new cells and routing of the touched nets (eco/edit.tcl) |
+| `make eco1-gds` | the release's own extract, ECO, finish and GDS stages on that database, in build/decoder_top-eco1/ |
+| `make eco1-signoff` | `signoff run signoff/decoder_top-eco1.toml` |
+| `make eco1-handoff`, `make eco1-checks` | the ECO's hand-off views in build/handoff-eco1/, and the own checks on its build |
+| `make eco1-paths`, `make eco1-picture` | the slack of the new and changed paths, and a picture of where the ECO's cells went |
+| `make eco1-record` | copies the cells that the edit removed into the [frozen] exceptions of signoff/decoder_top-eco1.frozen.toml |
+
 The self-checking testbench (tb/) drives `decoder_top` and compares every
 output bit in every cycle with the model. Its twelve runs, named in
 design.json, cover the sustained workload (which measures throughput and
 gives the activity for power), full rate, idle words and gaps, extreme
 inputs, the register port, each reset alone and both together, and
 reliability ties. The tile is tested where it stands, through the top's
-bench.
+bench. Release 1.1's bench, in the patch, adds `test=mask` (ERASE_MASK
+against words in flight, THRESHOLD writes, clearing reads and both resets)
+and runs `test=reg_reset_write` inside `test=reg_reset`, so that it keeps
+twelve runs.
 
 | folder | contents |
 |---|---|
@@ -148,6 +192,7 @@ bench.
 | flow/ | Yosys and OpenROAD stage scripts and each level's settings |
 | scripts/ | own checks, hand-off views, stage hashes and the layout picture |
 | signoff/ | sign-off configurations and the locked limits |
+| eco/ | ECO 1: the patch to the sources, its cone copy and edit scripts, its make targets |
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | run table, history and records |
 
@@ -166,5 +211,9 @@ bench.
   not handed off. The flow's final report still reads the SDC before the
   extracted wires.
 - Two tile mutants survive (run 57), and neither is proved equivalent.
+- ECO 1 is signed off on run 57's build (runs 64 to 66) but not yet from a
+  clean `make signoff`, so release 1.1 is not tagged. Its [frozen]
+  exceptions name the cells that its edit removes, which a build with other
+  names would fail until `make eco1-record`.
 
 runs/README.rst lists these and the smaller open items in full.
