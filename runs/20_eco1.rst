@@ -92,10 +92,13 @@ final report reads setup +33.2 ps and hold +9.6 ps (run 57: +33.0 and +9.6).
     eco1 paths: read data                  FF hold     11.1  registers.port_reset_reg/QN -> registers.read_hold[4]_reg/D
 
 The 325 um broadcast from ERASE_MASK at the die's centre to stream 0's copy
-keeps 429 ps. doc/images/eco1_cells.png (``make eco1-picture``) shows the
-508 cells added in red and the 321 removed in blue: each column's compares
-beside its tile, the ERASE_MASK bits and read multiplexer at the register
-port, and the repair's buffers along the broadcast.
+keeps 429 ps. The picture (``make eco1-picture``) shows the 508 cells
+added in red and the 321 removed in blue: each column's compares beside its
+tile, the ERASE_MASK bits and read multiplexer at the register port, and the
+repair's buffers along the broadcast.
+
+.. image:: ../doc/images/eco1_cells.png
+   :alt: ECO 1's cells on run 57's routed top, added in red and removed in blue, over the tiles in grey
 
 Sign-off run (run 64)
 ---------------------

@@ -72,9 +72,7 @@ the record, which had no row for it yet. The `--record` run on the same
 build (run 65) gave SIGNOFF PASS and wrote that row. Runs 63 to 66 are at 6cb215c and the commits after it
 (runs/20_eco1.rst). No clean `make signoff` with the ECO has run, so
 release 1.1 is not tagged and ECO 1 is not yet signed off from a clean
-checkout.
-
-![ECO 1 on run 57's routed top: cells added in red, cells removed in blue, tiles in grey, drawn by make eco1-picture](doc/images/eco1_cells.png)
+checkout. doc/images/eco1_cells.png shows where its cells went.
 
 | target | specification | ECO 1 on run 57 (runs 63, 64, 66) | run 57 |
 |---|---|---|---|
@@ -154,23 +152,14 @@ Every report goes into the build folder, and no target but
 moved with `CHECKS_OUT`, `FLAT_OUT`, `VIEWS_OUT`, `HANDOFF_OUT`, `HASHES_OUT`
 and `PICTURE_OUT`, for example to time a kept build without writing into it.
 
-ECO 1, the erasure mask of release 1.1, is a functional ECO on the release's
-routed top, made as the specification's section on ECO 1 describes: the
-released RTL, bench and flow stay as they are, eco/erase_mask.patch changes a
-copy of the sources, and eco/ holds the scripts that put the change into the
-routed database. Its targets run after the release's in `make signoff`, and
-each can be run alone:
-
-| target | what it does |
-|---|---|
-| `make eco1-source` | the patched copy of the sources and its design description, in build/eco1/ |
-| `make eco1-synth`, `make eco1-patch` | the copy's synthesis, and the cones that differ from the routed top's netlist (eco/cones.py) |
-| `make eco1-edit` | the patch in the routed top, with scan, placement of the new cells and routing of the touched nets (eco/edit.tcl) |
-| `make eco1-gds` | the release's own extract, ECO, finish and GDS stages on that database, in build/decoder_top-eco1/ |
-| `make eco1-signoff` | `signoff run signoff/decoder_top-eco1.toml` |
-| `make eco1-handoff`, `make eco1-checks` | the ECO's hand-off views in build/handoff-eco1/, and the own checks on its build |
-| `make eco1-paths`, `make eco1-picture` | the slack of the new and changed paths, and a picture of where the ECO's cells went |
-| `make eco1-record` | copies the cells that the edit removed into the [frozen] exceptions of signoff/decoder_top-eco1.frozen.toml |
+ECO 1 (eco/) puts release 1.1's erasure mask into the release's routed top,
+as the specification's section on ECO 1 describes, and `make signoff` runs it
+after the release. `make eco1-gds` runs it to GDS in build/decoder_top-eco1
+(patched sources and synthesis in build/eco1), `make eco1-signoff`,
+`eco1-handoff` and `eco1-checks` judge it and write its views, `make
+eco1-paths` and `eco1-picture` report its new paths and cells, and `make
+eco1-record` copies the cells that its edit removed into the [frozen]
+exceptions (signoff/decoder_top-eco1.frozen.toml).
 
 The self-checking testbench (tb/) drives `decoder_top` and compares every
 output bit in every cycle with the model. Its twelve runs, named in
