@@ -161,6 +161,46 @@ clock pairs, SS        largest -60.1                     -60.3
 view check             0 of 5,857, -1.4                  0 of 5,857, -1.4
 =====================  ================================  ====================
 
+The same ECO on another routed top (run 67)
+-------------------------------------------
+
+The scripts find every object by query, so they were also run on run 55's
+routed top (18_repeatability.rst), which the fences' old member order placed
+and routed differently, in a clone at 4dc9b28 whose build folder reads run
+55's top and tile (``make eco1-gds``, 3,475 s)::
+
+    cones: 32 registers added, 48 changed
+    cones: 434 cells copied, 169 nets of the routed netlist reused
+    eco: 466 cells and 32 registers added, 48 registers changed, 323 dead cells removed
+    eco: 1 cells held out of the fences that the ECO hook would give them
+    eco: 46 cells added, 19 resized, 0 removed, 101 nets to route again
+    eco: after  SS  setup      5.9 ps  hold     21.0 ps  slew 0  capacitance 0  fanout 0
+    eco: after  FF  setup    101.9 ps  hold      8.3 ps  slew 0  capacitance 0  fanout 0
+
+The patch was the same file. Of the 323 cells removed, the 312 that
+synthesis named are the same as on run 57's top, but the eleven buffers of
+repair at placement and global route have other names (wire2394, wire6698
+and others in place of wire2391, wire6746 and others), so the committed
+[frozen] exceptions do not fit this build. ``make eco1-record`` in the
+clone wrote that build's list before its sign-off run. The flow's setup
+after the ECO round is +5.9 ps with its 10 ps port margin, where run 57's
+top gave +21.7 ps: run 55's top was the tighter before the ECO too (+13.0
+ps at sign-off against run 57's +29.4).
+
+Its sign-off run (1,136 s on 12 jobs) passed every check, the record
+against run 65's figures included; the lock is not applicable in a clone::
+
+    PASS  equiv        6 of 6 items passed, 58 s
+    PASS  frozen       6 of 6 items passed, 98 s
+            note: placement: frozen.except allows 323 changes
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS decoder_top-eco1: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+Its figures: 512 cells added, 323 removed, 5 resized, 0 moved, 1,538 nets
+routed again; setup +15.9 ps at SS, hold +8.9 ps at FF, clock slew 43.9 ps,
+IR drop 1.273% at worst, 286.05 mW. The hand-off views and own checks were
+not run on this build.
+
 What failed on the way
 ----------------------
 

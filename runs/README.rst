@@ -190,6 +190,10 @@ that the stage does not give or, for run 60, that its build did not keep.
                   own checks on run 63:
                   every check passes
                   (flat timing)
+67  decoder_top   ECO 1 to GDS and its      +15.9  0       +8.9   0         0       4,396     20_eco1.rst
+                  sign-off run on run 55's
+                  routed top, in a clone
+                  at 4dc9b28: SIGNOFF PASS
 ==  ============  ========================  =====  ======  =====  ========  ======  ========  ==============================
 
 History
@@ -337,14 +341,16 @@ Open items
   and the reliability cases' expectations for word B at 12 and 16 idle words
   assume that depth.
 - ECO 1 passed sign-off on run 57's routed top (runs 64 and 65) and its own
-  checks (run 66), but no clean ``make signoff`` has yet built the release
-  and the ECO in one run, so release 1.1 is not tagged. Runs 63 to 66 ran
-  from a working tree around 6cb215c, not from a clean checkout.
+  checks (run 66), and sign-off on run 55's routed top (run 67), but no
+  clean ``make signoff`` has yet built the release and the ECO in one run,
+  so release 1.1 is not tagged. Runs 63 to 67 ran from working trees and
+  clones around 6cb215c and 4dc9b28, not from a clean checkout.
 - The ECO's [frozen] exceptions name the 321 cells that its edit removes.
-  Their names come from synthesis and from repair at global route, which
-  repeat, but a build whose dead cells are named otherwise fails the frozen
-  check until ``make eco1-record`` copies the edit's list and it is
-  committed.
+  Their names come from synthesis and from repair at placement and global
+  route, which repeat at the current flow, but a build whose dead cells are
+  named otherwise fails the frozen check until ``make eco1-record`` copies
+  the edit's list and it is committed. Run 55's top, placed by the flow
+  before 9510277, removed eleven buffers of other names (run 67).
 - The bench cannot see the service edge of a register write, so the mask's
   switching edges (``s + 2`` to ``s + 4``) rest on the RTL and the review
   (E5). The bench prints where each switch fell, and all 19 fell where the

@@ -67,12 +67,14 @@ were part of run 57's sign-off runs at both levels.
 ECO 1 adds the per-stream erasure mask ERASE_MASK (the interface's ERASE_MASK
 section) to the routed top of run 57 as a functional ECO. On that build its
 sign-off run (run 64) passed all 30 checks it judges, equivalence with the
-patched RTL's synthesis and the [frozen] table included, and failed only
-the record, which had no row for it yet. The `--record` run on the same
-build (run 65) gave SIGNOFF PASS and wrote that row. Runs 63 to 66 are at 6cb215c and the commits after it
-(runs/20_eco1.rst). No clean `make signoff` with the ECO has run, so
-release 1.1 is not tagged and ECO 1 is not yet signed off from a clean
-checkout. doc/images/eco1_cells.png shows where its cells went.
+patched RTL's synthesis and the [frozen] table included, and failed only the
+record, which had no row for it yet. The `--record` run on the same build (run
+65) gave SIGNOFF PASS and wrote that row. Runs 63 to 66 are at 6cb215c and the
+commits after it (runs/20_eco1.rst). On run 55's differently routed top the
+same scripts also gave SIGNOFF PASS (run 67, setup +15.9 ps). No clean `make
+signoff` with the ECO has run, so release 1.1 is not tagged and ECO 1 is not
+yet signed off from a clean checkout. doc/images/eco1_cells.png shows where
+its cells went.
 
 | target | specification | ECO 1 on run 57 (runs 63, 64, 66) | run 57 |
 |---|---|---|---|
