@@ -209,7 +209,12 @@ What failed on the way
   review) showed two of them on reg_clk leaves and chain 35, and two on the
   transit stage's clock tap. That run was stopped in its detailed route.
   Each new register now stands with the register whose job it shares, and
-  the script checks its clock's source and its chain.
+  the script checks its clock's source and its chain. The check was seen to
+  fail once: with a scratch copy of eco/edit.tcl whose rule anchors the
+  ERASE_MASK bits at ``csr_rdata[0]_reg``, a reg_clk register, the edit
+  stopped before placement::
+
+      Error: edit_bad_anchor.tcl, 329 eco: erase_mask\[0\]_reg takes a clock net of reg_clk, not of clk
 - New cells that joined the fence of the register they drive stopped the
   legalizer (``DPL-0017 cannot place instance _20375_``, then ``eco1_65``).
   New cells now join a fence only where their first place lies in it.
