@@ -92,8 +92,14 @@ eco1-picture:
 	$(KLAYOUT) -zz -rd base_def=$(ECO_START)/final.def -rd eco_def=$(ECO_OUT)/final.def \
 	  -rd tile_lef=$(TILE_VIEWS)/decoder_tile.lef -rd image=$(PICTURE_OUT)/eco1_cells.png -r eco/picture.py
 
+# The sign-off run takes the [frozen] exceptions that the edit wrote for this
+# build. Cells named by the top's synthesis must be those of the committed
+# list (eco/frozen_names.py); the base's repair buffers may be named otherwise.
 eco1-signoff:
-	signoff run signoff/decoder_top-eco1.toml -j $(TOP_SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/decoder_top-eco1
+	python3 eco/frozen_names.py --build $(ECO_OUT)/frozen.toml --committed signoff/decoder_top-eco1.frozen.toml \
+	  --synth $(ECO_START)/1_synth.v | tee $(ECO_OUT)/frozen_names.log
+	signoff run signoff/decoder_top-eco1.toml -D frozen=$(ECO_OUT)/frozen.toml -j $(TOP_SIGNOFF_JOBS) \
+	  --out $(SIGNOFF_OUT)/decoder_top-eco1
 
 # The project's own checks on the ECO's build: scan shift through every
 # chain, four-state on the patched RTL, flat timing, clock pairs, the loop

@@ -388,10 +388,11 @@ foreach net [dict keys $touched] { puts $handle "routed [$net getName]" }
 close $handle
 
 # The removed cells as the sign-off configuration's [frozen] exceptions;
-# make eco1-record copies the file into signoff/
+# make eco1-signoff passes the file to the sign-off run, and make eco1-record
+# copies it into signoff/ when a build is recorded
 set handle [open $out/frozen.toml w]
 puts $handle "# Cells that ECO 1 removes from the routed top, written by eco/edit.tcl and"
-puts $handle "# copied here by make eco1-record"
+puts $handle "# copied into signoff/ by make eco1-record"
 puts $handle "\[frozen\]"
 puts $handle "except = \["
 foreach entry [lsort $removed] { puts $handle "  \"[lindex $entry 0]\"," }

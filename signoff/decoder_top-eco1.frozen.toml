@@ -1,5 +1,5 @@
 # Cells that ECO 1 removes from the routed top, written by eco/edit.tcl and
-# copied here by make eco1-record
+# copied into signoff/ by make eco1-record
 [frozen]
 except = [
   "_13921_",

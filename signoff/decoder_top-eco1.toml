@@ -1,4 +1,4 @@
-include = ["signoff/decoder_top.limits.toml", "signoff/decoder_top.common.toml", "signoff/decoder_top-eco1.frozen.toml"]
+include = ["signoff/decoder_top.limits.toml", "signoff/decoder_top.common.toml", "$frozen"]
 name = "decoder_top-eco1"
 design = "build/eco1/design.json"
 patience = 4
@@ -9,6 +9,11 @@ patience = 4
 [vars]
 start = "build/decoder_top"
 layout = "build/decoder_top-eco1"
+# The cells that the edit removes, as [frozen] exceptions. The committed list
+# is that of the recorded build; make eco1-signoff passes the list that the
+# edit wrote for the build at hand (-D frozen=...), since the base flow's
+# repair buffers are named differently in two clean builds of the top.
+frozen = "signoff/decoder_top-eco1.frozen.toml"
 
 [files]
 synth = "build/eco1/synth/1_synth.v"
