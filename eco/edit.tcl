@@ -162,6 +162,40 @@ foreach net [dict keys $touched] {
 }
 puts "eco: [llength $new_cells] cells and [llength $new_registers] registers added, $changed_registers registers changed, [llength $removed] dead cells removed"
 
+# A reused net that gains more than one load among the new cells takes them
+# behind a buffer of the edit's own, so that the released net carries one
+# added pin. Without it the sixteen ERASE_MASK next-state gates hung on
+# registers.core_reset_reg's own output, whose only load had been a repair
+# buffer, and on run 69's top the core reset's path to the erasure counters
+# lost 122.7 ps (setup -50.1 ps after the ECO stage's first round).
+set fanout_master [$db findMaster BUFx4_ASAP7_75t_L]
+if {$fanout_master eq "NULL"} { error "eco: no BUFx4_ASAP7_75t_L" }
+set fanout_buffers 0
+set fanout_drivers {}
+foreach net [dict keys $touched] {
+  if {[string match "${prefix}_net_*" [$net getName]] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  set new_loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [dict exists $new_names [[$iterm getInst] getName]]} { lappend new_loads $iterm }
+  }
+  if {[llength $new_loads] < 2} continue
+  set name "${prefix}_fanout_$fanout_buffers"
+  set buffer [odb::dbInst_create $block $fanout_master $name]
+  set buffered [odb::dbNet_create $block "${prefix}_net_${name}_Y"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  foreach iterm $new_loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  lappend new_cells $buffer
+  dict set new_names $name 1
+  dict set touched $buffered 1
+  dict set fanout_drivers $buffer $net
+  incr fanout_buffers
+}
+puts "eco: $fanout_buffers reused nets take their new loads behind a buffer of their own"
+
 # First places: each new cell at the mean of the pins that it connects to,
 # the new cells' own pins counted from the second pass on
 proc pin_location {iterm} {
@@ -225,9 +259,30 @@ foreach entry $new_registers {
   dict set anchors $inst $anchor
 }
 
+# A fan-out buffer stands at the pin that drives its input, so that the
+# released net gains only a pin and no wire. Placed at the mean of its new
+# loads, the core reset's buffer stood 68 um away and its wire slowed
+# registers.core_reset_reg/QN from 71.5 to 124.2 ps (run 70).
+dict for {inst net} $fanout_drivers {
+  set driver {}
+  foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+  if {$driver ne ""} {
+    lassign [pin_location $driver] x y
+  } elseif {[llength [$net getBTerms]]} {
+    set box [[lindex [$net getBTerms] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  } else {
+    error "eco: no driver of [$net getName] for [$inst getName]"
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  dict set placed $inst 1
+}
+
 for {set pass 0} {$pass < 4} {incr pass} {
   foreach inst $new_cells {
-    if {[dict exists $anchors $inst]} continue
+    if {[dict exists $anchors $inst] || [dict exists $fanout_drivers $inst]} continue
     set xs {}
     set ys {}
     foreach iterm [$inst getITerms] {

@@ -194,6 +194,26 @@ that the stage does not give or, for run 60, that its build did not keep.
                   sign-off run on run 55's
                   routed top, in a clone
                   at 4dc9b28: SIGNOFF PASS
+68  both levels   make signoff, clean       --     --      --     --        --      --        21_release_1_1.rst
+                  checkout (7cceaf0):
+                  stopped in the top's
+                  route; its placement
+                  differs from run 57's
+69  both levels   make signoff, clean       +33.6  0       +8.0   0         0       4,373     21_release_1_1.rst
+                  checkout (0c56c9c):
+                  release part passes
+                  every step; ECO 1 misses
+                  setup (-50.1) on this
+                  top; not finished
+70  decoder_top   ECO 1 edit with fan-out   -28.7  --      +3.3   --        --      --        21_release_1_1.rst
+                  buffers at their loads'
+                  mean, on run 69's top
+                  (before repair); stopped
+71  decoder_top   ECO 1 edit with fan-out   +26.0  --      -6.4   --        --      --        21_release_1_1.rst
+                  buffers at their
+                  drivers, on run 69's top
+                  (before repair); ended
+                  with the session
 ==  ============  ========================  =====  ======  =====  ========  ======  ========  ==============================
 
 History
@@ -275,17 +295,24 @@ runs       commits and databases                                        record
 58, 59     both levels' ``--release`` runs on run 57                    18
 60         ``make signoff`` in a clean checkout at 73b8e95, build not   19
            kept
+61 to 67   ECO 1 on run 57's and run 55's routed tops                   20
+68 to 71   clean ``make signoff`` runs at 7cceaf0 and 0c56c9c; the      21
+           release part passes, ECO 1 misses setup on run 69's top;
+           fan-out buffers in the edit
 =========  ===========================================================  ======
 
 Open items
 ----------
 
-- The top's routed database differs between clean builds: runs 57 and 60,
-  both at the flow of 9510277, routed the top differently. The stages up to
-  global route repeat byte for byte (run 56), but where the two builds part
-  after that was not found, since run 60's build was not kept. The stage
-  hashes that ``make signoff`` now writes will name that stage for the next
-  pair of builds.
+- The top's placement differs between clean builds of the same flow: the
+  detailed placer's mirroring step (``optimize_mirroring`` in
+  flow/decoder_top/stage_place.tcl) turns one or two near-tie flip-flops
+  one way or the other from session to session. Runs 57, 68 and 69 have
+  the same synthesis, floorplan, grid and tile views and three placements
+  (21_release_1_1.rst); run 56's two matching placements were alike by
+  chance. Every later stage differs, so the top's figures move between
+  clean builds (runs 57, 60 and 69: setup +29.4, +31.0 and +33.6 ps). The
+  base's stage scripts are left as they are.
 - The setup figure that the record holds to 20 ps is set by where the ECO's
   repair of the transit output paths stops: +39.1, +13.0, +29.4 and +31.0 ps
   in runs 49, 55, 57 and 60. A flow change that moves the top's placement
@@ -341,16 +368,29 @@ Open items
   and the reliability cases' expectations for word B at 12 and 16 idle words
   assume that depth.
 - ECO 1 passed sign-off on run 57's routed top (runs 64 and 65) and its own
-  checks (run 66), and sign-off on run 55's routed top (run 67), but no
-  clean ``make signoff`` has yet built the release and the ECO in one run,
-  so release 1.1 is not tagged. Runs 63 to 67 ran from working trees and
-  clones around 6cb215c and 4dc9b28, not from a clean checkout.
-- The ECO's [frozen] exceptions name the 321 cells that its edit removes.
-  Their names come from synthesis and from repair at placement and global
-  route, which repeat at the current flow, but a build whose dead cells are
-  named otherwise fails the frozen check until ``make eco1-record`` copies
-  the edit's list and it is committed. Run 55's top, placed by the flow
-  before 9510277, removed eleven buffers of other names (run 67).
+  checks (run 66), and sign-off on run 55's routed top (run 67), but on run
+  69's top, from a clean ``make signoff``, the release's ECO stage left
+  setup at -50.1 ps after its first round (21_release_1_1.rst). The edit
+  hangs the sixteen new ERASE_MASK next-state gates on
+  ``registers.core_reset_reg``'s own output net, which the base repair had
+  left with one buffer as its only load, and the core reset's path to the
+  erasure counters, the worst path family of that top, loses 122.7 ps.
+  The edit now hangs the new loads of a reused net behind a buffer of its
+  own, placed at the net's driver (runs 70 and 71). No clean ``make
+  signoff`` has run with it, and its run on run 57's top was not made.
+  Release 1.1 is not tagged.
+- The sixteen ERASE_MASK registers join registers.threshold[0]'s clock
+  leaf, which grows from 19 to 35 sinks, and the leaf's registers see 52.7
+  ps of clock slew (32.0 before) and arrive 11.6 to 12.3 ps later on run
+  69's top. The counters' path from registers.core_reset_reg on that leaf
+  carries it.
+- The ECO's [frozen] exceptions name the cells that its edit removes. The
+  repair-named ones differ between clean builds, so ``make eco1-signoff``
+  gives the sign-off run the edit's own list of the build at hand, after
+  eco/frozen_names.py has required the 312 synthesis-named cells to equal
+  the committed list. The exceptions of a build are therefore written by
+  the script whose changes they let pass; the goals on cells added and nets
+  rerouted and the synthesis-name comparison bound them.
 - The bench cannot see the service edge of a register write, so the mask's
   switching edges (``s + 2`` to ``s + 4``) rest on the RTL and the review
   (E5). The bench prints where each switch fell, and all 19 fell where the

@@ -26,7 +26,9 @@ and passed every project check. `signoff run --release` passes on the same
 build (runs 58 and 59). Note that the top's routed database is not the same
 in every clean build. A second clean `make signoff` of the same flow (run 60,
 at 73b8e95) also passed every step but routed the top differently, with
-setup +31.0 ps where run 57 has +29.4 ps. The history of the design and every
+setup +31.0 ps where run 57 has +29.4 ps, and a third (run 69, at 0c56c9c)
+passed every release step with +33.6 ps; the builds part at the top's
+placement. The history of the design and every
 run are in runs/README.rst.
 
 ## Targets and results
@@ -71,10 +73,17 @@ patched RTL's synthesis and the [frozen] table included, and failed only the
 record, which had no row for it yet. The `--record` run on the same build (run
 65) gave SIGNOFF PASS and wrote that row. Runs 63 to 66 are at 6cb215c and the
 commits after it (runs/20_eco1.rst). On run 55's differently routed top the
-same scripts also gave SIGNOFF PASS (run 67, setup +15.9 ps). No clean `make
-signoff` with the ECO has run, so release 1.1 is not tagged and ECO 1 is not
-yet signed off from a clean checkout. doc/images/eco1_cells.png shows where
-its cells went.
+same scripts also gave SIGNOFF PASS (run 67, setup +15.9 ps). The first
+clean `make signoff` with the ECO (run 69, at 0c56c9c) passed every step of
+release 1.0.1 on a third routing of the top (setup +33.6 ps, hold +8.0 ps,
+record passed), but on that top the ECO stage left setup at -50.1 ps after a
+round: the edit hangs sixteen new gates on the core reset register's own
+output, and the reset's path to the erasure counters loses about 120 ps
+(runs/21_release_1_1.rst). The edit now hangs such loads behind a buffer
+of its own at the net's driver (runs 70 and 71); no clean `make signoff` has
+run with it. Release 1.1 is not tagged and ECO 1 is not signed off from a
+clean checkout. doc/images/eco1_cells.png shows where its cells
+went on run 57's top.
 
 | target | specification | ECO 1 on run 57 (runs 63, 64, 66) | run 57 |
 |---|---|---|---|
@@ -158,10 +167,14 @@ ECO 1 (eco/) puts release 1.1's erasure mask into the release's routed top,
 as the specification's section on ECO 1 describes, and `make signoff` runs it
 after the release. `make eco1-gds` runs it to GDS in build/decoder_top-eco1
 (patched sources and synthesis in build/eco1), `make eco1-signoff`,
-`eco1-handoff` and `eco1-checks` judge it and write its views, `make
-eco1-paths` and `eco1-picture` report its new paths and cells, and `make
-eco1-record` copies the cells that its edit removed into the [frozen]
-exceptions (signoff/decoder_top-eco1.frozen.toml).
+`eco1-handoff` and `eco1-checks` judge it and write its views, and `make
+eco1-paths` and `eco1-picture` report its new paths and cells. The edit
+writes the cells that it removed as [frozen] exceptions for the build at
+hand, and `make eco1-signoff` gives that list to the sign-off run, after
+eco/frozen_names.py has found its cells named by synthesis to be those of the
+committed list (signoff/decoder_top-eco1.frozen.toml, the recorded build's,
+which `make eco1-record` refreshes). The base repair's buffers are named
+otherwise in each clean build.
 
 The self-checking testbench (tb/) drives `decoder_top` and compares every
 output bit in every cycle with the model. Its twelve runs, named in
@@ -189,12 +202,15 @@ twelve runs.
 
 ## Open items
 
-- The top's routed database differs between clean builds (runs 57 and 60).
-  Their stages up to global route repeat (run 56), but where they part after
-  that was not found. `make signoff` now writes the stage hashes to find it.
+- The top's placement, and so everything after it, differs between clean
+  builds of the same flow: the detailed placer's mirroring step turns one
+  or two near-tie flip-flops one way or the other from session to session
+  (runs 57, 68 and 69, runs/21_release_1_1.rst). The base's stage scripts
+  are left as they are.
 - The top's setup figure, which the record holds to 20 ps, is set by where
   the ECO's repair of the transit outputs stops (+39.1, +13.0, +29.4 and
-  +31.0 ps in runs 49, 55, 57 and 60).
+  +31.0 ps in runs 49, 55, 57 and 60; +33.6 ps in run 69, where the core
+reset's path to the counters is the worst).
 - Flat hold at FF across stream[0].tile's outputs is +4.6 ps (run 57), the
   thinnest figure of the build. Sign-off, through the tiles' views, reads
   +9.6 ps.
@@ -202,9 +218,11 @@ twelve runs.
   not handed off. The flow's final report still reads the SDC before the
   extracted wires.
 - Two tile mutants survive (run 57), and neither is proved equivalent.
-- ECO 1 is signed off on run 57's build (runs 64 to 66) but not yet from a
-  clean `make signoff`, so release 1.1 is not tagged. Its [frozen]
-  exceptions name the cells that its edit removes, which a build with other
-  names would fail until `make eco1-record`.
+- ECO 1 is signed off on run 57's build (runs 64 to 66) but misses setup
+  on the top of a clean `make signoff` (run 69, -50.1 ps), since its edit
+  loaded the core reset register's output with sixteen new gates. The edit
+  now buffers such loads (runs 70 and 71), untried in a clean run and on run
+  57's top. Release 1.1 is not tagged. The ECO's [frozen] exceptions for a build are the list that
+  its edit writes, held to the committed synthesis names.
 
 runs/README.rst lists these and the smaller open items in full.
