@@ -189,10 +189,13 @@ clean-level:
 # sha256 of every stage's database and outputs at both levels and of ECO 1,
 # so that the record of two builds can name the first stage at which they part
 HASHES_OUT ?= build
+eco_hashed := final.def,final.v,final.gds
 
 stage-hashes:
 	mkdir -p $(HASHES_OUT)
-	python3 scripts/stage_hashes.py build/decoder_tile build/decoder_top $(wildcard build/eco1/synth build/decoder_top-eco1) \
+	python3 scripts/stage_hashes.py build/decoder_tile build/decoder_top \
+	  $(if $(wildcard build/eco1/synth),build/eco1/synth:1_synth.v) \
+	  $(if $(wildcard build/decoder_top-eco1),build/decoder_top-eco1:$(eco_hashed)) \
 	  | tee $(HASHES_OUT)/stage_hashes.txt
 
 # Every level from RTL to GDS, its sign-off run and the project's own checks.

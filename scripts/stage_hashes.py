@@ -30,10 +30,15 @@ def gds_without_dates(data):
 
 undated = {".spef": spef_without_date, ".gds": gds_without_dates}
 
+# FOLDER alone expects every stage file of a level; FOLDER:NAME,NAME expects
+# only those named files, as for the ECO's folders, which start from a
+# routed database and hold no synthesis or placement of their own
 rows = []
 missing = []
-for folder in map(pathlib.Path, sys.argv[1:]):
-    files = {folder / name for name in named}
+for argument in sys.argv[1:]:
+    folder, _, names = argument.partition(":")
+    folder = pathlib.Path(folder)
+    files = {folder / name for name in (names.split(",") if names else named)}
     for pattern in patterns:
         files.update(folder.glob(pattern))
     for path in sorted(files):
