@@ -358,16 +358,23 @@ boundaries hold is at least +4.6 ps at FF and +19.8 ps at SS.
 ECO 1 views
 -----------
 
-ECO 1 (release 1.1, not yet tagged) changes only the top's own logic, so
-its outline, pins, power pins and tile placement are those above, which the
-ECO's sign-off run holds by its [frozen] table. ``make eco1-handoff`` writes
-the same set of views from the ECO's build into build/handoff-eco1, and the
-ECO's own checks compare its Liberty with flat timing as for the release.
-On run 57's routed top (run 66, runs/20_eco1.rst) they pass with 0 of 5,857
-arcs outside 8 ps. A parent that integrated release 1.0.1 sees one change at
-the ports: ERASE_MASK at 0x08 and ID version 2, as the interface gives them.
-The figures of this document stay those of release 1.0.1 until release 1.1
-is built from a clean checkout.
+ECO 1 (release 1.1) changes only the top's own logic, so its outline, pins,
+power pins and tile placement are those above, which the ECO's sign-off run
+holds by its [frozen] table. ``make eco1-handoff`` writes the same set of
+views from the ECO's build into build/handoff-eco1, and the ECO's own checks
+compare its Liberty with flat timing as for the release. A parent that
+integrated release 1.0.1 sees one change at the ports: ERASE_MASK at 0x08
+and ID version 2, as the interface gives them.
+
+The ECO's views were last made in run 72 (runs/22_release_1_1_build.rst), a
+clean ``make signoff`` that rebuilt release 1.0.1's tile and top and ran
+ECO 1 on that top. There the ECO'd top signs off with setup +26.2 ps at SS
+(tx_out_data[153]) and hold +10.1 ps at FF, port skew 28.5 ps on ``clk`` and
+clock slew 42.7 ps. Its hand-off Liberty views lie within 1.3 ps of
+flat timing at all 5,857 arcs at SS and FF. Every other figure of this document is
+run 57's, the build of release 1.0.1. The tile of run 72 is that same
+tile, file for file, but its top is another routing, and the sections above
+have not been rewritten from run 72's build.
 
 What was not run
 ----------------

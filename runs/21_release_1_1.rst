@@ -92,7 +92,12 @@ the ECO's folder, could not close setup on this top::
     eco: after  FF  setup    144.8 ps  hold     -1.5 ps  slew 0  capacitance 0  fanout 0
     eco: misses remain after this round
 
-ROUND2_TEXT
+A second round started from -50.1 ps, added 3 cells and resized 1 (8 nets
+to route again), and was stopped in its detailed route to free its memory
+for run 70::
+
+    eco: before SS  setup    -50.1 ps  hold     19.9 ps  slew 6  capacitance 0  fanout 0
+    eco: 3 cells added, 1 resized, 0 removed, 8 nets to route again
 
 So release 1.1 is not tagged. The session's time ran out before the ECO's
 sign-off run, hand-off views and own checks; the run was ended with the

@@ -214,6 +214,14 @@ that the stage does not give or, for run 60, that its build did not keep.
                   drivers, on run 69's top
                   (before repair); ended
                   with the session
+72  all levels    make signoff, clean       +24.6  0       +9.5   0         0       4,373     22_release_1_1_build.rst
+                  checkout beside the
+                  project's (f7609e4):
+                  SIGNOFF PASS at all
+                  three, own checks pass;
+                  ECO 1 setup +26.2, hold
+                  +10.1, area 4,418; the
+                  stage-hash step fails
 ==  ============  ========================  =====  ======  =====  ========  ======  ========  ==============================
 
 History
@@ -255,6 +263,18 @@ A second clean ``make signoff`` at 73b8e95 (run 60), whose flow is that of
 run 57's (19_second_clean_build.rst). ``make signoff`` now ends by writing
 the sha256 of every stage's files, so that the next pair of builds can name
 the stage at which they part.
+
+ECO 1, the per-stream erasure mask, was first run on run 57's routed top
+(runs 61 to 66, 20_eco1.rst) and on run 55's (run 67). On run 69's top, from
+a clean ``make signoff`` at 0c56c9c, it missed setup by 50.1 ps, since its
+edit hung sixteen new gates on the core reset register's output; the edit
+now puts such loads behind a buffer at the net's driver (runs 70 and 71,
+21_release_1_1.rst). Run 72, a ``make signoff`` at f7609e4 in a clean
+checkout beside the project's, gave SIGNOFF PASS for decoder_tile,
+decoder_top and decoder_top-eco1 with the lock compared, and every own check
+passed on the base and on the ECO, but its last step, the stage hashes,
+failed on the ECO's folders (22_release_1_1_build.rst). The script is fixed
+since; release 1.1 is not tagged until a clean run passes every step.
 
 Runs and commits
 ~~~~~~~~~~~~~~~~
@@ -299,6 +319,7 @@ runs       commits and databases                                        record
 68 to 71   clean ``make signoff`` runs at 7cceaf0 and 0c56c9c; the      21
            release part passes, ECO 1 misses setup on run 69's top;
            fan-out buffers in the edit
+72         ``make signoff`` with ECO 1, clean checkout at f7609e4       22
 =========  ===========================================================  ======
 
 Open items
@@ -307,15 +328,17 @@ Open items
 - The top's placement differs between clean builds of the same flow: the
   detailed placer's mirroring step (``optimize_mirroring`` in
   flow/decoder_top/stage_place.tcl) turns one or two near-tie flip-flops
-  one way or the other from session to session. Runs 57, 68 and 69 have
-  the same synthesis, floorplan, grid and tile views and three placements
-  (21_release_1_1.rst); run 56's two matching placements were alike by
-  chance. Every later stage differs, so the top's figures move between
-  clean builds (runs 57, 60 and 69: setup +29.4, +31.0 and +33.6 ps). The
+  one way or the other from session to session. Runs 57, 68, 69 and 72
+  have the same synthesis, floorplan, grid and tile views and four
+  placements, the four orientations of the same two flip-flops
+  (21_release_1_1.rst, 22_release_1_1_build.rst); run 56's two matching
+  placements were alike by chance. Every later stage differs, so the top's
+  figures move between clean builds (runs 57, 60, 69 and 72: setup +29.4,
+  +31.0, +33.6 and +24.6 ps). The
   base's stage scripts are left as they are.
 - The setup figure that the record holds to 20 ps is set by where the ECO's
-  repair of the transit output paths stops: +39.1, +13.0, +29.4 and +31.0 ps
-  in runs 49, 55, 57 and 60. A flow change that moves the top's placement
+  repair of the transit output paths stops: +39.1, +13.0, +29.4, +31.0 and
+  +24.6 ps in runs 49, 55, 57, 60 and 72. A flow change that moves the top's placement
   or route can fail the record while every limit is met.
 - Hold at FF is thin at the spine-to-tile boundary in flat timing: +4.6 ps
   from ``stream[0].tile/out_data[9]_reg`` to ``column_out_data[9]_reg`` in
@@ -343,7 +366,8 @@ Open items
   about two for each input, and come from the specification's input hold
   budget, which counts from the mean clock arrival (scripts/hold_buffers.tcl,
   14_top_transit_order.rst). They are left as its cost.
-- The top's detailed route holds up to 24.8 GB (run 49; 21.0 GB in run 57),
+- The top's detailed route holds up to 29.9 GB (run 72; 24.8 GB in run 49,
+  21.0 GB in run 57),
   and a second route beside it ran the machine out of memory (run 29), so
   one top route runs at a time. Run 60 printed a peak resident memory of
   34.5 GB for its whole ``make signoff``.
@@ -367,23 +391,17 @@ Open items
 - ``test=gap`` and ``test=reliability`` measure the store at 24 steps only,
   and the reliability cases' expectations for word B at 12 and 16 idle words
   assume that depth.
-- ECO 1 passed sign-off on run 57's routed top (runs 64 and 65) and its own
-  checks (run 66), and sign-off on run 55's routed top (run 67), but on run
-  69's top, from a clean ``make signoff``, the release's ECO stage left
-  setup at -50.1 ps after its first round (21_release_1_1.rst). The edit
-  hangs the sixteen new ERASE_MASK next-state gates on
-  ``registers.core_reset_reg``'s own output net, which the base repair had
-  left with one buffer as its only load, and the core reset's path to the
-  erasure counters, the worst path family of that top, loses 122.7 ps.
-  The edit now hangs the new loads of a reused net behind a buffer of its
-  own, placed at the net's driver (runs 70 and 71). No clean ``make
-  signoff`` has run with it, and its run on run 57's top was not made.
-  Release 1.1 is not tagged.
+- ECO 1's edit hangs the new loads of a reused net behind a buffer at the
+  net's driver, since without it the core reset's path to the erasure
+  counters lost 122.7 ps on run 69's top (21_release_1_1.rst). With the
+  rule it passed on run 72's top (22_release_1_1_build.rst). It was not run
+  on run 57's top, so runs 63 to 67 stand for the edit without it.
 - The sixteen ERASE_MASK registers join registers.threshold[0]'s clock
-  leaf, which grows from 19 to 35 sinks, and the leaf's registers see 52.7
-  ps of clock slew (32.0 before) and arrive 11.6 to 12.3 ps later on run
-  69's top. The counters' path from registers.core_reset_reg on that leaf
-  carries it.
+  leaf, which grows from 19 to 35 sinks (34 in run 72, where the clock slew
+  at TT rose from 35.6 to 42.7 ps at ``registers.read_hold[2]_reg``). On
+  run 69's top the leaf arrived 11.6 to 12.3 ps later, and the counters'
+  path from registers.core_reset_reg, on that leaf, carries it. The leaf
+  was not split.
 - The ECO's [frozen] exceptions name the cells that its edit removes. The
   repair-named ones differ between clean builds, so ``make eco1-signoff``
   gives the sign-off run the edit's own list of the build at hand, after
@@ -399,6 +417,3 @@ Open items
   simulation (65,536 states). A change whose effect needs a rarer state than
   about one in 10,000 could be missed or a net wrongly reused. Sign-off's
   equivalence check would then fail; it passed for ECO 1.
-- ECO 1's new registers raise the worst clock slew at TT from 36.9 to 38.0
-  ps (``erase_mask[13]_reg/CLK``, on the leaf of ``registers.threshold[0]``),
-  well inside the 60 ps limit.
