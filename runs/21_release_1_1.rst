@@ -19,8 +19,8 @@ release 1.0.1, stage by stage:
 ==============================  ==========  ==========  ==========
 file                            run 57      run 68      run 69
 ==============================  ==========  ==========  ==========
-decoder_tile, every stage       (same in all three)
-decoder_tile/early views        (same in all three)
+decoder_tile, every stage       same        same        same
+decoder_tile/early views        same        same        same
 decoder_top/1_synth.v           3e5de118    3e5de118    3e5de118
 decoder_top/2_floorplan.odb     b73230ba    b73230ba    b73230ba
 decoder_top/3_pdn.odb           722cd4b6    722cd4b6    722cd4b6
