@@ -6,12 +6,12 @@ frozen tile's abstract and timing views, with the clock structure of
 runs/05. Stage figures at SS (setup) and FF (hold), in ps, from the flow's
 reports:
 
-================  ======  =====  ===========  ========
-stage             setup   hold   hold buffers overflow
-================  ======  =====  ===========  ========
-clock tree        +80.0   +6.2   1,878        --
-global route      +22.9   +10.0  72 more      0
-================  ======  =====  ===========  ========
+================  ======  =====  ============  ========
+stage             setup   hold   hold buffers  overflow
+================  ======  =====  ============  ========
+clock tree        +80.0   +6.2   1,878         --
+global route      +22.9   +10.0  72 more       0
+================  ======  =====  ============  ========
 
 The first global route of this build showed one scan input, scan_in[31],
 reaching stream[15].tile at 1.55 ns of transition and -35.7 ps of setup,

@@ -27,7 +27,7 @@ view                                    arcs outside  largest (ps)
                                         8 ps
 ======================================  ============  =================
 top with the tiles' views (run 45)      85            +12.2 (scan ports)
-flat, the SDC's own reference pins     1,422         +13.0 (outputs)
+flat, the SDC's own reference pins      1,422         +13.0 (outputs)
 flat, the top's reference pins          0             -1.4
 ======================================  ============  =================
 
