@@ -5,8 +5,8 @@ The plan was reviewed before design work by readers who had no part in it and
 were given only the customer's requirements and the plan. Each finding came
 with a failing case. The table keeps the result in our terms, with the fix
 that went into the specification and the bench run, assertion or flow run
-that shows it fixed. Bench runs are named by their plusargs (see the
-testbench section of the README).
+that shows it fixed. Bench runs are named by their plusargs, as design.json
+lists them.
 
 .. list-table::
    :header-rows: 1
@@ -228,9 +228,9 @@ ECO 1: erasure mask
 The change that adds ERASE_MASK (the specification's section on ECO 1) was
 reviewed the same way, by a reader who had no part in it and was given the
 requirements, the change as requested, the interface's new text and the RTL
-change, with the first ECO script's edit run to read. The reader worked the
-cases through the RTL in scratch simulations of both releases, and ran no
-timing on the routed top.
+change, with the first ECO script's edit run to read. The cases were worked
+through the RTL in scratch simulations of both releases, and no timing was
+run on the routed top for the review.
 
 .. list-table::
    :header-rows: 1
@@ -259,7 +259,7 @@ timing on the routed top.
        to its port and stops if it is not clk, or if a clk register would
        enter chain 35.
      - The ECO's sign-off run (equiv, crossings) and its scan shift check,
-       runs/19.
+       runs/20_eco1.rst.
    * - E2
      - The released bench wrote 0xFFFF_FFFF to 0x08 as an unmapped address
        and expected 0 back, so on the patched RTL ``test=registers`` masked
@@ -274,7 +274,7 @@ timing on the routed top.
        checks. The interface says what release 1.0.1 does at 0x08.
      - ``test=registers`` and ``test=mask``. ``test=mask`` on the release
        1.0.1 RTL fails with 14,643 mismatches, the first after the ID on
-       reads of ERASE_MASK after a write (runs/19).
+       reads of ERASE_MASK after a write (runs/20_eco1.rst).
    * - E3
      - The row for a register port reset during an ERASE_MASK write said the
        flags follow the register's value from the fourth clk edge after the

@@ -161,9 +161,10 @@ register. The output ports therefore show flags formed with the new value
 from edge ``s + 3`` on, and a word is flagged with the value that stands as
 it passes the column register, however long before the write it entered.
 Seen at the ports, the change falls between two output words: every output
-word up to some word uses the old value and every later one the new. Every word at the output ports before ``csr_req``
-rises uses the old value, and every word after ``csr_ack`` rises uses the new
-one. Between the two the switching word is not specified.
+word up to some word uses the old value and every later one the new. Every
+word at the output ports before ``csr_req`` rises uses the old value, and
+every word after ``csr_ack`` rises uses the new one. Between the two the
+switching word is not specified.
 
 ERASE_MASK
 ~~~~~~~~~~

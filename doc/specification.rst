@@ -541,14 +541,15 @@ channels, have a tap of their own in each channel, fed from the trunk net of
 the column west of it. The tap and its tree stay inside the channel's fence.
 Hung on the spine's taps, those registers were clocked up to 70 ps apart.
 
-The taps are balanced by hand after the tree is built. Delay buffers in front
-of each tap's tree, and in front of the tiles of the columns nearest the
-root, bring every tap's median register and each column's tile registers
-(tile pin arrival plus 1.05 times the tile's insertion delay) to the latest
-of them at SS. No group is clocked early or late on purpose, since every
-port register must lie within 50 ps of the mean arrival. ``reg_clk`` is a
-small local tree at the register port, with a buffer of its own for the
-registers at the north edge beside the register port's pins.
+The taps are balanced after the tree is built, by the top's own tree script
+rather than the tree builder. Delay buffers in front of each tap's tree, and
+in front of the tiles of the columns nearest the root, bring every tap's
+median register and each column's tile registers (tile pin arrival plus 1.05
+times the tile's insertion delay) to the latest of them at SS. No group is
+clocked early or late on purpose, since every port register must lie within
+50 ps of the mean arrival. ``reg_clk`` is a small local tree at the register
+port, with a buffer of its own for the registers at the north edge beside
+the register port's pins.
 
 Scan
 ~~~~
@@ -614,11 +615,15 @@ puts its logic into the routed top: the registers whose next state the change
 alters are found by simulating the released routed netlist and the patched
 synthesis on the same random register states, and their new input cones are
 copied gate by gate from the patched synthesis, back to nets that the routed
-netlist already carries. Cells that no longer drive anything are removed. The
-new flip-flops become scan flip-flops in the core chains, next to the nearest
-scan flip-flop, and take its clock net. The new cells are placed with every
-other cell locked, the touched nets are routed again, and the release's own
-ECO, fill and GDS stages follow.
+netlist already carries. Cells that no longer drive anything are removed. A
+reused net that gains more than one new load takes them behind a buffer of
+its own at the net's driver, so that the released net gains a single pin.
+The new flip-flops become scan flip-flops, and each stands with the register
+whose job it shares (a stream's mask copy with that stream's THRESHOLD copy,
+an ERASE_MASK bit with THRESHOLD): it takes that register's place, fence,
+clock net and scan enable, and enters its chain just ahead of it. The new
+cells are placed with every other cell locked, the touched nets are routed
+again, and the release's own ECO, fill and GDS stages follow.
 
 The patch was sized before the first layout run, from the patched synthesis
 against the routed top of run 57:

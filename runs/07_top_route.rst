@@ -94,8 +94,9 @@ the rename) gives setup +12.9 ps and hold -2.4 ps at SS (-0.4 ps at FF),
 with every driver annotated, and the add-compare-select loop at +136.4 ps
 in every one of the sixteen tiles,
 and the scan shift simulation passes all 36 chains of the routed top
-(tile chains 1,439 and 1,440 flip-flops, top chains 1,158 and 75). The
-picture is doc/images/decoder_top_routed.png.
+(tile chains 1,439 and 1,440 flip-flops, top chains 1,158 and 75). This
+run's picture stood in doc/images/decoder_top_routed.png until later runs
+replaced it.
 
 ``make clock-pairs`` reads the same flat session for the register pairs
 across each tile's boundary: the column registers and the tile's own first

@@ -30,7 +30,8 @@ allows, since the netlist changed. The run with ``--record`` (run 20) wrote
 the new figures into runs/signoff.csv and passed::
 
     SIGNOFF PASS decoder_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
- Other figures of run 19: setup
+
+Other figures of run 19: setup
 +58.8 ps at SS, hold +8.1 ps at FF, 15.40 mW, 5,404.6 um2 of die. The
 mutant check passed with three survivors, one of them new, on the rank
 select's OR chain (rtl/survivor_store.sv, the AND of rank_select and

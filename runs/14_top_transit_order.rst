@@ -11,18 +11,18 @@ the flow's stage reports (build/LEVEL/reports/STAGE.txt), setup at SS and
 hold at FF in ps.
 
 ==  ============================================  =============  =============  ===========  =================================
-#   change (commit)                               placement      clock tree     hold cells   global route
+#   change (commit), each on top of the last      placement      clock tree     hold cells   global route
 ==  ============================================  =============  =============  ===========  =================================
 27  join_channels (first version), on the         -12.5 / -15.2  +17.3 / +1.5   1,566        stopped after 27 extra
     fences of 2eebb72                                                                        iterations
-28  + transit bus in track order (03b2818)        +5.8 / -16.3   +9.4 / +1.7    1,518        50,463 overflow after the first
+28  transit bus in track order (03b2818)          +5.8 / -16.3   +9.4 / +1.7    1,518        50,463 overflow after the first
                                                                                              pass; stopped after 27 extra
                                                                                              iterations
-29  + middle segment after stage A's inverter     -35.5 / -13.0  +14.9 / +2.8   1,721        -25.9 / +10.0, no overflow,
+29  middle segment after stage A's inverter       -35.5 / -13.0  +14.9 / +2.8   1,721        -25.9 / +10.0, no overflow,
     (4396113)                                                                                386 s
-30  + buffers inside a fence join it, cells at a  +38.5 / -13.0  +24.1 / +2.3   1,706        -24.5 / +9.3, no overflow
+30  buffers inside a fence join it, cells at a    +38.5 / -13.0  +24.1 / +2.3   1,706        -24.5 / +9.3, no overflow
     tile's edge stay (33e0328)
-31  + trunk at single width (2b56177), counters   +73.6 / -17.6  +22.8 / +0.2   1,927        +20.2 / +5.7, no overflow,
+31  trunk at single width (2b56177), counters     +73.6 / -17.6  +22.8 / +0.2   1,927        +20.2 / +5.7, no overflow,
     on column 6's reset (840644b)                                                            530 s
 ==  ============================================  =============  =============  ===========  =================================
 

@@ -260,5 +260,6 @@ The edit, repair, finish and GDS of this record ran from the working tree
 at 6cb215c: its edit stage ran on the script as it stood before that
 commit's last change, which removed an unused variable. The sign-off run,
 hand-off views and own checks are above. No clean ``make signoff`` with the
-ECO has run yet, so release 1.1 is not tagged: that run, from an empty build
-folder, is what signs it off.
+ECO had run by the end of this record, so release 1.1 was not tagged here.
+Such a run, from an empty build folder, is what signs it off. The later
+ones are runs 69 and 72 (21_release_1_1.rst and 22_release_1_1_build.rst).

@@ -40,6 +40,8 @@ logs only in the count of the detailed placer's mirroring step::
     <     - transit.stage_a_data\[124\]_reg SDFHx4_ASAP7_75t_L + PLACED ( 447282 160380 ) FN ;
     >     - transit.stage_a_data\[124\]_reg SDFHx4_ASAP7_75t_L + PLACED ( 447282 160380 ) N ;
     4_place.def, run 68 against run 69:
+    <     - transit.stage_a_data\[124\]_reg SDFHx4_ASAP7_75t_L + PLACED ( 447282 160380 ) N ;
+    >     - transit.stage_a_data\[124\]_reg SDFHx4_ASAP7_75t_L + PLACED ( 447282 160380 ) FN ;
     <     - tx_out_data\[35\]_reg SDFHx4_ASAP7_75t_L + PLACED ( 270864 137160 ) FN ;
     >     - tx_out_data\[35\]_reg SDFHx4_ASAP7_75t_L + PLACED ( 270864 137160 ) N ;
 
@@ -76,14 +78,14 @@ run 63's and run 67's lists (312 synthesis names each).
 Run 69
 ------
 
-Started at 0c56c9c and watched until the ECO's timing rounds. The release
-1.0.1 part passed every step in 3 h 5 min: the tile and the top built,
-SIGNOFF PASS at both levels (the record included), hand-off views, and
-every own check (scan shift, four-state, level figures, flat timing, clock
-pairs, loop report, view check). The ECO's edit then ran as on run 57's top
-(466 cells and 32 registers added, 48 registers changed, 321 dead cells
-removed, 895 nets routed), but the release's ECO stage, run unchanged in
-the ECO's folder, could not close setup on this top::
+Started at 0c56c9c, and followed here until the ECO's timing rounds. The
+release 1.0.1 part passed every step in 3 h 5 min: the tile and the top
+built, SIGNOFF PASS at both levels (the record included), hand-off views,
+and every own check (scan shift, four-state, level figures, flat timing,
+clock pairs, loop report, view check). The ECO's edit then ran as on run
+57's top (466 cells and 32 registers added, 48 registers changed, 321 dead
+cells removed, 895 nets routed), but the release's ECO stage, run unchanged
+in the ECO's folder, could not close setup on this top::
 
     eco: before SS  setup    -84.0 ps  hold     21.2 ps  slew 22  capacitance 2  fanout 0
     eco: before FF  setup    145.1 ps  hold      4.0 ps  slew 7  capacitance 2  fanout 0
@@ -99,9 +101,9 @@ for run 70::
     eco: before SS  setup    -50.1 ps  hold     19.9 ps  slew 6  capacitance 0  fanout 0
     eco: 3 cells added, 1 resized, 0 removed, 8 nets to route again
 
-So release 1.1 is not tagged. The session's time ran out before the ECO's
-sign-off run, hand-off views and own checks; the run was ended with the
-session, and ``make signoff`` did not reach its end.
+So release 1.1 is not tagged. The run was stopped before the ECO's
+sign-off run, hand-off views and own checks, and ``make signoff`` did not
+reach its end.
 
 The release 1.0.1 part
 ----------------------
@@ -114,7 +116,7 @@ routing of the same design:
 ===============================  ====================  ====================
 figure                           run 57 (1.0.1)        run 69
 ===============================  ====================  ====================
-router iterations (DRT-0195)     15                    9, to 0 markers
+router passes to 0 markers       18                    9
 top ECO stage                    one round, 313 cells  two rounds, 323 and
                                                        then 8 cells
 setup, SS (sign-off)             +29.4                 +33.6 (out_erasure[7]
@@ -188,9 +190,10 @@ to +21.7 ps). In run 69's top the counters' clear is the worst path family
 before the ECO (+33.6 ps at sign-off, out_erasure[7]_reg to
 counters.count[235]_reg), so the added load breaks it.
 
-The fix lies in the edit, not in the base. The clock leaf that the sixteen new registers join (registers.threshold[0]'s,
-clknet_4_4__leaf_clock_tap_4_out) grew from 19 to 35 sinks in both
-builds; on run 69's top it moved core_reset_reg's clock by +12.3 ps.
+The fix lies in the edit, not in the base. The clock leaf that the sixteen
+new registers join (registers.threshold[0]'s,
+clknet_4_4__leaf_clock_tap_4_out) grew from 19 to 35 sinks in both builds;
+on run 69's top it moved core_reset_reg's clock by +12.3 ps.
 
 Fan-out buffers in the edit (runs 70 and 71)
 --------------------------------------------
@@ -222,7 +225,7 @@ edit cut after its placement step, on the same top, put the core reset's
 buffer at 362.6, 103.5 um, beside the register, with its sixteen loads on
 its output. Run 71 is the whole edit with that rule.
 
-Run 71, at the point where the session's work was landed (the edit and
+Run 71, as far as it had gone when this record was written (the edit and
 the start of the ECO stage's first round)::
 
     eco: 466 cells and 32 registers added, 48 registers changed, 321 dead cells removed
@@ -235,8 +238,8 @@ the start of the ECO stage's first round)::
 Setup before the ECO stage's repair is +26.0 ps at SS, where the edit
 without buffers gave -84.0 ps and run 69's released top +33.6 ps at
 sign-off. The ECO stage still has a hold miss at FF (-6.4 ps) and 21 slew
-pins to repair; its rounds, the finish, sign-off and own checks had not run
-when the work was landed, and the run ended with the session.
+pins to repair. Its rounds, the finish, sign-off and own checks had not run
+when this record was written, and the run was then stopped.
 
 Stage hashes
 ------------
@@ -265,12 +268,12 @@ What was run and what was not
 
 Run 68 (7cceaf0) was stopped in the top's detailed route; only its files up
 to global route were compared. Run 69 (0c56c9c) ran from a fresh clone with
-an empty build folder; its release part is complete and passed, its ECO part
-was watched to the ECO stage's second round and did not finish within the
-session. Neither ``signoff run --release`` nor a run of the ECO's sign-off
-on this build was made. Runs 70 and 71 ran the edit from the working tree's
-eco/edit.tcl, in run 69's clone; run 70 was stopped in the ECO stage's
-first round, and run 71 is described above as far as it had gone when the
-session's work was landed. The fan-out rule was not run on run 57's top, so
-runs 63 to 67 stand for the edit without it. The sta session for the released path above was
-run by hand on run 69's build; it is not a make target.
+an empty build folder. Its release part is complete and passed, and its ECO
+part reached the ECO stage's second round and was stopped there. Neither
+``signoff run --release`` nor a run of the ECO's sign-off on this build was
+made. Runs 70 and 71 ran the edit from the working tree's eco/edit.tcl, in
+run 69's clone; run 70 was stopped in the ECO stage's first round, and run
+71 is described above as far as it had gone when this record was written.
+The fan-out rule was not run on run 57's top, so runs 63 to 67 stand for the
+edit without it. The sta session that timed the released path above ran on
+run 69's build from a scratch script, not a make target.

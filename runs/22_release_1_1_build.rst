@@ -21,10 +21,10 @@ A fourth placement of the top
 -----------------------------
 
 The tile came out as in runs 57 and 69 (final.odb 35447a0f, the same file).
-The top's synthesis, floorplan and grid are those of runs 57 to 69, and its
-placement is a fourth one. The four builds differ only in the orientation
-of the same two flip-flops, which the detailed placer's mirroring step turns
-either way::
+The top's synthesis, floorplan and grid are those of runs 57, 68 and 69, and
+its placement is a fourth one. The four builds differ only in the
+orientation of the same two flip-flops, which the detailed placer's
+mirroring step turns either way::
 
     run 72  [INFO DPL-0020] Mirrored 6596 instances
 
@@ -33,7 +33,7 @@ either way::
     tx_out_data[35]_reg             FN       FN       N        N
 
 So the four runs so far have taken the four combinations of the two. The
-detailed route reached 0 violations after 16 passes, with a peak of 29.9 GB
+detailed route reached 0 violations after 17 passes, with a peak of 29.9 GB
 (``DRT-0267 ... peak = 29887.89 (MB)``), above the 24.8 GB of run 49. The
 top's ECO stage took two rounds::
 
@@ -116,8 +116,8 @@ four-state                      pass                pass                pass (ID
 
 The ECO's clock slew rose from 35.6 to 42.7 ps, at the leaf that the
 sixteen new ERASE_MASK registers share with registers.threshold[0] and the
-register port's read holding registers. That is inside the 60 ps limit; the
-leaf was not split (an open item since run 71).
+register port's read holding registers. That is inside the specification's
+60 ps, and the leaf was not split (an open item since run 71).
 
 The ECO's own checks (``make eco1-checks``) all passed::
 
@@ -146,10 +146,8 @@ removed, as sign-off's [frozen] check counts them.
 Stage hashes
 ------------
 
-``make stage-hashes`` at the end of the run (build/stage_hashes.txt, first
-16 hex digits; the second column leaves out the SPEF and GDS dates):
-
-The step failed, because scripts/stage_hashes.py expected every level's
+``make stage-hashes`` is the run's last step, which writes
+build/stage_hashes.txt. The step failed, because scripts/stage_hashes.py expected every level's
 named files (1_synth.v, 4_place.def and the final files) in the ECO's two
 folders too, which hold no synthesis or placement of their own::
 
@@ -171,8 +169,8 @@ run 72's build, and it still fails (exit 1) on a named file that is missing
 (``build/decoder_top-eco1:1_synth.v``). No clean ``make signoff`` has run
 with the fix.
 
-The hashes that it printed for run 72 (first 16 hex digits; the second
-column leaves out the SPEF and GDS dates)::
+The hashes that the fixed script wrote for run 72's build (first 16 hex
+digits; the second column leaves out the SPEF and GDS dates)::
 
     build/decoder_tile/final.odb         35447a0f3b56a2bc  -   (runs 57 and 69: the same)
     build/decoder_tile/final.gds         4a8dec147a173c3f  f2ffa0432adecf52   (the same without dates)

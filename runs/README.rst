@@ -2,8 +2,10 @@ Runs
 ====
 
 One row per run that decided something. Slacks are at SS (setup) and FF
-(hold) with 5% OCV, in ps; area is the placed cell area. A dash is a figure
-that the stage does not give or, for run 60, that its build did not keep.
+(hold) with 5% OCV, in ps, and area is the placed cell area. DRC counts the
+router's markers at detailed route and sign-off's markers in the rules that
+it judges, on the windows that it draws. A dash is a figure that the stage
+does not give or, for run 60, that its build did not keep.
 
 ==  ============  ========================  =====  ======  =====  ========  ======  ========  ==============================
 #   level         stage reached             WNS    TNS     hold   overflow  DRC     area um2  record
@@ -212,8 +214,8 @@ that the stage does not give or, for run 60, that its build did not keep.
 71  decoder_top   ECO 1 edit with fan-out   +26.0  --      -6.4   --        --      --        21_release_1_1.rst
                   buffers at their
                   drivers, on run 69's top
-                  (before repair); ended
-                  with the session
+                  (before repair);
+                  stopped
 72  all levels    make signoff, clean       +24.6  0       +9.5   0         0       4,373     22_release_1_1_build.rst
                   checkout beside the
                   project's (f7609e4):
@@ -227,9 +229,12 @@ that the stage does not give or, for run 60, that its build did not keep.
 History
 -------
 
-The RTL was frozen at commit 74028e2 and has changed twice since. Commit
-c7f4eaf answers the review finding R14, the reliability lowering after
-empty-column shifts. At 840644b the erasure counters take column 6's copy of
+The RTL was frozen at commit 74028e2 and has changed three times since.
+Commit c7f4eaf answers the review finding R14, the reliability lowering
+after empty-column shifts. At e9ea0af the survivor store's rank select for
+the oldest reliability became an OR chain over constant indices, with the
+same function, because the four-state simulation failed on its variable
+indices. At 840644b the erasure counters take column 6's copy of
 the pipeline reset instead of sharing column 7's with the output port,
 because that 900-load net missed setup by 24.5 ps at global route. The
 function is unchanged and the top's bench passes. A later RTL change needs a
@@ -265,7 +270,7 @@ the sha256 of every stage's files, so that the next pair of builds can name
 the stage at which they part.
 
 ECO 1, the per-stream erasure mask, was first run on run 57's routed top
-(runs 61 to 66, 20_eco1.rst) and on run 55's (run 67). On run 69's top, from
+(runs 62 to 66, 20_eco1.rst) and on run 55's (run 67). On run 69's top, from
 a clean ``make signoff`` at 0c56c9c, it missed setup by 50.1 ps, since its
 edit hung sixteen new gates on the core reset register's output; the edit
 now puts such loads behind a buffer at the net's driver (runs 70 and 71,
@@ -292,8 +297,14 @@ runs       commits and databases                                        record
 27 to 32   bdb3068 to 840644b: the top's run 31 at 840644b, the         14
            tile's run 32 from bdb3068, whose tile stages the later
            commits do not change
+33         the top's sign-off run on run 31's database (840644b)        14
+34         the top to global route at e6fc40c                           14
 35, 36     the top at 8d4cb4f on run 34's placement (e6fc40c), with     15
            the own checks at b54b7b8 and fa29103
+37, 38     both levels' ``--release`` runs at fa29103 on runs 32 and    15
+           35
+39         a clock tree trial from run 35's placement with a scratch    15
+           copy of the tree script, not kept
 40         a trial to global route at 8d6f6ca on run 34's placement     16
 41 to 43   ``make signoff`` in clean checkouts at 8d6f6ca, 35c7bf5 and  16
            d95ddbf
@@ -315,7 +326,9 @@ runs       commits and databases                                        record
 58, 59     both levels' ``--release`` runs on run 57                    18
 60         ``make signoff`` in a clean checkout at 73b8e95, build not   19
            kept
-61 to 67   ECO 1 on run 57's and run 55's routed tops                   20
+61         ``make signoff`` in a clean checkout at 87c1af6, stopped in  20
+           the top's route
+62 to 67   ECO 1 on run 57's and run 55's routed tops                   20
 68 to 71   clean ``make signoff`` runs at 7cceaf0 and 0c56c9c; the      21
            release part passes, ECO 1 misses setup on run 69's top;
            fan-out buffers in the edit
@@ -327,27 +340,26 @@ Open items
 
 - The top's placement differs between clean builds of the same flow: the
   detailed placer's mirroring step (``optimize_mirroring`` in
-  flow/decoder_top/stage_place.tcl) turns one or two near-tie flip-flops
-  one way or the other from session to session. Runs 57, 68, 69 and 72
-  have the same synthesis, floorplan, grid and tile views and four
-  placements, the four orientations of the same two flip-flops
-  (21_release_1_1.rst, 22_release_1_1_build.rst); run 56's two matching
-  placements were alike by chance. Every later stage differs, so the top's
-  figures move between clean builds (runs 57, 60, 69 and 72: setup +29.4,
-  +31.0, +33.6 and +24.6 ps). The
-  base's stage scripts are left as they are.
+  flow/decoder_top/stage_place.tcl) turns one or two near-tie flip-flops one
+  way or the other from session to session. Runs 57, 68, 69 and 72 have the
+  same synthesis, floorplan, grid and tile views and four placements, the
+  four orientations of the same two flip-flops (21_release_1_1.rst,
+  22_release_1_1_build.rst); run 56's two matching placements were alike by
+  chance. Every later stage differs, so the top's figures move between clean
+  builds (runs 57, 60, 69 and 72: setup +29.4, +31.0, +33.6 and +24.6 ps).
+  The base's stage scripts are left as they are.
 - The setup figure that the record holds to 20 ps is set by where the ECO's
   repair of the transit output paths stops: +39.1, +13.0, +29.4, +31.0 and
-  +24.6 ps in runs 49, 55, 57, 60 and 72. A flow change that moves the top's placement
-  or route can fail the record while every limit is met.
+  +24.6 ps in runs 49, 55, 57, 60 and 72. A flow change that moves the top's
+  placement or route can fail the record while every limit is met.
 - Hold at FF is thin at the spine-to-tile boundary in flat timing: +4.6 ps
   from ``stream[0].tile/out_data[9]_reg`` to ``column_out_data[9]_reg`` in
   run 57 (+6.6 ps on the same path in run 49), where sign-off, which reads
-  the tiles through their views, gives +9.6 ps at its worst endpoint. Run
-  60 printed +4.9 ps, on a path that its kept figures do not name. ``make clock-pairs`` shows the tiles' registers up to 60.3
-  ps before the column registers at SS (stream[0].tile, input side) and up
-  to 47.7 ps after them on the output side, since the tree balances to the
-  early view's insertion.
+  the tiles through their views, gives +9.6 ps at its worst endpoint. Run 60
+  printed +4.9 ps, on a path that its kept figures do not name. ``make
+  clock-pairs`` shows the tiles' registers up to 60.3 ps before the column
+  registers at SS (stream[0].tile, input side) and up to 47.7 ps after them
+  on the output side, since the tree balances to the early view's insertion.
 - The flow's own Liberty view of the top (``make views LEVEL=decoder_top``)
   is still written through the tiles' scalar views, which assume a 60 ps
   edge at every tile pin. On run 49's build it fails the view check (run

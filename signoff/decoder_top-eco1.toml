@@ -4,7 +4,7 @@ design = "build/eco1/design.json"
 patience = 4
 
 # ECO 1, the erasure mask, on the routed top of release 1.0.1. The design
-# description, RTL and bench are the patched copy that make eco-source
+# description, RTL and bench are the patched copy that make eco1-source
 # writes, and the equivalence reference is that copy's synthesis.
 [vars]
 start = "build/decoder_top"

@@ -54,7 +54,7 @@ that build folder.
 | SLVT share | at most 25% per level | 0% | checks/level_figures_*.log |
 | channels between tiles | at most 12 um | 10.368 um | checks/level_figures_decoder_top.log |
 | die area | tile 5,500 um2, top 146,000 um2 | 5,404.6 um2, 144,790 um2 | signoff/*/report.json |
-| routing, DRC, LVS | clean | pass at both levels | signoff/*/report.json |
+| routing, DRC, LVS | clean | pass at both levels; DRC ran on the windows that sign-off draws (303 of 1,512 at the top, 36 of 56 in the tile) and leaves the markers of rules that stock blocks break too unjudged (285,150 at the top, 20,671 in the tile); LVS of the top stops at the tiles' pins | signoff/*/report.json |
 | throughput | at least 121.4 GBd | 121.6 GBd (`test=workload`) | signoff/decoder_top/report.json |
 | latency | at most 24 cycles at the planned depth | 28 at 24 steps, so 24 at the planned 16 | signoff/decoder_top/report.json |
 | power, top | workload, no limit | 286.19 mW at TT | signoff/decoder_top/report.json |
