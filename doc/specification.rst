@@ -474,22 +474,22 @@ clock pin in the middle. North tiles are placed R0 with the pin edge at their
 south side, and south tiles MX, so every pin edge faces the spine and west
 stays west.
 
-The spine runs east to west between the rows. The input port registers sit at
-its west end, the output port registers at its east end, each column's
+The spine runs east to west between the rows. The input port registers sit
+at its west end, the output port registers at its east end, each column's
 registers beside that column's pins, and the register port at the middle
-under its north pins. The erasure counters sit at three quarters of the width
-from the west, between the register port and the output port, because at the
-east end the counter update after a served request missed setup by 36 ps at
-placement (the top's first placement record). The soft input bus narrows by 96 bits at
-each column and the output bus widens by 48. The transit bus crosses the whole
-width over the north row, which the tiles leave free above M5. Its pins lie
-beside the north row, and its two stages sit in the north row's channels
-east of columns 4 and 2, with one repeater a bit in every other channel
-that the bus crosses, each in its bits' track order. The router then takes
-the bus across the tiles on M6 where it can. OpenROAD's global router takes
-no layer range for a single net, and the bits near the row's edges run
-through the spine's top and the north strip instead. M7 is vertical in
-this kit and carries no east-west bus.
+under its north pins. The erasure counters sit at three quarters of the
+width from the west, between the register port and the output port, because
+at the east end the counter update after a served request missed setup by 36
+ps at placement (run 4, the top's first placement). The soft input bus
+narrows by 96 bits at each column and the output bus widens by 48. The
+transit bus crosses the whole width over the north row, which the tiles
+leave free above M5. Its pins lie beside the north row, and its two stages
+sit in the north row's channels east of columns 4 and 2, with one repeater a
+bit in every other channel that the bus crosses, each in its bits' track
+order. The router then takes the bus across the tiles on M6 where it can.
+OpenROAD's global router takes no layer range for a single net, and the bits
+near the row's edges run through the spine's top and the north strip
+instead. M7 is vertical in this kit and carries no east-west bus.
 
 The sizes follow from the first synthesis. With a tile of about 5,000 um2
 (its cells at 52% utilization), channels of 10 um, a spine of 52 um and 5 um
@@ -529,17 +529,18 @@ halving at each level, to the eight column centres. The trunk's last level
 drives a buffer beside each of the column's two tile clock pins and one tap
 buffer in the spine, whose tree clocks the column's registers and the other
 spine registers nearest to it. The tiles hang on the trunk because their own
-insertion delay (about 240 ps at SS in their timing view) is longer than a
-tap's tree. The buffer at each tile's clock pin keeps the pin's transition
-near the 60 ps at which the tile's views are written; hung on the trunk
-directly, the pins saw up to 160 ps at placement.
-Registers on paths between the spine and a tile sit within about 20 um of
-each other.
+insertion delay (241.2 ps at SS in the timing view of run 35's tile) is
+longer than a tap's tree. The buffer at each tile's clock pin keeps the
+pin's transition near the 60 ps at which the tile's views are written. Hung
+on the trunk directly, the pins saw up to 160.7 ps at SS on run 35's clock
+tree (run 39). Registers on paths between the spine and a tile sit within
+about 20 um of each other.
 
 The registers outside the spine, the two transit stages in their north-row
 channels, have a tap of their own in each channel, fed from the trunk net of
 the column west of it. The tap and its tree stay inside the channel's fence.
-Hung on the spine's taps, those registers were clocked up to 70 ps apart.
+Hung on the spine's taps, those registers were clocked more than 70 ps
+apart in run 31.
 
 The taps are balanced after the tree is built, by the top's own tree script
 rather than the tree builder. Delay buffers in front of each tap's tree, and
@@ -556,16 +557,17 @@ Scan
 
 Every flip-flop except the synchronizers is a scan flip-flop. Each tile has
 two chains. The top passes each tile's chains to its own pins, adds three
-chains for its own core flip-flops and puts the reg_clk flip-flops on a chain
-of their own, so no chain crosses a clock domain and no chain is longer than
-about 1,500 flip-flops. The top has 36 scan inputs and outputs: chains
-``2s`` and ``2s+1`` are tile ``s``'s, chains 32 to 34 the top's core chains
-and chain 35 the reg_clk chain. Clock gates take ``scan_en`` on their test
-enable. In shift mode both clocks run at 10 ns. Each tile scan pin has a
-buffer of its own beside it at the top (BUFx2 on ``scan_in``, BUFx4 on
-``scan_out``, BUFx16f on ``scan_en``, whose tile pin carries 49.4 fF), so that
-the tile sees a short net, as its views assume, whatever the length of the
-chain's wiring to the north edge.
+chains for its own core flip-flops and puts the reg_clk flip-flops on a
+chain of their own, so no chain crosses a clock domain and no chain is
+longer than about 1,500 flip-flops. The top has 36 scan inputs and outputs:
+chains ``2s`` and ``2s+1`` are tile ``s``'s, chains 32 to 34 the top's core
+chains and chain 35 the reg_clk chain. Clock gates take ``scan_en`` on their
+test enable. In shift mode both clocks run at 10 ns. Each tile scan pin has
+a buffer of its own beside it at the top (BUFx2 on ``scan_in``, BUFx4 on
+``scan_out``, BUFx16f on ``scan_en``, whose tile pin carries 49.4 fF in the
+SS view of the tile of runs 57 and 72), so that the tile sees a short net,
+as its views assume, whatever the length of the chain's wiring to the north
+edge.
 
 Budgets
 -------
@@ -585,10 +587,10 @@ SLVT               25%       at most, at each level; LVT is the first choice
 
 ``SURVIVOR_STEPS`` is set within 12 to 24 by the first synthesis, to come
 nearest 22,000 cells a tile. A deeper store is more decoding depth, not
-padding. The first synthesis gave 15,087 cells at 16 steps, 16,900 at 20,
-17,992 at 22 and 18,672 at 24, so the store is 24 steps deep. Holding the
-store on idle words (hold counts and one clock gate per column) and the
-reliability lowering later brought the tile to 19,657 cells.
+padding. The first synthesis (run 1) gave 15,087 cells at 16 steps, 16,900
+at 20, 17,992 at 22 and 18,672 at 24, so the store is 24 steps deep. Holding
+the store on idle words (hold counts and one clock gate per column) and the
+reliability lowering later brought the tile to 19,657 cells (run 5).
 
 The plan estimated 22,000 cells a tile: the survivor store and its
 five-input selects about 7,000, add-compare-select about 2,500, branch
@@ -598,8 +600,8 @@ because the compare differences are kept as 4-bit clipped values, the adders
 map to majority cells, and the five-input selects map to about 3.5 cells a
 bit instead of 5. The estimate is therefore corrected to the tile's
 synthesis after the lowering by rank (R14 in the design review), which gives
-19,648 cells. That change adds the reliability store's clock gates, the
-count of tagged columns and the read at the oldest word's rank. It saves
+19,648 cells (run 11). That change adds the reliability store's clock gates,
+the count of tagged columns and the read at the oldest word's rank. It saves
 about as much by selecting the winner's three compare differences before
 taking their minimum, in place of taking all four candidates' margins first.
 Nothing was added to reach the estimate.
