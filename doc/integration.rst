@@ -13,8 +13,9 @@ describes.
 The views handed off are those of release 1.0.1, the build of run 57, a
 ``make signoff`` in a clean checkout at commit 9510277. Every figure below
 comes from that build: its hand-off folder (build/handoff), its sign-off
-reports, its own checks and its final databases. Two figures could not be
-had from it, and the text says so where they stand.
+reports, its own checks and its final databases, except where a sentence
+names another run: two figures that run 57's build does not give, and the
+section on ECO 1, which gives the figures of its latest build.
 
 Outline and placement
 ---------------------
@@ -109,9 +110,11 @@ The views' insertion delays are scalar values for a 60 ps edge and do not
 follow the edge that the parent delivers. A slower edge delays the whole
 tree, because the first buffer sees it. How much cannot be had from run
 57's build, whose reports time ``clk`` at the views' 60 ps only. It was
-measured once, on run 10, an earlier top with another clock tree, where the
-insertion delay of ``clk`` at SS grew by 7, 13 and 20 ps for an input
-transition of 25, 50 and 100 ps against an ideal edge. The parent should
+measured once, on run 10's database, an earlier top with another clock
+tree, when the views were first written (commit 250cdfd), and no run record
+keeps that measurement. There the insertion delay of ``clk`` at SS grew by
+7, 13 and 20 ps for an input transition of 25, 50 and 100 ps against an
+ideal edge. The parent should
 drive ``clk`` with an edge near 60 ps or add the difference to its skew
 budget.
 
@@ -299,8 +302,9 @@ The parent's derates apply to the clock-to-output arcs as to any cell arc,
 but the setup and hold arcs carry no OCV. How much sign-off's 5% at SS adds
 to the setup and hold requirement of an input cannot be had from run 57's
 build, whose views are written without OCV and whose reports give slacks,
-not requirements. It was measured once, on run 10, where both grew by up to
-38 ps on ``tx_in_data`` and 28 ps on ``in_symbols``. The parent should keep
+not requirements. It was measured once, on run 10's database at commit
+250cdfd, with no run record to keep it, and both grew by up to 38 ps on
+``tx_in_data`` and 28 ps on ``in_symbols``. The parent should keep
 that much hold margin at the ``in_*`` and ``tx_in_*`` pins beyond what the
 views show.
 
@@ -326,8 +330,8 @@ clock insertion                   0.0 ps              0.0 ps
 
 The check has failed on every wrong view it was given, among them views
 written through the tiles' Liberty views and a flat view with the wrong
-reference register. The run records of runs 10, 35, 45, 47 and 54 give
-those failures.
+reference register. Runs 35, 45, 47 and 54 give those failures
+(runs/15_top_channel_taps.rst to runs/18_repeatability.rst).
 
 Flat timing
 -----------
@@ -367,12 +371,12 @@ integrated release 1.0.1 sees one change at the ports: ERASE_MASK at 0x08
 and ID version 2, as the interface gives them.
 
 The ECO's views were last made in run 72 (runs/22_release_1_1_build.rst), a
-clean ``make signoff`` that rebuilt release 1.0.1's tile and top and ran
-ECO 1 on that top. There the ECO'd top signs off with setup +26.2 ps at SS
+clean ``make signoff`` that rebuilt release 1.0.1's tile and top and ran ECO
+1 on that top. There the top after ECO 1 signs off with setup +26.2 ps at SS
 (tx_out_data[153]) and hold +10.1 ps at FF, port skew 28.5 ps on ``clk`` and
-clock slew 42.7 ps. Its hand-off Liberty views lie within 1.3 ps of
-flat timing at all 5,857 arcs at SS and FF. Every other figure of this document is
-run 57's, the build of release 1.0.1. The tile of run 72 is that same
+clock slew 42.7 ps. Its hand-off Liberty views lie within 1.3 ps of flat
+timing at all 5,857 arcs at SS and FF. Every other figure of this document
+is run 57's, the build of release 1.0.1. The tile of run 72 is that same
 tile, file for file, but its top is another routing, and the sections above
 have not been rewritten from run 72's build.
 
@@ -401,7 +405,7 @@ What was not run
   earliest insertion at FF, +11.0 ps. It is not handed off; the hand-off
   folder holds the flat view.
 - The growth of ``clk``'s insertion delay with the input transition and the
-  growth of the input arcs under OCV were measured in run 10 only. Run 57's
-  build does not give them.
+  growth of the input arcs under OCV were measured on run 10's database
+  only, and no run record keeps them. Run 57's build does not give them.
 - No view has been read into a parent design. The abstract was read back
   into OpenROAD, and the SDC into OpenSTA, alone.
