@@ -98,13 +98,21 @@ $(OUT)/7_route.spef: $(OUT)/7_route.odb flow/scripts/extract.tcl $(SETTINGS)
 # ECO_ROUNDS. Misses left after the last round stay for sign-off to judge.
 ECO_ROUNDS ?= 3
 
+# A round whose router leaves markers ends in a session of its own
+# (ECO_MARKERS in flow/scripts/eco.tcl), which routes their nets again.
+# $(1) is the build folder, $(2) the command with its environment.
+eco_markers = if grep -q '^eco: router markers remain' $(1)/eco.log; then \
+	  ECO_MARKERS=1 $(2) flow/scripts/eco.tcl 2>&1 | tee -a $(1)/eco.log || exit 1; fi
+
 $(OUT)/8_eco.odb: $(OUT)/7_route.odb $(OUT)/7_route.spef flow/scripts/eco.tcl $(SDC) $(SETTINGS) $(call hooks,eco session report) $(final_views)
 	$(call openroad,eco)
+	$(call eco_markers,$(OUT),$(OPENROAD) -exit -no_init)
 	for round in $$(seq 2 $(ECO_ROUNDS)); do \
 	  grep -q '^eco: misses remain' $(OUT)/eco.log || break; \
 	  mv $(OUT)/eco.log $(OUT)/eco_$$((round - 1)).log; \
 	  cp $(OUT)/8_eco.odb $(OUT)/8_eco_in.odb; cp $(OUT)/8_eco.spef $(OUT)/8_eco_in.spef; \
 	  ECO_INPUT=8_eco_in $(OPENROAD) -exit -no_init flow/scripts/eco.tcl 2>&1 | tee $(OUT)/eco.log || exit 1; \
+	  $(call eco_markers,$(OUT),ECO_INPUT=8_eco_in $(OPENROAD) -exit -no_init); \
 	done
 
 $(OUT)/final.odb $(OUT)/final.def $(OUT)/final.v $(OUT)/final.spef &: $(OUT)/8_eco.odb flow/scripts/finish.tcl $(SDC) $(SETTINGS) $(call hooks,finish session report)

@@ -59,11 +59,13 @@ $(ECO_OUT)/7_route.spef: $(ECO_OUT)/7_route.odb flow/scripts/extract.tcl
 # stage scripts, in the ECO's folder
 $(ECO_OUT)/8_eco.odb: $(ECO_OUT)/7_route.spef flow/scripts/eco.tcl $(eco_settings)
 	$(eco_openroad) flow/scripts/eco.tcl 2>&1 | tee $(ECO_OUT)/eco.log
+	$(call eco_markers,$(ECO_OUT),$(eco_openroad))
 	for round in $$(seq 2 $(ECO_ROUNDS)); do \
 	  grep -q '^eco: misses remain' $(ECO_OUT)/eco.log || break; \
 	  mv $(ECO_OUT)/eco.log $(ECO_OUT)/eco_$$((round - 1)).log; \
 	  cp $(ECO_OUT)/8_eco.odb $(ECO_OUT)/8_eco_in.odb; cp $(ECO_OUT)/8_eco.spef $(ECO_OUT)/8_eco_in.spef; \
 	  ECO_INPUT=8_eco_in $(eco_openroad) flow/scripts/eco.tcl 2>&1 | tee $(ECO_OUT)/eco.log || exit 1; \
+	  $(call eco_markers,$(ECO_OUT),ECO_INPUT=8_eco_in $(eco_openroad)); \
 	done
 
 $(ECO_OUT)/final.odb $(ECO_OUT)/final.v $(ECO_OUT)/final.spef &: $(ECO_OUT)/8_eco.odb flow/scripts/finish.tcl $(eco_settings)

@@ -9,7 +9,10 @@ set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "7_rou
 set ::clock_tree_built 1
 # Parasitics extracted from the routed wires in a session of their own, read
 # ahead of the SDC
-load_stage $out/$eco_input.odb $out/$eco_input.spef
+# ECO_MARKERS: the round's routed database with the router's markers, from
+# the session before, whose nets are routed again here (below)
+set marker_round [info exists ::env(ECO_MARKERS)]
+load_stage $out/[expr {$marker_round ? "8_eco_markers" : $eco_input}].odb $out/$eco_input.spef
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 file mkdir $out/reports
@@ -87,6 +90,105 @@ proc net_signatures {} {
     dict set signatures [$net getName] [lsort $pins]
   }
   return $signatures
+}
+
+# Detailed routing, with the settings of the route stage
+set route_args {}
+if {[info exists route_end_iteration]} { lappend route_args -droute_end_iter $route_end_iteration }
+
+# Nets that the router names lose their wires, and the router runs once more
+proc route_again {names route_args} {
+  set block [ord::get_db_block]
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    puts "eco: $name loses its wires"
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  detailed_route -output_drc $::out/reports/eco_drc.rpt -verbose 1 {*}$route_args
+}
+
+# The router can also end its iterations on a marker that it doesn't clear.
+# In run 73 one M2 spacing marker stayed through all 64: a repair net ran
+# down the last M3 track beside a tile, where an M2 jog can't keep its
+# spacing to the tile's obstruction, and routed again it took the same track.
+# So for each marker against a tile, the marker's layer and the one above
+# are blocked in a strip of two upper-layer pitches along that tile edge, the
+# nets that the markers name are routed again, and the strips are removed.
+# Removing a blockage can't add a marker.
+proc edge_strip {inst layer_name box} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set upper [[ord::get_db_tech] findRoutingLayer [expr {[$layer getRoutingLevel] + 1}]]
+  set width [expr {2 * [$upper getPitch]}]
+  lassign $box x0 y0 x1 y1
+  set edge [$inst getBBox]
+  if {$x1 <= [$edge xMin]} {
+    set rect [list [expr {[$edge xMin] - $width}] [$edge yMin] [$edge xMin] [$edge yMax]]
+  } elseif {$x0 >= [$edge xMax]} {
+    set rect [list [$edge xMax] [$edge yMin] [expr {[$edge xMax] + $width}] [$edge yMax]]
+  } elseif {$y1 <= [$edge yMin]} {
+    set rect [list [$edge xMin] [expr {[$edge yMin] - $width}] [$edge xMax] [$edge yMin]]
+  } elseif {$y0 >= [$edge yMax]} {
+    set rect [list [$edge xMin] [$edge yMax] [$edge xMax] [expr {[$edge yMax] + $width}]]
+  } else {
+    return {}
+  }
+  puts "eco: $layer_name and [$upper getName] blocked along [$inst getName] at $rect"
+  list [odb::dbObstruction_create $block $layer {*}$rect] [odb::dbObstruction_create $block $upper {*}$rect]
+}
+
+# Save, extract and summarize the round
+proc finish_round {} {
+  save_stage 8_eco
+  # Parasitics of the new wires, after the database is saved since extraction
+  # rewrites the wires
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::out/8_eco.spef
+  read_spef -corner SS $::out/8_eco.spef
+  read_spef -corner FF $::out/8_eco.spef
+  # The next round starts from here if anything is left
+  if {[eco_summary after]} { puts "eco: misses remain after this round" }
+  report_stage 8_eco
+}
+
+if {$marker_round} {
+  set markers 0
+  set names {}
+  set strips {}
+  set tiles {}
+  set report [open $out/reports/eco_drc_markers.rpt]
+  foreach line [split [read $report] \n] {
+    if {[string match "violation type:*" $line]} {
+      incr markers
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      set tiles {}
+      foreach source [split [string trim $sources]] {
+        set name [string range $source [expr {[string first : $source] + 1}] end]
+        if {[string match net:* $source]} {
+          if {[$block findNet $name] eq "NULL"} { set name [string map {\\ {}} $name] }
+          if {[$block findNet $name] ne "NULL"} { lappend names $name }
+        } elseif {[string match inst:* $source]} {
+          set inst [$block findInst $name]
+          if {$inst ne "NULL" && [[$inst getMaster] isBlock]} { lappend tiles $inst }
+        }
+      }
+    } elseif {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer_name]} {
+      set box {}
+      foreach value [list $x0 $y0 $x1 $y1] { lappend box [expr {round($value * $dbu)}] }
+      foreach inst $tiles { lappend strips {*}[edge_strip $inst $layer_name $box] }
+    }
+  }
+  close $report
+  puts "eco: $markers markers after detailed routing, on [llength [lsort -unique $names]] nets"
+  if {![llength $names]} { error "eco: the $markers markers in $out/reports/eco_drc_markers.rpt name no net of the design" }
+  route_again $names $route_args
+  set markers [drt::detailed_route_num_drvs]
+  foreach strip $strips { odb::dbObstruction_destroy $strip }
+  if {$markers} { error "eco: detailed routing left $markers markers, listed in $out/reports/eco_drc.rpt" }
+  finish_round
+  exit
 }
 
 set misses [eco_summary before]
@@ -207,46 +309,35 @@ if {!$changed} {
 global_route -end_incremental -verbose -congestion_report_file $out/reports/congestion_eco.rpt
 
 # Detailed routing, with the settings of the route stage
-set route_args {}
-if {[info exists route_end_iteration]} { lappend route_args -droute_end_iter $route_end_iteration }
 # The router can stop with DRT-1231 on a pin without an access point, on a
-# net that the ECO did not touch. Those nets, found by the pins and nets that
-# its messages name, lose their wires too and the router runs once more.
+# net that the ECO did not touch. Those nets are found by the pins and nets
+# that its messages name.
 utl::teeStringBegin
 set status [catch {detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1 {*}$route_args} message]
 set route_log [utl::teeStringEnd]
 if {$status} {
   if {$message ne "DRT-1231"} { error $message }
-  set nets {}
+  set names {}
   foreach line [lsearch -all -inline [split $route_log \n] *DRT-1231*] {
     foreach token [split $line] {
       set token [string trim $token ".,:;()'\""]
       set iterm [$block findITerm $token]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
-      set net [$block findNet $token]
-      if {$net ne "NULL"} { lappend nets $net }
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend names [[$iterm getNet] getName] }
+      if {[$block findNet $token] ne "NULL"} { lappend names $token }
     }
   }
-  if {![llength $nets]} { error "eco: DRT-1231 names no pin or net of the design" }
-  foreach net [lsort -unique $nets] {
-    puts "eco: [$net getName] loses its wires after DRT-1231"
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-  detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1 {*}$route_args
+  if {![llength $names]} { error "eco: DRT-1231 names no pin or net of the design" }
+  route_again $names $route_args
 }
-set markers [drt::detailed_route_num_drvs]
-if {$markers} { error "eco: detailed routing left $markers markers, listed in $out/reports/eco_drc.rpt" }
 
-save_stage 8_eco
+# A marker left after the router's last iteration is answered in a session
+# of its own (ECO_MARKERS, above): in run 76 a second route in the same
+# session took no notice of blockages added after the first
+if {[drt::detailed_route_num_drvs]} {
+  write_db $out/8_eco_markers.odb
+  file copy -force $out/reports/eco_drc.rpt $out/reports/eco_drc_markers.rpt
+  puts "eco: router markers remain, [drt::detailed_route_num_drvs] in $out/reports/eco_drc_markers.rpt"
+  exit
+}
 
-# Parasitics of the new wires, after the database is saved since extraction
-# rewrites the wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/8_eco.spef
-read_spef -corner SS $out/8_eco.spef
-read_spef -corner FF $out/8_eco.spef
-# The next round starts from here if anything is left
-if {[eco_summary after]} { puts "eco: misses remain after this round" }
-report_stage 8_eco
+finish_round
