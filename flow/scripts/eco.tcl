@@ -10,9 +10,14 @@ set ::clock_tree_built 1
 # Parasitics extracted from the routed wires in a session of their own, read
 # ahead of the SDC
 # ECO_MARKERS: the round's routed database with the router's markers, from
-# the session before, whose nets are routed again here (below)
+# the session before, whose nets are routed again here (below). Its wires
+# are extracted after that route, and the input's SPEF no longer fits them.
 set marker_round [info exists ::env(ECO_MARKERS)]
-load_stage $out/[expr {$marker_round ? "8_eco_markers" : $eco_input}].odb $out/$eco_input.spef
+if {$marker_round} {
+  load_stage $out/8_eco_markers.odb
+} else {
+  load_stage $out/$eco_input.odb $out/$eco_input.spef
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 file mkdir $out/reports
