@@ -224,6 +224,35 @@ does not give or, for run 60, that its build did not keep.
                   ECO 1 setup +26.2, hold
                   +10.1, area 4,418; the
                   stage-hash step fails
+73  all levels    make signoff, clean       --     --      --     0         1       --        23_release_1_1_edge_marker.rst
+                  checkout beside the
+                  project's (b1908d4):
+                  tile SIGNOFF PASS; the
+                  top's ECO stage left one
+                  router marker; stopped
+74  decoder_top   ECO stage on run 73's     --     --      --     --        2       --        23_release_1_1_edge_marker.rst
+                  route, the marked net
+                  routed again in the
+                  same session
+75  decoder_tile  sign-off run with         +58.8  0       +8.1   0         0       3,001     23_release_1_1_edge_marker.rst
+                  --release on run 73:
+                  SIGNOFF PASS
+76  decoder_top   the same with strips      --     --      --     --        2       --        23_release_1_1_edge_marker.rst
+                  along the tile's edge,
+                  in the same session
+77  decoder_top   the stage's marker        +10.8  0       +6.5   --        0       --        23_release_1_1_edge_marker.rst
+                  session on run 76's
+                  first route (flow's
+                  figures); finish, GDS,
+                  views
+78  decoder_top   sign-off run on run 77:   +21.3  0       +9.4   0         0       4,373     23_release_1_1_edge_marker.rst
+                  SIGNOFF PASS (30
+                  checks); hand-off views
+                  and own checks
+79  decoder_top   ECO 1 on run 77's top:    --     --      -12.3  --        --      --        23_release_1_1_edge_marker.rst
+                  edit as in run 72; its
+                  ECO stage stopped in
+                  the first round
 ==  ============  ========================  =====  ======  =====  ========  ======  ========  ==============================
 
 History
@@ -278,8 +307,17 @@ now puts such loads behind a buffer at the net's driver (runs 70 and 71,
 checkout beside the project's, gave SIGNOFF PASS for decoder_tile,
 decoder_top and decoder_top-eco1 with the lock compared, and every own check
 passed on the base and on the ECO, but its last step, the stage hashes,
-failed on the ECO's folders (22_release_1_1_build.rst). The script is fixed
-since; release 1.1 is not tagged until a clean run passes every step.
+failed on the ECO's folders (22_release_1_1_build.rst), and commit 2b851a7
+repaired the script.
+
+Run 73, a clean ``make signoff`` at b1908d4, met a fifth placement of the
+top, on which the top's ECO stage left one router marker at a tile's edge
+and stopped. The ECO stage now answers such a marker in a session of its
+own, which routes the marked nets again beside blocked strips along the
+tile's edge (runs 74 to 77, 23_release_1_1_edge_marker.rst). The top so
+made on run 73's route gave SIGNOFF PASS with 30 checks, the lock and the
+record included (run 78). Release 1.1 is not tagged until a clean run
+passes every step.
 
 Runs and commits
 ~~~~~~~~~~~~~~~~
@@ -333,6 +371,14 @@ runs       commits and databases                                        record
            release part passes, ECO 1 misses setup on run 69's top;
            fan-out buffers in the edit
 72         ``make signoff`` with ECO 1, clean checkout at f7609e4       22
+73         ``make signoff`` in a clean checkout at b1908d4, stopped in  23
+           the top's ECO stage
+74 to 77   the top's ECO stage on run 73's route with the marker        23
+           fixes of 43555a6 and its working versions; the tile's
+           ``--release`` run on run 73 (75)
+78         the top's sign-off run, hand-off views and own checks on     23
+           run 77, in run 73's checkout
+79         ECO 1 on run 77's top at 43555a6, in run 73's checkout       23
 =========  ===========================================================  ======
 
 Open items
@@ -340,17 +386,23 @@ Open items
 
 - The top's placement differs between clean builds of the same flow: the
   detailed placer's mirroring step (``optimize_mirroring`` in
-  flow/decoder_top/stage_place.tcl) turns one or two near-tie flip-flops one
-  way or the other from session to session. Runs 57, 68, 69 and 72 have the
-  same synthesis, floorplan, grid and tile views and four placements, the
-  four orientations of the same two flip-flops (21_release_1_1.rst,
-  22_release_1_1_build.rst); run 56's two matching placements were alike by
-  chance. Every later stage differs, so the top's figures move between clean
-  builds (runs 57, 60, 69 and 72: setup +29.4, +31.0, +33.6 and +24.6 ps).
-  The base's stage scripts are left as they are.
+  flow/decoder_top/stage_place.tcl) turns one to three near-tie flip-flops
+  one way or the other from one OpenROAD session to the next. Runs 57, 68,
+  69, 72 and 73 have the same synthesis, floorplan, grid and tile views and
+  five placements: the four orientations of two flip-flops, and in run 73 a
+  third one turned (21_release_1_1.rst to 23_release_1_1_edge_marker.rst);
+  run 56's two matching placements were alike by chance. Every later stage
+  differs, so the top's figures move between clean builds (runs 57, 60, 69
+  and 72: setup +29.4, +31.0, +33.6 and +24.6 ps). The placement stage is
+  left as it is.
+- The ECO stage's marker session (``ECO_MARKERS``, 43555a6) has run once,
+  in run 77, on the first route that run 76 saved. No clean ``make
+  signoff`` has gone through it, and its last form, which reads no input
+  SPEF (e0a51be), has not run. The strips block two M3 pitches along the
+  whole tile edge, so other nets on those tracks are routed again too.
 - The setup figure that the record holds to 20 ps is set by where the ECO's
-  repair of the transit output paths stops: +39.1, +13.0, +29.4, +31.0 and
-  +24.6 ps in runs 49, 55, 57, 60 and 72. A flow change that moves the top's
+  repair of the transit output paths stops: +39.1, +13.0, +29.4, +31.0,
+  +24.6 and +21.3 ps in runs 49, 55, 57, 60, 72 and 78. A flow change that moves the top's
   placement or route can fail the record while every limit is met.
 - Hold at FF is thin at the spine-to-tile boundary in flat timing: +4.6 ps
   from ``stream[0].tile/out_data[9]_reg`` to ``column_out_data[9]_reg`` in

@@ -23,16 +23,20 @@ either side of the spine.
 | release | commit | build | result |
 |---|---|---|---|
 | 1.0.1 | 9510277 (tag `release-1.0.1`) | run 57, `make signoff` in a clean checkout | SIGNOFF PASS at both levels, every own check passed; `--release` passes (runs 58, 59) |
-| 1.1 (ECO 1) | not tagged | run 72, `make signoff` at f7609e4 in a clean checkout, the release's tile and top rebuilt and ECO 1 run on that top | SIGNOFF PASS for decoder_tile, decoder_top and decoder_top-eco1, every own check passed on the base and on the ECO; the last step, the stage hashes, failed on the ECO's folders and is fixed since, so the tag waits for a clean run that passes every step |
+| 1.1 (ECO 1) | not tagged | runs 72 and 73, clean `make signoff` runs at f7609e4 and b1908d4 | Run 72 gave SIGNOFF PASS for decoder_tile, decoder_top and decoder_top-eco1 with every own check passing, and failed only its stage-hash step (repaired in 2b851a7). Run 73 stopped in the top's ECO stage on one router marker at a tile's edge, which the stage now routes again in a session of its own (43555a6, runs 74 to 78). The tag waits for a clean run that passes every step. |
 
 Release 1.1 adds the per-stream erasure mask ERASE_MASK (interface, ERASE_MASK
-section) as a functional ECO on the released routed top. The tile and the
-base flow are unchanged.
+section) as a functional ECO on the released routed top. The tile is
+unchanged. The base flow has one change since release 1.0.1: where the ECO
+stage's router ends on a marker against a tile, a second session blocks a
+strip along that tile's edge and routes the marked nets again. It acts only
+where the released stage stopped with an error, so every database that
+release 1.0.1's flow completes is unchanged.
 
 The top's routed database is not the same in every clean build, because the
-detailed placer's mirroring step turns one or two near-tie flip-flops either
-way from session to session. Each clean build signs off on its own database,
-and runs/README.rst gives the figures of each.
+detailed placer's mirroring step turns one to three near-tie flip-flops
+either way from one OpenROAD session to the next. Each clean build signs off
+on its own database, and runs/README.rst gives the figures of each.
 
 ## Targets and results
 
@@ -66,9 +70,9 @@ that build folder.
 
 ### ECO 1
 
-ECO 1 is figured from run 72 (commit f7609e4, runs/22_release_1_1_build.rst),
-beside release 1.0.1's run 57. Its size is measured by sign-off's [frozen]
-check against the top that run 72 routed.
+The ECO 1 figures come from run 72 (commit f7609e4,
+runs/22_release_1_1_build.rst), beside release 1.0.1's run 57. Its size is
+measured by sign-off's [frozen] check against the top that run 72 routed.
 
 | target | specification | ECO 1, run 72 | release 1.0.1, run 57 |
 |---|---|---|---|
@@ -131,20 +135,28 @@ checkout, when a release is recorded.
 
 ## Open items
 
-- Release 1.1 is not tagged: run 72 signed off every level and the ECO but
-  failed its stage-hash step, fixed since, so a clean `make signoff` at the
-  fix is still to run.
+- Release 1.1 is not tagged. Run 72 signed off every level and the ECO and
+  failed only its stage-hash step, which 2b851a7 repaired. Run 73, the
+  clean run at that repair, stopped in the top's ECO stage on one router
+  marker, which the stage now routes again in a session of its own. That
+  session has run once (run 77) on a saved route; a clean `make signoff`
+  through it is still to run.
 - The top's placement, and so its routed database, differs between clean
-  builds (runs 57, 68, 69 and 72). Each build is signed off on its own; the
-  base's stage scripts are left as they are.
+  builds (five placements in runs 57, 68, 69, 72 and 73). Each build is
+  signed off on its own; the placement stage is left as it is.
 - The top's setup figure, which the record holds to 20 ps, is set by where
-  the ECO stage's repair of the transit outputs stops (+24.6 to +39.1 ps
-  across clean builds).
+  the ECO stage's repair of the transit outputs stops (+21.3 to +33.6 ps on
+  the tops of runs 57, 60, 69, 72 and 77, against the recorded +39.1 ps of
+  run 49).
 - Flat hold at FF across stream[0].tile's outputs is the thinnest figure
-  (+4.6 ps in run 57, +5.7 ps in run 72).
+  (+4.6 ps on run 57's top, +5.7 ps on run 72's, +5.5 ps after ECO 1 in run
+  72).
 - The flow's own Liberty view of the top fails the view check and is not
-  handed off. The flow's final report reads the SDC before the extracted wires.
-- Two tile mutants survive (run 57); neither is proved equivalent.
+  handed off. The flow's final report reads the SDC before the extracted
+  wires.
+- Two tile mutants survive (run 57). Both change nothing that an output
+  shows, by the reasoning in runs/README.rst, but the tool's proof of that
+  did not finish, so they count as survivors.
 - ECO 1's sixteen new registers join one clock leaf (34 sinks, clock slew
   42.7 ps in run 72). The fan-out rule of its edit has run on run 69's and
   run 72's tops only. Its [frozen] exceptions are the list its edit writes,
