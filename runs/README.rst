@@ -253,6 +253,14 @@ does not give or, for run 60, that its build did not keep.
                   edit as in run 72; its
                   ECO stage stopped in
                   the first round
+80  all levels    make signoff, clean       +32.6  0       +9.2   0         0       4,372     24_release_1_1.rst
+                  checkout beside the
+                  project's (54d32b8):
+                  tile and top SIGNOFF
+                  PASS, own checks pass;
+                  the marker session ran;
+                  ECO 1 still running
+                  when recorded
 ==  ============  ========================  =====  ======  =====  ========  ======  ========  ==============================
 
 History
@@ -319,6 +327,11 @@ made on run 73's route gave SIGNOFF PASS with 30 checks, the lock and the
 record included (run 78). Release 1.1 is not tagged until a clean run
 passes every step.
 
+Run 80, a clean ``make signoff`` at 54d32b8, met a sixth placement of the
+top and the same marker at the same tile edge. The marker session routed it
+clean, and the tile and the top gave SIGNOFF PASS with every own check
+passing (24_release_1_1.rst).
+
 Runs and commits
 ~~~~~~~~~~~~~~~~
 
@@ -379,6 +392,7 @@ runs       commits and databases                                        record
 78         the top's sign-off run, hand-off views and own checks on     23
            run 77, in run 73's checkout
 79         ECO 1 on run 77's top at 43555a6, in run 73's checkout       23
+80         ``make signoff`` in a clean checkout at 54d32b8              24
 =========  ===========================================================  ======
 
 Open items
@@ -388,22 +402,24 @@ Open items
   detailed placer's mirroring step (``optimize_mirroring`` in
   flow/decoder_top/stage_place.tcl) turns one to three near-tie flip-flops
   one way or the other from one OpenROAD session to the next. Runs 57, 68,
-  69, 72 and 73 have the same synthesis, floorplan, grid and tile views and
-  five placements: the four orientations of two flip-flops, and in run 73 a
-  third one turned (21_release_1_1.rst to 23_release_1_1_edge_marker.rst);
+  69, 72, 73 and 80 have the same synthesis, floorplan, grid and tile views
+  and six placements: the four orientations of two flip-flops, and in runs
+  73 and 80 a third one turned (21_release_1_1.rst to 24_release_1_1.rst);
   run 56's two matching placements were alike by chance. Every later stage
-  differs, so the top's figures move between clean builds (runs 57, 60, 69
-  and 72: setup +29.4, +31.0, +33.6 and +24.6 ps). The placement stage is
-  left as it is.
-- The ECO stage's marker session (``ECO_MARKERS``, 43555a6) has run once,
-  in run 77, on the first route that run 76 saved. No clean ``make
-  signoff`` has gone through it, and its last form, which reads no input
-  SPEF (e0a51be), has not run. The strips block two M3 pitches along the
-  whole tile edge, so other nets on those tracks are routed again too.
+  differs, so the top's figures move between clean builds (runs 57, 60, 69,
+  72 and 80: setup +29.4, +31.0, +33.6, +24.6 and +32.6 ps). The placement
+  stage is left as it is.
+- The ECO stage's marker session (``ECO_MARKERS``, 43555a6 and e0a51be)
+  ran in run 77 on a saved route and in run 80's clean build, both times
+  for one marker at stream[5].tile's west edge. The strips block two M3
+  pitches along the whole tile edge, so other nets on those tracks are
+  routed again too, and the session's first pass reroutes the whole die
+  (about 16 minutes).
 - The setup figure that the record holds to 20 ps is set by where the ECO's
   repair of the transit output paths stops: +39.1, +13.0, +29.4, +31.0,
-  +24.6 and +21.3 ps in runs 49, 55, 57, 60, 72 and 78. A flow change that moves the top's
-  placement or route can fail the record while every limit is met.
+  +24.6, +21.3 and +32.6 ps in runs 49, 55, 57, 60, 72, 78 and 80. A
+  flow change that moves the top's placement or route can fail the record
+  while every limit is met.
 - Hold at FF is thin at the spine-to-tile boundary in flat timing: +4.6 ps
   from ``stream[0].tile/out_data[9]_reg`` to ``column_out_data[9]_reg`` in
   run 57 (+6.6 ps on the same path in run 49), where sign-off, which reads

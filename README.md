@@ -23,7 +23,7 @@ either side of the spine.
 | release | commit | build | result |
 |---|---|---|---|
 | 1.0.1 | 9510277 (tag `release-1.0.1`) | run 57, `make signoff` in a clean checkout | SIGNOFF PASS at both levels, every own check passed; `--release` passes (runs 58, 59) |
-| 1.1 (ECO 1) | not tagged | runs 72 and 73, clean `make signoff` runs at f7609e4 and b1908d4 | Run 72 gave SIGNOFF PASS for decoder_tile, decoder_top and decoder_top-eco1 with every own check passing, and failed only its stage-hash step (repaired in 2b851a7). Run 73 stopped in the top's ECO stage on one router marker at a tile's edge, which the stage now routes again in a session of its own (43555a6, runs 74 to 78). The tag waits for a clean run that passes every step. |
+| 1.1 (ECO 1) | not tagged | run 80, clean `make signoff` at 54d32b8 | SIGNOFF PASS for decoder_tile and decoder_top with every own check passing; the ECO stage's marker session routed the one marker at a tile's edge clean. ECO 1's part had not ended when recorded. Runs 72 (f7609e4) and 73 (b1908d4) failed a step each (runs/README.rst). The tag waits for a clean run that passes every step. |
 
 Release 1.1 adds the per-stream erasure mask ERASE_MASK (interface, ERASE_MASK
 section) as a functional ECO on the released routed top. The tile is
@@ -135,19 +135,16 @@ checkout, when a release is recorded.
 
 ## Open items
 
-- Release 1.1 is not tagged. Run 72 signed off every level and the ECO and
-  failed only its stage-hash step, which 2b851a7 repaired. Run 73, the
-  clean run at that repair, stopped in the top's ECO stage on one router
-  marker, which the stage now routes again in a session of its own. That
-  session has run once (run 77) on a saved route; a clean `make signoff`
-  through it is still to run.
+- Release 1.1 is not tagged. Run 80, a clean `make signoff` at 54d32b8,
+  passed the tile and the top, the ECO stage's marker session included; its
+  ECO 1 part had not ended when recorded.
 - The top's placement, and so its routed database, differs between clean
-  builds (five placements in runs 57, 68, 69, 72 and 73). Each build is
+  builds (six placements in runs 57, 68, 69, 72, 73 and 80). Each build is
   signed off on its own; the placement stage is left as it is.
 - The top's setup figure, which the record holds to 20 ps, is set by where
   the ECO stage's repair of the transit outputs stops (+21.3 to +33.6 ps on
-  the tops of runs 57, 60, 69, 72 and 77, against the recorded +39.1 ps of
-  run 49).
+  the tops of runs 57, 60, 69, 72, 77 and 80, against the recorded +39.1 ps
+  of run 49).
 - Flat hold at FF across stream[0].tile's outputs is the thinnest figure
   (+4.6 ps on run 57's top, +5.7 ps on run 72's, +5.5 ps after ECO 1 in run
   72).
