@@ -10,12 +10,15 @@ parent feeds it over supply pins on M9. Inside are the sixteen tiles in two
 rows and the spine between them, as the specification's physical plan
 describes.
 
-The views handed off are those of release 1.0.1, the build of run 57, a
-``make signoff`` in a clean checkout at commit 9510277. Every figure below
-comes from that build: its hand-off folder (build/handoff), its sign-off
-reports, its own checks and its final databases, except where a sentence
-names another run: two figures that run 57's build does not give, and the
-section on ECO 1, which gives the figures of its latest build.
+The views handed off are those of release 1.1, which is ECO 1 on release
+1.0.1's top. They come from the build of run 80, a ``make signoff`` in a
+clean checkout at commit 54d32b8, which rebuilt release 1.0.1's tile and top
+and ran the ECO on that top. Every figure below comes from that build: the
+ECO's hand-off folder (build/handoff-eco1), the sign-off reports of
+decoder_top-eco1 and decoder_tile, the ECO's own checks and its final
+databases. Two figures could not be had from it, and the text says so where
+they stand. The guide of release 1.0.1, with the figures of its own build
+(run 57), is this document at the tag release-1.0.1.
 
 Outline and placement
 ---------------------
@@ -31,7 +34,7 @@ obstructions           M1 to M7 over the whole outline, M8 on each mesh
                        strap, none on M9
 orientation            R0 as built, or mirrored (MX, MY, R180), which the
                        LEF allows with SYMMETRY X Y
-supply per copy        286 mW at TT in the bench workload (run 57), about
+supply per copy        286 mW at TT in the bench workload (run 80), about
                        0.41 A on each rail at 0.7 V
 =====================  =====================================================
 
@@ -40,7 +43,7 @@ on M9 between the supply pins. Both layers carry the mesh as pairs of 1.6 um
 straps, 1.6 um apart at a pitch of 10.8 um, which leaves 6.0 um free between
 one pair and the next. M8 holds 37 horizontal straps across the width (19 VSS
 and 18 VDD), and M9 the 132 vertical supply pins of the power section
-(hand-off LEF and final DEF of run 57).
+(hand-off LEF of run 80).
 
 A quarter turn would put the west and east pins, which are on the
 horizontal layers M4 and M6, on horizontal edges, so it is not allowed. A
@@ -53,7 +56,7 @@ Pins
 
 Every signal pin sits on the outline. Spans are measured from the south
 edge for the west and east edges and from the west edge for the north edge
-(hand-off LEF of run 57).
+(hand-off LEF of run 80).
 
 =================================================  =====  ======  ==============
 ports                                              edge   layers  span (um)
@@ -86,30 +89,30 @@ at the north edge.
 The Liberty views carry each clock's insertion delay to the earliest and
 the latest register, at nominal delay and with the views' 60 ps transition
 at the clock pin. The views are written from flat timing, so for ``clk``
-the tiles' own registers count as they are (hand-off views of run 57):
+the tiles' own registers count as they are (hand-off views of run 80):
 
 ==========  ======  ============  ============  ============
 clock       edge    SS (ps)       TT (ps)       FF (ps)
 ==========  ======  ============  ============  ============
-clk         rise    456 to 571    347 to 437    284 to 358
-clk         fall    493 to 619    369 to 466    299 to 380
-reg_clk     rise    102 to 123    77 to 95      62 to 78
-reg_clk     fall    118 to 136    86 to 104     67 to 85
+clk         rise    456 to 573    347 to 439    284 to 359
+clk         fall    492 to 621    369 to 468    299 to 381
+reg_clk     rise    102 to 123    77 to 96      62 to 79
+reg_clk     fall    118 to 137    85 to 105     67 to 86
 ==========  ======  ============  ============  ============
 
 The port budgets below count from the mean arrival at the top's
-registers, without the tiles'. Sign-off measured it at 530 ps (SS), 401 ps
-(TT) and 327 ps (FF) for ``clk`` and 135, 98 and 77 ps for ``reg_clk``,
+registers, without the tiles'. Sign-off measured it at 530 ps (SS), 402 ps
+(TT) and 328 ps (FF) for ``clk`` and 135, 98 and 78 ps for ``reg_clk``,
 midway between early and late arrival with 5% OCV and the SDC's BUFx4
-driving each clock pin (run 57). The port registers of ``clk`` lie within
-26.1 ps of that mean at SS, against the specification's 50 ps, and those of
-``reg_clk`` within 14.1 ps. The worst clock slew at a register is 36.9 ps
-at TT (run 57).
+driving each clock pin (run 80). The port registers of ``clk`` lie within
+27.9 ps of that mean at SS, against the specification's 50 ps, and those of
+``reg_clk`` within 14.4 ps. The worst clock slew at a register is 40.8 ps
+at TT, at ``registers.read_hold[26]_reg`` (run 80).
 
 The views' insertion delays are scalar values for a 60 ps edge and do not
 follow the edge that the parent delivers. A slower edge delays the whole
 tree, because the first buffer sees it. How much cannot be had from run
-57's build, whose reports time ``clk`` at the views' 60 ps only. It was
+80's build, whose reports time ``clk`` at the views' 60 ps only. It was
 measured once, on run 10's database, an earlier top with another clock
 tree, when the views were first written (commit 250cdfd), and no run record
 keeps that measurement. There the insertion delay of ``clk`` at SS grew by
@@ -140,7 +143,7 @@ alone leaves the other running, and the transit path has no reset.
 Power
 -----
 
-The block is fed over its M9 pins alone. In run 57 these are the mesh's
+The block is fed over its M9 pins alone. In run 80 these are the mesh's
 66 VDD and 66 VSS straps, each 1.6 um wide and 199.278 um long (y from
 1.071 to 200.349 um), in pairs at a pitch of 10.8 um. The VSS straps start
 at x = 4.28 + 10.8k um and the VDD straps at x = 7.48 + 10.8k um (left
@@ -156,14 +159,14 @@ supply to these pins is not part of it and is the parent's to budget.
 ==========  ==============  =====================  ==========
 level       share           measured (VDD, VSS)    run
 ==========  ==============  =====================  ==========
-tile        1%              0.202%, 0.175%         run 57
-top         2%              1.113%, 1.358%         run 57
+tile        1%              0.202%, 0.175%         run 80
+top         2%              1.118%, 1.358%         run 80
 ==========  ==============  =====================  ==========
 
 Each level lies within its share, and the sums (1.32% on VDD and 1.53% on
 VSS) lie within the specification's 3%. The top's worst drop on both rails
 is found at clock buffers near the west end of the spine: on VDD at x =
-32.5 um, y = 119.6 um, on VSS at x = 21.0 um, y = 82.1 um (run 57).
+32.5 um, y = 119.6 um, on VSS at x = 21.0 um, y = 82.1 um (run 80).
 
 Port budgets
 ------------
@@ -200,30 +203,34 @@ mode both clocks run at 10 ns (100 MHz) in phase, ``scan_en`` is high, and
 every chain shifts one bit at each rising edge of its clock. ``scan_en``
 also opens every clock gate. Chains may invert, because the kit's scan
 flip-flop has only an inverting output. Lengths and polarities are those
-that ``make scan-shift`` found on run 57, where all 36 chains shift.
+that the ECO's scan shift check found on run 80, where all 36 chains shift.
 
 ==========  ==========================  ============  =======  ============
 chains      flip-flops                  length        clock    polarity
 ==========  ==========================  ============  =======  ============
 2s          tile s, first chain         1,441         clk      inverting
 2s + 1      tile s, second chain        1,442         clk      straight
-32 to 34    the top's core flip-flops   1,158 each    clk      straight
+32          the top's core flip-flops   1,162         clk      straight
+33          the top's core flip-flops   1,180         clk      straight
+34          the top's core flip-flops   1,164         clk      straight
 35          register port (reg_clk)     75            reg_clk  inverting
 ==========  ==========================  ============  =======  ============
 
 ``scan_en`` is timed on ``clk``. It may switch only while the clocks run at
 the shift period, and the flow gives its paths ten core cycles for setup
 (nine for hold). The Liberty views time it in a single cycle at 1 GHz,
-where it needs up to 593 ps of setup at SS (run 57), so the parent must
+where it needs up to 544 ps of setup at SS (run 80), so the parent must
 apply the same multicycle to ``scan_en`` or time it in shift mode only.
 
 Views
 -----
 
-``make handoff`` writes the views into build/handoff (``HANDOFF_OUT``) from
-the databases in build/decoder_top and build/decoder_tile, and checks each
-as it is written. ``make check-views`` then holds the Liberty views to flat
-timing.
+``make eco1-handoff`` writes the views into build/handoff-eco1 from the
+databases in build/decoder_top-eco1 and build/decoder_tile, and checks each
+as it is written. It runs ``make handoff`` with ``HANDOFF_TOP`` and
+``HANDOFF_OUT`` set, which for release 1.0.1 writes build/handoff from
+build/decoder_top. ``make eco1-checks`` then holds the Liberty views to flat
+timing, among the ECO's other own checks.
 
 .. list-table::
    :header-rows: 1
@@ -270,12 +277,13 @@ The SDC files stand alone, in ps and fF. Each port budget names the
 register whose clock arrival was nearest the mean at all three corners as
 its reference pin, so the file fits this netlist alone. Sign-off picks that
 register at each corner, so the worst slacks with the written file differ
-from sign-off's by up to 4.5 ps in run 57 (setup at FF, +137.5 ps against
-+133.0 ps). Hold differs by at most 0.4 ps.
+from sign-off's by up to 4.0 ps in run 80 (setup at FF, +138.5 ps against
++134.5 ps), and hold by up to 0.6 ps (TT, +15.3 ps against +15.9 ps).
 
-The views describe run 57's databases, whose sha256 sums stand in
-build/handoff/SHA256SUMS. A second clean build of the same flow (run 60)
-routed the top differently, so a rebuilt top needs views of its own.
+The views describe run 80's databases, whose sha256 sums stand in
+build/handoff-eco1/SHA256SUMS. Clean builds of the same flow route the top
+differently (runs 57, 60, 68, 69, 72, 73 and 80), and the ECO follows the top,
+so a rebuilt top needs views of its own.
 
 Liberty views
 ~~~~~~~~~~~~~
@@ -300,7 +308,7 @@ insertion delays above. ``VDD`` and ``VSS`` appear as pins without arcs.
 
 The parent's derates apply to the clock-to-output arcs as to any cell arc,
 but the setup and hold arcs carry no OCV. How much sign-off's 5% at SS adds
-to the setup and hold requirement of an input cannot be had from run 57's
+to the setup and hold requirement of an input cannot be had from run 80's
 build, whose views are written without OCV and whose reports give slacks,
 not requirements. It was measured once, on run 10's database at commit
 250cdfd, with no run record to keep it, and both grew by up to 38 ps on
@@ -308,19 +316,20 @@ not requirements. It was measured once, on run 10's database at commit
 that much hold margin at the ``in_*`` and ``tx_in_*`` pins beyond what the
 views show.
 
-``make check-views`` compares every arc with flat timing of both levels'
+The view check (``make check-views``, run on the ECO's views by ``make
+eco1-checks``) compares every arc with flat timing of both levels'
 netlists and SPEF, in the views' own terms: nominal delays, the views' 60 ps
 transition on every input, 4 fF on every output, and each output's pin
 capacitance added to its load as the reader does. An arc may differ by at
 most 8 ps, the hold uncertainty of both clocks, so that a view error alone
-can't make a hold check at the pins fail. On the hand-off views of run 57
+can't make a hold check at the pins fail. On the hand-off views of run 80
 it passes, with 0 of 5,857 arcs outside 8 ps at either corner:
 
 ================================  ==================  ==================
 ports                             view less flat, SS  view less flat, FF
 ================================  ==================  ==================
 in_*, csr_*, tx_in_* (inputs)     0.0 ps              0.0 ps
-out_*, csr_ack, csr_rdata         -1.4 to -0.1 ps     -1.4 to -0.1 ps
+out_*, csr_ack, csr_rdata         -1.3 to -0.1 ps     -1.2 to -0.1 ps
 tx_out_*                          -0.3 to -0.2 ps     -0.4 to -0.2 ps
 rst_n, reg_rst_n, scan_en         0.0 ps              0.0 ps
 scan_in                           0.0 ps              0.0 ps
@@ -336,64 +345,55 @@ reference register. Runs 35, 45, 47 and 54 give those failures
 Flat timing
 -----------
 
-``make flat-timing`` times both levels' netlists and SPEF in one session
+Flat timing (``make flat-timing``, run on the ECO's top by ``make
+eco1-checks``) times both levels' netlists and SPEF in one session
 with the project's SDC, in func and shift at SS and FF. Its port budgets
 count from the reference pins that a session of the top with the tiles'
 views chooses, as in sign-off. With the tiles' netlists read, their 46,128
 registers would otherwise join the mean arrival and move the reference. On
-run 57, at commit 9510277, all four sessions pass:
+run 80, at commit 54d32b8, all four sessions pass:
 
 ==========  ==============  ==============
 session     setup (ps)      hold (ps)
 ==========  ==============  ==============
-func SS     +28.0           +19.8
-func FF     +132.0          +4.6
-shift SS    +786.7          +19.8
-shift FF    +893.8          +4.6
+func SS     +32.0           +20.2
+func FF     +133.9          +5.4
+shift SS    +788.7          +20.2
+shift FF    +894.6          +5.4
 ==========  ==============  ==============
 
-The add-compare-select loop has +167.9 ps in all sixteen tiles
-(runs/acs_loop.rst). The worst hold path at FF crosses a tile boundary:
-``stream[0].tile/out_data[9]_reg`` to the spine's ``column_out_data[9]_reg``,
-+4.6 ps, where sign-off, which times the tiles through their views, reads
-+9.6 ps at the worst endpoint. Across the tile
-boundaries hold is at least +4.6 ps at FF and +19.8 ps at SS.
+The add-compare-select loop has +167.9 ps in all sixteen tiles (the loop
+report of the ECO's own checks). The worst hold path at FF crosses a tile
+boundary: ``stream[0].tile/out_data[9]_reg`` to the spine's
+``column_out_data[9]_reg``, +5.4 ps, where sign-off, which times the tiles
+through their views, reads +9.6 ps at its worst endpoint. Across the tile
+boundaries hold is at least +5.4 ps at FF and +20.2 ps at SS.
 
-ECO 1 views
------------
+Changes from release 1.0.1
+--------------------------
 
-ECO 1 (release 1.1) changes only the top's own logic, so its outline, pins,
-power pins and tile placement are those above, which the ECO's sign-off run
-holds by its [frozen] table. ``make eco1-handoff`` writes the same set of
-views from the ECO's build into build/handoff-eco1, and the ECO's own checks
-compare its Liberty with flat timing as for the release. A parent that
-integrated release 1.0.1 sees one change at the ports: ERASE_MASK at 0x08
-and ID version 2, as the interface gives them.
-
-The ECO's views were last made in run 72 (runs/22_release_1_1_build.rst), a
-clean ``make signoff`` that rebuilt release 1.0.1's tile and top and ran ECO
-1 on that top. There the top after ECO 1 signs off with setup +26.2 ps at SS
-(tx_out_data[153]) and hold +10.1 ps at FF, port skew 28.5 ps on ``clk`` and
-clock slew 42.7 ps. Its hand-off Liberty views lie within 1.3 ps of flat
-timing at all 5,857 arcs at SS and FF. Every other figure of this document
-is run 57's, the build of release 1.0.1. The tile of run 72 is that same
-tile, file for file, but its top is another routing, and the sections above
-have not been rewritten from run 72's build.
+ECO 1 changes only the top's own logic. Its outline, pins, power pins and
+tile placement are release 1.0.1's, which the ECO's sign-off run holds by
+its [frozen] table, so a parent that integrated release 1.0.1 places this
+block unchanged. At the ports it sees ERASE_MASK at 0x08 and ID version 2,
+as the interface gives them. The ECO's 32 new flip-flops lengthen chains 32
+to 34, which hold 1,158 flip-flops each in release 1.0.1, and the clock,
+power and timing figures above are those of the top after ECO 1.
 
 What was not run
 ----------------
 
 - LVS of the top traced the GDS's metal to the pins of each tile and did
   not look inside, as the kit has no LVS deck. The tile's inside was checked
-  by the tile's own sign-off run in run 57, on the same GDS file.
+  by the tile's own sign-off run in run 80, on the same GDS file.
 - The top's IR drop was solved with each tile as its abstract, its power
-  (15.40 mW, the tile's sign-off run in run 57) drawn at the instance. The
+  (15.40 mW, the tile's sign-off run in run 80) drawn at the instance. The
   tile's own drop comes from its own run. The two are added, not solved as
   one grid.
-- DRC of the top ran on 303 of the die's 1,512 windows of 10 um, and that of
-  the tile on 36 of its 56 windows (run 57). The top's 285,150
+- DRC of the top after ECO 1 ran on 303 of the die's 1,512 windows of
+  10 um, and that of the tile on 36 of its 56 windows (run 80). The top's 286,414
   markers in the 17 rules that stock blocks break too were not judged.
-- The power of run 57 comes from a workload simulation without cell delays,
+- The power of run 80 comes from a workload simulation without cell delays,
   so glitch power is left out.
 - Sign-off timed the top through the tile's Liberty views. Flat timing and
   the view check are the project's own scripts.
@@ -406,6 +406,6 @@ What was not run
   folder holds the flat view.
 - The growth of ``clk``'s insertion delay with the input transition and the
   growth of the input arcs under OCV were measured on run 10's database
-  only, and no run record keeps them. Run 57's build does not give them.
+  only, and no run record keeps them. Run 80's build does not give them.
 - No view has been read into a parent design. The abstract was read back
   into OpenROAD, and the SDC into OpenSTA, alone.

@@ -259,8 +259,10 @@ does not give or, for run 60, that its build did not keep.
                   tile and top SIGNOFF
                   PASS, own checks pass;
                   the marker session ran;
-                  ECO 1 still running
-                  when recorded
+                  ECO 1 SIGNOFF PASS,
+                  setup +33.2, hold +9.6,
+                  area 4,419; every step
+                  passed: release 1.1
 ==  ============  ========================  =====  ======  =====  ========  ======  ========  ==============================
 
 History
@@ -324,13 +326,16 @@ and stopped. The ECO stage now answers such a marker in a session of its
 own, which routes the marked nets again beside blocked strips along the
 tile's edge (runs 74 to 77, 23_release_1_1_edge_marker.rst). The top so
 made on run 73's route gave SIGNOFF PASS with 30 checks, the lock and the
-record included (run 78). Release 1.1 is not tagged until a clean run
-passes every step.
+record included (run 78). Release 1.1 waited for a clean run that
+passed every step.
 
 Run 80, a clean ``make signoff`` at 54d32b8, met a sixth placement of the
 top and the same marker at the same tile edge. The marker session routed it
-clean, and the tile and the top gave SIGNOFF PASS with every own check
-passing (24_release_1_1.rst).
+clean. The run ended with ``signoff: every step passed``: SIGNOFF PASS for
+decoder_tile, decoder_top and decoder_top-eco1 with the lock compared, every
+own check passing on the base and on the ECO, and the stage hashes written
+(24_release_1_1.rst). Release 1.1 is commit 54d32b8 (tag ``release-1.1``)
+on the build of run 80.
 
 Runs and commits
 ~~~~~~~~~~~~~~~~

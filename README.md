@@ -12,18 +12,18 @@ and a 24-step register-exchange survivor store. The control top
 mask and counters, a request-and-acknowledge register port on its own clock,
 and a two-stage transit pipeline for the transmit direction.
 
-![decoder_top of run 57, drawn from its merged GDS](doc/images/decoder_top_routed.png)
+![decoder_top after ECO 1 of run 80, drawn from its merged GDS](doc/images/decoder_top_eco1_routed_run80.png)
 
-The routed top of run 57 (release 1.0.1) on its 718.8 x 201.4 um die, drawn
-from the merged GDS by `make picture`. The sixteen tiles stand in two rows on
-either side of the spine.
+The routed top of release 1.1 (ECO 1 of run 80) on its 718.8 x 201.4 um die,
+drawn from the merged GDS by `make picture`. The sixteen tiles stand in two
+rows on either side of the spine.
 
 ## Releases
 
 | release | commit | build | result |
 |---|---|---|---|
 | 1.0.1 | 9510277 (tag `release-1.0.1`) | run 57, `make signoff` in a clean checkout | SIGNOFF PASS at both levels, every own check passed; `--release` passes (runs 58, 59) |
-| 1.1 (ECO 1) | not tagged | run 80, clean `make signoff` at 54d32b8 | SIGNOFF PASS for decoder_tile and decoder_top with every own check passing; the ECO stage's marker session routed the one marker at a tile's edge clean. ECO 1's part had not ended when recorded. Runs 72 (f7609e4) and 73 (b1908d4) failed a step each (runs/README.rst). The tag waits for a clean run that passes every step. |
+| 1.1 (ECO 1) | 54d32b8 (tag `release-1.1`) | run 80, `make signoff` in a clean checkout | SIGNOFF PASS for decoder_tile (28 checks), decoder_top (30) and decoder_top-eco1 (31), the lock compared; every own check passed on the base and on the ECO, and the stage hashes were written. Earlier clean runs at f7609e4 (run 72) and b1908d4 (run 73) each failed a step (runs/README.rst) |
 
 Release 1.1 adds the per-stream erasure mask ERASE_MASK (interface, ERASE_MASK
 section) as a functional ECO on the released routed top. The tile is
@@ -70,21 +70,21 @@ that build folder.
 
 ### ECO 1
 
-The ECO 1 figures come from run 72 (commit f7609e4,
-runs/22_release_1_1_build.rst), beside release 1.0.1's run 57. Its size is
-measured by sign-off's [frozen] check against the top that run 72 routed.
+The ECO 1 figures come from run 80 (commit 54d32b8,
+runs/24_release_1_1.rst), beside release 1.0.1's run 57. Its size is
+measured by sign-off's [frozen] check against the top that run 80 routed.
 
-| target | specification | ECO 1, run 72 | release 1.0.1, run 57 |
+| target | specification | ECO 1, run 80 | release 1.0.1, run 57 |
 |---|---|---|---|
 | sign-off | SIGNOFF PASS | **SIGNOFF PASS** (decoder_top-eco1), 31 checks, lock, equivalence, [frozen] and record included | **SIGNOFF PASS**, 29 checks |
-| size of the ECO | at most 900 cells added, 2,000 nets routed again | 667 added, 321 removed, 0 resized, 0 moved; 1,632 nets | -- |
-| clock, top | 1.0 GHz at SS, hold at FF | setup +26.2 ps (tx_out_data[153]), hold +10.1 ps | +29.4, +9.6 ps |
-| flat timing, both levels | func and shift at SS and FF | setup +24.7 ps, hold +19.1 ps at SS and +5.5 ps at FF | +28.0, +19.8, +4.6 ps |
-| new paths | no negative slack | mask broadcast +417.9 ps, erasure compares +465.8 ps, read data +849.2 ps (setup); hold at least +24.0 ps | -- |
+| size of the ECO | at most 900 cells added, 2,000 nets routed again | 678 added, 321 removed, 0 resized, 0 moved; 1,684 nets | -- |
+| clock, top | 1.0 GHz at SS, hold at FF | setup +33.2 ps (tx_out_data[142]), hold +9.6 ps | +29.4, +9.6 ps |
+| flat timing, both levels | func and shift at SS and FF | setup +32.0 ps, hold +20.2 ps at SS and +5.4 ps at FF | +28.0, +19.8, +4.6 ps |
+| new paths | no negative slack | mask broadcast +439.8 ps, erasure compares +465.6 ps, read data +876.4 ps (setup); hold at least +27.9 ps | -- |
 | add-compare-select loop | no negative slack | +167.9 ps in every tile | +167.9 ps |
-| port skew, clock slew | 50 ps, 60 ps | 28.5 ps (clk), 42.7 ps | 26.1, 36.9 ps |
-| static IR drop, top | 2% per rail | 1.115% (VDD), 1.363% (VSS) | 1.113%, 1.358% |
-| power, top | workload, no limit | 286.23 mW | 286.19 mW |
+| port skew, clock slew | 50 ps, 60 ps | 27.9 ps (clk), 40.8 ps | 26.1, 36.9 ps |
+| static IR drop, top | 2% per rail | 1.118% (VDD), 1.358% (VSS) | 1.113%, 1.358% |
+| power, top | workload, no limit | 286.06 mW | 286.19 mW |
 | scan chains | every chain shifts | 36 of 36 | 36 of 36 |
 | hand-off views against flat timing | within 8 ps | 0 of 5,857 arcs outside 8 ps at SS and FF, largest -1.3 ps | 0 of 5,857, -1.4 ps |
 | bench, coverage, mutants | pass, 90%, 85% and 70% | 12 runs pass (`test=mask` added); 100%, 100%; 100%, 100% | as above |
@@ -103,10 +103,11 @@ placement and the top through its floorplan with their checks, and runs
 
 `make signoff` rebuilds everything from a clean checkout: both levels to GDS
 and their sign-off runs, the hand-off views, the own checks, then ECO 1 with
-its sign-off run, views and checks, and the stage hashes. It takes about
-five hours on 15 cores with thread counts pinned, since a stage repeats
-exactly only at the same count. The top's detailed route holds up to 30 GB (run 72),
-so run one at a time. Single stages run as
+its sign-off run, views and checks, and the stage hashes. It took 5 h 19
+min (run 72) and 6 h 41 min (run 80, with the ECO stage's marker session
+and two ECO rounds on each top) on 15 cores with thread counts pinned, since
+a stage repeats exactly only at the same count. The top's detailed route
+holds up to 30 GB (run 72), so run one at a time. Single stages run as
 
     make synth floorplan pdn place cts grt route eco finish gds views LEVEL=decoder_tile
     make gds views LEVEL=decoder_top
@@ -135,9 +136,11 @@ checkout, when a release is recorded.
 
 ## Open items
 
-- Release 1.1 is not tagged. Run 80, a clean `make signoff` at 54d32b8,
-  passed the tile and the top, the ECO stage's marker session included; its
-  ECO 1 part had not ended when recorded.
+- Release 1.1 (run 80) went through the ECO stage's marker session, which
+  answered a router marker at stream[5].tile's west edge, as in run 73. The
+  session reroutes the whole die once (about 16 minutes) and blocks two M3
+  tracks along the whole tile edge. `signoff run --release` has not run on
+  release 1.1's build.
 - The top's placement, and so its routed database, differs between clean
   builds (six placements in runs 57, 68, 69, 72, 73 and 80). Each build is
   signed off on its own; the placement stage is left as it is.
@@ -146,8 +149,7 @@ checkout, when a release is recorded.
   the tops of runs 57, 60, 69, 72, 77 and 80, against the recorded +39.1 ps
   of run 49).
 - Flat hold at FF across stream[0].tile's outputs is the thinnest figure
-  (+4.6 ps on run 57's top, +5.7 ps on run 72's, +5.5 ps after ECO 1 in run
-  72).
+  (+4.6 ps on run 57's top, +5.4 ps on run 80's, before and after ECO 1).
 - The flow's own Liberty view of the top fails the view check and is not
   handed off. The flow's final report reads the SDC before the extracted
   wires.
@@ -155,8 +157,8 @@ checkout, when a release is recorded.
   shows, by the reasoning in runs/README.rst, but the tool's proof of that
   did not finish, so they count as survivors.
 - ECO 1's sixteen new registers join one clock leaf (34 sinks, clock slew
-  42.7 ps in run 72). The fan-out rule of its edit has run on run 69's and
-  run 72's tops only. Its [frozen] exceptions are the list its edit writes,
+  42.7 ps in run 72, 40.8 ps in run 80). The fan-out rule of its edit has
+  reached sign-off on the tops of runs 72 and 80 only. Its [frozen] exceptions are the list its edit writes,
   held to the committed synthesis names.
 - The top's detailed route held 29.9 GB in run 72, so one top route runs at
   a time on a 47 GB machine.
