@@ -15,8 +15,9 @@ and a two-stage transit pipeline for the transmit direction.
 ![decoder_top after ECO 1 of run 80, drawn from its merged GDS](doc/images/decoder_top_eco1_routed_run80.png)
 
 The routed top of release 1.1 (ECO 1 of run 80) on its 718.8 x 201.4 um die,
-drawn from the merged GDS by `make picture`. The sixteen tiles stand in two
-rows on either side of the spine.
+drawn from the merged GDS by
+`make picture PICTURE_GDS=build/decoder_top-eco1/final.gds`. The sixteen
+tiles stand in two rows on either side of the spine.
 
 ## Releases
 
