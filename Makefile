@@ -194,16 +194,13 @@ check-floorplan:
 clean-level:
 	rm -rf $(OUT)
 
-# sha256 of every stage's database and outputs at both levels and of ECO 1,
-# so that the record of two builds can name the first stage at which they part
+# sha256 of every stage's database and outputs at both levels, so that the
+# record of two builds can name the first stage at which they part
 HASHES_OUT ?= build
-eco_hashed := final.def,final.v,final.gds
 
 stage-hashes:
 	mkdir -p $(HASHES_OUT)
 	python3 scripts/stage_hashes.py build/decoder_tile build/decoder_top \
-	  $(if $(wildcard build/eco1/synth),build/eco1/synth:1_synth.v) \
-	  $(if $(wildcard build/decoder_top-eco1),build/decoder_top-eco1:$(eco_hashed)) \
 	  | tee $(HASHES_OUT)/stage_hashes.txt
 
 # Every level from RTL to GDS, its sign-off run and the project's own checks.
@@ -215,10 +212,7 @@ stage-hashes:
 # same count: the tile's flow and the top's stages up to the detailed route
 # share the 15 cores as 8 and 7, the top's ECO and later stages take 12
 # beside the tile's sign-off run on 3, and the top's sign-off run takes 12.
-# ECO 1 (eco/eco.mk) follows the release's own checks on 12, alone, since
-# its detailed route beside another was stopped for memory; then come its
-# sign-off run, hand-off views and own checks. The hand-off views are
-# written four at a time, each sta session on 2.
+# The hand-off views are written four at a time, each sta session on 2.
 TILE_THREADS ?= 8
 TOP_THREADS ?= 7
 TOP_FLOW_THREADS ?= 12
@@ -240,12 +234,8 @@ signoff:
 	step=top-signoff; run "signoff decoder_top" signoff run signoff/decoder_top.toml -j $(TOP_SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/decoder_top; \
 	step=handoff; run "hand-off views" $(MAKE) -j 4 --no-print-directory handoff; \
 	step=own-checks; run "own checks" $(MAKE) -k --no-print-directory own-checks flat-timing clock-pairs loop-report check-views; \
-	step=eco1-flow; run "ECO 1 on decoder_top to GDS" $(MAKE) --no-print-directory eco1-gds; \
-	step=eco1-signoff; run "signoff decoder_top-eco1" $(MAKE) --no-print-directory eco1-signoff; \
-	step=eco1-handoff; run "ECO 1 hand-off views" $(MAKE) -j 4 --no-print-directory eco1-handoff; \
-	step=eco1-checks; run "ECO 1 own checks" $(MAKE) -k --no-print-directory eco1-checks; \
 	step=stage-hashes; run "stage hashes" $(MAKE) --no-print-directory stage-hashes; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
-include ci.mk checks.mk flat.mk views.mk eco/eco.mk
+include ci.mk checks.mk flat.mk views.mk

@@ -17,12 +17,10 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Lock, bench, coverage and mutants on the RTL, and ECO 1's patched copy with its bench
+# Lock, bench, coverage and mutants on the RTL
 ci-function:
 	signoff run signoff/decoder_top.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/top_function
 	signoff run signoff/decoder_tile.toml --only lock,design -j $(CI_CORES) --out $(CI_OUT)/tile_function
-	$(MAKE) --no-print-directory eco1-source
-	signoff run signoff/decoder_top-eco1.toml --only lock,design,bench -j $(CI_CORES) --out $(CI_OUT)/eco1_function
 
 # The tile through placement, its floorplan and scan check, and the early sign-off run
 ci-tile:

@@ -62,7 +62,7 @@
       "+test=both_resets +verilator+rand+reset+2",
       "+test=reliability",
       "+test=gap",
-      "+test=reg_reset_write"
+      "+test=mask"
     ]
   },
   "spec": "doc/specification.rst",

@@ -15,11 +15,12 @@ package decoder_model_pkg;
   localparam int HOLD_LIMIT = 6;
 
   // Fixed part of the ID register, SURVIVOR_STEPS in the low byte
-  localparam bit [31:0] ID_PREFIX = 32'h5644_0100;
+  localparam bit [31:0] ID_PREFIX = 32'h5644_0200;
 
   // Register addresses
   localparam int ADDRESS_ID = 'h00;
   localparam int ADDRESS_THRESHOLD = 'h04;
+  localparam int ADDRESS_ERASE_MASK = 'h08;
   localparam int ADDRESS_ERASURES = 'h40;
 
   typedef struct {
@@ -167,11 +168,13 @@ package decoder_model_pkg;
     return -1;
   endfunction
 
-  function automatic bit [31:0] erasure_flags(bit valid, bit [127:0] reliability, int threshold);
+  // A set bit s of ERASE_MASK clears the flags of steps s and s + 16
+  function automatic bit [31:0] erasure_flags(bit valid, bit [127:0] reliability, int threshold,
+                                              bit [STREAMS-1:0] mask = '0);
     bit [31:0] flags = '0;
     if (valid)
       for (int step = 0; step < STEPS_PER_WORD; step++)
-        flags[step] = int'(reliability[4 * step +: 4]) < threshold;
+        flags[step] = int'(reliability[4 * step +: 4]) < threshold && !mask[step % STREAMS];
     return flags;
   endfunction
 

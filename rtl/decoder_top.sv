@@ -100,6 +100,7 @@ module decoder_top (
 
   // Tiles and their column registers
   logic [3:0]               threshold;
+  logic [STREAMS-1:0]       erase_mask;
   logic [STREAMS-1:0][47:0] column_in_symbols;
   logic [STREAMS-1:0]       tile_out_valid;
   logic [STREAMS-1:0][13:0] tile_out_data;
@@ -147,11 +148,20 @@ module decoder_top (
       threshold_copy <= threshold;
     end
 
+    // The mask bit is copied the same way, so a mask change reaches the
+    // compare at the same edge as a THRESHOLD change would.
+    logic mask_copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      mask_copy <= erase_mask[s];
+    end
+
     always_ff @(posedge clk) begin
       column_out_data[s] <= tile_out_data[s];
       column_out_reliability[s] <= tile_out_reliability[s];
-      column_out_erasure[s][0] <= tile_out_reliability[s][3:0] < threshold_copy;
-      column_out_erasure[s][1] <= tile_out_reliability[s][7:4] < threshold_copy;
+      column_out_erasure[s][0] <= tile_out_reliability[s][3:0] < threshold_copy && !mask_copy;
+      column_out_erasure[s][1] <= tile_out_reliability[s][7:4] < threshold_copy && !mask_copy;
     end
   end
 
@@ -217,6 +227,7 @@ module decoder_top (
     .csr_ack(csr_ack),
     .csr_rdata(csr_rdata),
     .threshold(threshold),
+    .erase_mask(erase_mask),
     .counter_index(counter_index),
     .counter_read(counter_read),
     .counter_write(counter_write),

@@ -16,6 +16,7 @@ module register_port (
   output logic        csr_ack,
   output logic [31:0] csr_rdata,
   output logic [3:0]  threshold,
+  output logic [15:0] erase_mask,
   output logic [3:0]  counter_index,
   output logic        counter_read,
   output logic        counter_write,
@@ -23,23 +24,37 @@ module register_port (
   input  logic [31:0] counter_value
 );
 
-  localparam logic [31:0] ID = 32'h5644_0100 | 32'(decoder_pkg::SURVIVOR_STEPS);
+  localparam logic [31:0] ID = 32'h5644_0200 | 32'(decoder_pkg::SURVIVOR_STEPS);
 
   // Port resets
+  logic host_reset_synced;
+  logic port_reset_synced;
   logic host_reset;
   logic port_reset;
 
   reset_synchronizer host_reset_synchronizer (
     .clk(reg_clk),
     .reset_n(reg_rst_n),
-    .reset(host_reset)
+    .reset(host_reset_synced)
   );
 
   reset_synchronizer port_reset_synchronizer (
     .clk(clk),
     .reset_n(reg_rst_n),
-    .reset(port_reset)
+    .reset(port_reset_synced)
   );
+
+  // The synchronizers set as soon as reg_rst_n falls, at no fixed time against
+  // the clock edges. Each is registered once on its own clock before it fans out
+  // to the synchronous clears below, so that all of them take the assertion at
+  // the same edge.
+  always_ff @(posedge reg_clk) begin
+    host_reset <= host_reset_synced;
+  end
+
+  always_ff @(posedge clk) begin
+    port_reset <= port_reset_synced;
+  end
 
   // Host side request
   logic        request;
@@ -93,10 +108,12 @@ module register_port (
   // Address decode
   logic select_id;
   logic select_threshold;
+  logic select_mask;
   logic select_counter;
 
   assign select_id = request_address == 8'h00;
   assign select_threshold = request_address == 8'h04;
+  assign select_mask = request_address == 8'h08;
   assign select_counter = request_address[7:6] == 2'b01 && request_address[1:0] == 2'b00;
 
   assign counter_index = request_address[5:2];
@@ -113,6 +130,15 @@ module register_port (
     end
   end
 
+  // ERASE_MASK
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      erase_mask <= '0;
+    end else if (serve && request_write && select_mask) begin
+      erase_mask <= request_data[15:0];
+    end
+  end
+
   // Read data
   logic [31:0] read_value;
   logic [31:0] read_hold;
@@ -122,6 +148,8 @@ module register_port (
       read_value = ID;
     end else if (select_threshold) begin
       read_value = {28'd0, threshold};
+    end else if (select_mask) begin
+      read_value = {16'd0, erase_mask};
     end else if (select_counter) begin
       read_value = counter_value;
     end else begin
