@@ -1,8 +1,8 @@
-# Own checks beside the sign-off command: scan shift, four-state simulation and level figures
+# Own checks beside the sign-off command: scan shift, four-state and reset skew simulations, level figures
 
 CHECKS_OUT ?= build/checks
 
-.PHONY: scan-shift four-state level-figures own-checks
+.PHONY: scan-shift four-state reset-skew level-figures own-checks
 
 # Routed netlist of LEVEL against its chain report; the top also reads the tile's from TILE_VIEWS
 scan-shift:
@@ -18,6 +18,21 @@ four-state:
 	CHECK_OUT=$(CHECKS_OUT)/four_state DESIGN_JSON=$(FOUR_STATE_DESIGN) FOUR_STATE_BENCH=$(FOUR_STATE_BENCH) \
 	  tclsh scripts/four_state.tcl $(FOUR_STATE_ARGS) 2>&1 | tee $(CHECKS_OUT)/four_state.log
 
+# The register port and counters in Icarus under reg_rst_n, with a model of
+# skew on the port's clear nets. RESET_SKEW_PORT runs the bench on another
+# register port.
+RESET_SKEW_PORT ?= rtl/register_port.sv
+reset_skew_out := $(CHECKS_OUT)/reset_skew
+
+reset-skew:
+	mkdir -p $(reset_skew_out)
+	iverilog -g2012 -s reset_skew_tb -o $(reset_skew_out)/bench.vvp rtl/decoder_pkg.sv rtl/synchronizer.sv \
+	  rtl/reset_synchronizer.sv rtl/erasure_counters.sv $(RESET_SKEW_PORT) tb/reset_skew_tb.sv
+	cd $(reset_skew_out) && vvp -n bench.vvp > run.log 2>&1; cat $(reset_skew_out)/run.log > $(CHECKS_OUT)/reset_skew.log
+	cat $(CHECKS_OUT)/reset_skew.log
+	grep -qx 'RESET SKEW PASS' $(CHECKS_OUT)/reset_skew.log
+	! grep -q 'MISMATCH\|RESET SKEW FAIL' $(CHECKS_OUT)/reset_skew.log
+
 # LEVEL's final database, with the IR drop from its sign-off report
 level-figures:
 	mkdir -p $(CHECKS_OUT)
@@ -29,6 +44,7 @@ own_checks := \
   "scan-shift LEVEL=decoder_tile OUT=build/decoder_tile" \
   "scan-shift LEVEL=decoder_top OUT=build/decoder_top" \
   "four-state" \
+  "reset-skew" \
   "level-figures LEVEL=decoder_tile OUT=build/decoder_tile" \
   "level-figures LEVEL=decoder_top OUT=build/decoder_top"
 

@@ -17,10 +17,11 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Lock, bench, coverage and mutants on the RTL
+# Lock, bench, coverage and mutants on the RTL, and the reset skew bench
 ci-function:
 	signoff run signoff/decoder_top.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/top_function
 	signoff run signoff/decoder_tile.toml --only lock,design -j $(CI_CORES) --out $(CI_OUT)/tile_function
+	$(MAKE) --no-print-directory reset-skew CHECKS_OUT=$(CI_OUT)/checks
 
 # The tile through placement, its floorplan and scan check, and the early sign-off run
 ci-tile:

@@ -176,7 +176,8 @@ third edge after the write that set it, as given below.
 ``out_data`` and ``out_reliability`` do not depend on the mask. ERASURES(s)
 counts the flags seen at the ports, as described under Counting, so it counts
 nothing from a masked stream. With ERASE_MASK at 0 the block behaves cycle for
-cycle as release 1.0.1, apart from the value of ID.
+cycle as release 1.0.1, apart from the value of ID and the register port's
+reset, which takes one edge more each way (Register port reset alone).
 
 A write of ERASE_MASK is served at one edge of clk, ``s``, and switches by the
 same rule as THRESHOLD. Each stream's erasure compare reads its own copy of its
@@ -215,7 +216,8 @@ after ``csr_ack`` has fallen.
 event                     timing, in reg_clk cycles at 200 MHz
 ========================  ===================================================
 csr_req to csr_ack        rises 3 to 5 edges after the edge that first
-                          samples ``csr_req`` high
+                          samples ``csr_req`` high, unless the request
+                          waits through a core reset (Core reset alone)
 csr_req low to csr_ack    falls 3 to 5 edges after the edge that first
 low                       samples ``csr_req`` low
 csr_rdata                 changes only at the edge at which ``csr_ack``
@@ -230,8 +232,10 @@ done level comes back the same way.
 Resets
 ------
 
-Both reset pins assert asynchronously and release synchronously through
-two-flop synchronizers. Every register inside is reset synchronously.
+Both reset pins set their two-flop synchronizers asynchronously and are
+released through them synchronously. Every register inside is reset
+synchronously from a registered copy of its synchronizer's output, so each
+reset starts at one edge across its clock domain.
 
 ==========  ==============================  ===================================
 reset       minimum length                  clears
@@ -242,7 +246,7 @@ rst_n       16 clk cycles                   the datapath's valid bits, path
                                             ERASURES counter
 reg_rst_n   4 reg_clk cycles                the register port on both sides of
                                             the crossing: request, done level,
-                                            read data hold, csr_ack, csr_rdata.
+                                            csr_ack, csr_rdata.
                                             It leaves THRESHOLD, ERASE_MASK and
                                             the counters as they are.
 ==========  ==============================  ===================================
@@ -253,7 +257,8 @@ Core reset alone
 ~~~~~~~~~~~~~~~~
 
 Let ``rst_n`` fall between clk edges ``k-1`` and ``k``. The input port still
-registers the words at edges ``k``, ``k+1`` and ``k+2``. At edge ``k+3``
+registers the words at edges ``k``, ``k+1`` and ``k+2``. Until edge ``k+3``
+the outputs run as usual, with decoded words and their flags. At edge ``k+3``
 every valid bit and the output port registers are cleared, so from that edge
 ``out_valid`` and every output data bit are 0, and the words in flight are
 discarded. This holds while ``rst_n`` is low and after it rises until new
@@ -266,28 +271,31 @@ leaves at edge ``e0 + 15 + D + h``, decoded from path metrics of zero.
 
 A register request that the core side has not served when the core reset
 starts waits until the core reset has ended and is then served exactly once,
-at edge ``e0 + 5`` or later. An acknowledge given before the core reset stays
-high until the host drops ``csr_req``, and ``csr_rdata`` stays stable under
-it. The core reset starts no request and withdraws no acknowledge. A request
-served before edge ``k+3`` stands, except that the reset then clears the
-THRESHOLD, ERASE_MASK or counter that it wrote.
+at edge ``e0 + 5`` or later. ``csr_ack`` then rises at the third reg_clk
+edge after the clk edge that serves it (one edge later in silicon). An
+acknowledge given before the core reset stays high until the host drops
+``csr_req``, and ``csr_rdata`` stays stable under it. The core reset starts
+no request and withdraws no acknowledge. A request served before edge
+``k+3`` stands, except that the reset then clears the THRESHOLD, ERASE_MASK
+or counter that it wrote.
 
 Register port reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From the first edge of reg_clk after ``reg_rst_n`` falls, and while it is
-low, ``csr_ack`` and ``csr_rdata`` are 0 and no request is taken. A request
-raised during the reset and dropped before it ends has no effect. A request
-raised before ``reg_rst_n`` falls may or may not have been served, and is
-not acknowledged before the reset. If it is served, it is served exactly
-as the host gave it, even when the host's outputs change while the reset
-starts, because the address, data and direction are taken into registers on
-reg_clk when the request is accepted, and the reset does not clear them.
-Otherwise the datapath, THRESHOLD, ERASE_MASK and the counters are not
-touched, and the flags keep following ERASE_MASK and THRESHOLD.
+From the second edge of reg_clk after ``reg_rst_n`` falls, and while it is
+low, ``csr_ack`` and ``csr_rdata`` are 0 and no request is taken. At the
+first edge the port still runs as usual, so ``csr_ack`` can rise there for
+one cycle, with ``csr_rdata`` valid. A request raised during the reset and
+dropped before it ends has no effect. A request raised before ``reg_rst_n``
+falls may or may not have been served. If it is served, it is served once
+and exactly as the host gave it, even when the host's outputs change while
+the reset starts, because the address, data and direction are taken into
+registers on reg_clk when the request is accepted, and the reset does not
+clear them. Otherwise the datapath, THRESHOLD, ERASE_MASK and the counters
+are not touched, and the flags keep following ERASE_MASK and THRESHOLD.
 
 Let ``f0`` be the first edge of reg_clk that samples ``reg_rst_n`` high. The
-register port first samples ``csr_req`` at edge ``f0 + 2``. A request that
+register port first samples ``csr_req`` at edge ``f0 + 3``. A request that
 is high at that edge is served once, provided the core reset has also ended.
 This holds for a request that the host raises during the reset, and also
 for one that it raised before the reset and still holds. The port takes the
@@ -304,8 +312,10 @@ Each reset acts as described for it alone, in either order and with any
 overlap. The transit pipeline runs on.
 
 In simulation the synchronizers take exactly two edges. In silicon they can
-take one edge more, so a sender should wait at least 8 clk edges after
-``rst_n`` rises and 4 reg_clk edges after ``reg_rst_n`` rises.
+take one edge more, and so can the register that takes each synchronizer's
+output at the start of a reset. A sender should therefore wait at least 8
+clk edges after ``rst_n`` rises and 5 reg_clk edges after ``reg_rst_n``
+rises.
 
 At power-up both resets must be applied, in either order, with both clocks
 running. Until ``reg_rst_n`` has been asserted the register port can hold any
@@ -395,30 +405,33 @@ from the one that samples ``csr_req`` to the rise of ``csr_ack``, and ``k``,
      - Nothing is served, and ``csr_ack`` and ``csr_rdata`` stay 0.
      - ``reg_reset``
    * - ``reg_rst_n`` falls during a request that the host then drops
-     - The request is served as given or not at all, and is not
-       acknowledged. A clearing read served before the reset loses the
-       count that it read.
-     - ``reg_reset`` (``reg_reset_write`` in release 1.0.1's bench)
+     - The request is served as given or not at all, and once at most.
+       ``csr_ack`` rises for it only at the first reg_clk edge after the
+       fall, if at all, with ``csr_rdata`` valid. A clearing read served
+       before the reset and not acknowledged loses the count that it read.
+     - ``reg_reset`` (``reg_reset_write`` in release 1.0.1's bench), and
+       ``make reset-skew`` with skew on the port's clears
    * - ``reg_rst_n`` falls during an ERASE_MASK write
      - If the host drops the request, the write is served as given or not
-       at all, as for any write. If it is served, that is at the first clk
-       edge after ``reg_rst_n`` falls or earlier (in silicon the second, since
-       the request synchronizer's clear can miss one edge), so from the fourth
-       (fifth) clk edge after the fall the flags follow the value that
-       ERASE_MASK then holds. A write that the host holds through the reset
-       and that was not served before it is served after it, as described
-       under the register port reset, and the flags switch three edges after
-       that service. A write served twice changes nothing the second time.
+       at all, as for any write. If it is served, that is at the second clk
+       edge after ``reg_rst_n`` falls or earlier (in silicon the third, since
+       the register behind the port's reset synchronizer can see the fall one
+       edge late), so from the fifth (sixth) clk edge after the fall the flags
+       follow the value that ERASE_MASK then holds. A write that the host
+       holds through the reset and that was not served before it is served
+       after it, as described under the register port reset, and the flags
+       switch three edges after that service. A write served twice changes
+       nothing the second time.
        ``reg_rst_n`` never clears ERASE_MASK.
      - ``mask``
    * - ``reg_rst_n`` falls during a request that the host holds through it
-     - The port takes the request again at ``f0 + 2`` and serves and
+     - The port takes the request again at ``f0 + 3`` and serves and
        acknowledges it once more, as described under the register port
        reset.
      - ``reg_reset``
-   * - a request raised as ``reg_rst_n`` rises or in the reg_clk cycle after
-       ``f0``
-     - It is sampled first at ``f0 + 2`` and served once, provided the core
+   * - a request raised as ``reg_rst_n`` rises or in the two reg_clk cycles
+       after ``f0``
+     - It is sampled first at ``f0 + 3`` and served once, provided the core
        reset has ended.
      - ``reg_reset``
    * - both resets during a request
@@ -439,4 +452,6 @@ tile ``s``'s, chains 32 to 34 hold the top's core flip-flops, and chain 35
 holds the reg_clk flip-flops. The kit's scan flip-flop has only an inverting
 output, so a chain may invert. Each chain's length and polarity are given by
 the layout's scan chain report. ``scan_en`` also enables every clock gate.
-In function ``scan_en`` must be 0 and ``scan_in`` is ignored.
+In function ``scan_en`` must be 0 and ``scan_in`` is ignored. After shift
+mode both resets must be applied, as at power-up, before the block is used
+in function.

@@ -390,11 +390,16 @@ Reset
 
 Every reset inside the design is synchronous, because the kit's scan
 flip-flops have none. The pins ``rst_n`` and ``reg_rst_n`` assert
-asynchronously into two-flop synchronizers, which are left out of scan. The
-core reset then passes a registered distribution tree of equal depth (one
-register in the spine, one per column, and one inside each tile), so every
-tile and the top's own core registers leave reset in the same cycle. The
-interface specification gives the cycles.
+asynchronously into two-flop synchronizers, which are left out of scan. No
+synchronizer output drives a clear directly, because it sets at no fixed
+time against the clock, and with skew on its net one edge could see the
+clear at some registers and not at others. The core reset passes a registered distribution tree of
+equal depth (one register in the spine, one per column, and one inside each
+tile), so every tile and the top's own core registers enter and leave reset
+in the same cycle. The register port's two synchronizers are each followed
+by one register on their own clock (``port_reset`` on clk, ``host_reset`` on
+reg_clk), which drives all of that side's clears. The interface
+specification gives the cycles.
 
 Under the core reset the valid bits, the path metrics, the erasure counters,
 THRESHOLD, ERASE_MASK and the output port registers are cleared. The other
@@ -422,8 +427,8 @@ specification.
    * - input words from ``e0 + 1``, and a register request raised as rst_n
        rises or one reg_clk cycle later
      - ``test=core_reset``
-   * - a register request raised as reg_rst_n rises or in the reg_clk cycle
-       after ``f0``
+   * - a register request raised as reg_rst_n rises or in the two reg_clk
+       cycles after ``f0``
      - ``test=reg_reset``
    * - rst_n alone at minimum length, from a random start
      - ``test=core_reset``
@@ -442,6 +447,17 @@ specification.
        bench)
    * - both together in each clk cycle of a write and of a read
      - ``test=both_resets``
+   * - reg_rst_n 5 to 50 ps before a clk edge while a served read or load
+       of a counter is held, and before the reg_clk edge that raises
+       ``csr_ack``, with each clear net reaching some of its registers 30 ps
+       late
+     - ``make reset-skew`` (the register port and counters alone)
+
+The bench of the reset skew check (tb/reset_skew_tb.sv) is apart from the
+sign-off bench, because it reaches inside the register port. When a clear
+net rises less than 30 ps before an edge of its clock, it keeps the late
+registers on that net (the request synchronizer, and ``csr_ack``) from seeing
+the clear at that edge.
 
 Physical plan
 -------------
@@ -609,11 +625,16 @@ Nothing was added to reach the estimate.
 ECO 1: erasure mask
 -------------------
 
-Release 1.1 adds ERASE_MASK (see the interface's register table) to the
-routed top of release 1.0.1 as a functional ECO. The released RTL, bench and
-flow stay as they are, so that make still rebuilds and signs off release
-1.0.1. The change is a patch to a copy of the sources (eco/), and a script
-puts its logic into the routed top: the registers whose next state the change
+Release 1.1 added ERASE_MASK (see the interface's register table) to the
+routed top of release 1.0.1 as a functional ECO. Release 1.2 holds the mask
+in the sources and lays it out with the rest of the top, because the
+register port's reset registers needed a new layout of the top in any case,
+so make builds no ECO. The ECO's patch, scripts, make targets and sign-off
+configuration stay in eco/ and signoff/ and run at the tag release-1.1, where
+the sources are release 1.0.1's.
+
+The ECO is a patch to a copy of release 1.0.1's sources (eco/), and a
+script puts its logic into the routed top: the registers whose next state the change
 alters are found by simulating the released routed netlist and the patched
 synthesis on the same random register states, and their new input cones are
 copied gate by gate from the patched synthesis, back to nets that the routed

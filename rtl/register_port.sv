@@ -157,10 +157,12 @@ module register_port (
     end
   end
 
+  // read_hold has no reset. A clear here would act on clk a few cycles
+  // before host_reset acts on reg_clk, so an acknowledge still given at the
+  // first reg_clk edge after reg_rst_n falls would return 0. csr_rdata, which
+  // the reset clears, takes read_hold only after a service has loaded it.
   always_ff @(posedge clk) begin
-    if (port_reset) begin
-      read_hold <= '0;
-    end else if (serve) begin
+    if (serve) begin
       read_hold <= request_write ? '0 : read_value;
     end
   end

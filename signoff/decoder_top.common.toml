@@ -23,7 +23,7 @@ sdc = ["constraints/decoder_top.sdc"]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "outside pins, asserted asynchronously and released through two-flop synchronizers"
+reason = "outside pins that set their two-flop synchronizers asynchronously and are released through them; each synchronizer output is registered once on its own clock before any clear reads it, so assertion and release both reach every register of the domain at one edge"
 
 [[crossing]]
 scheme = "reset"
@@ -49,7 +49,7 @@ reason = "loaded on reg_clk at the edge on which the request is accepted and hel
 [[crossing]]
 scheme = "qualified"
 from = ["registers.read_hold[*]_reg"]
-reason = "loaded before done rises and held until the request falls; read into csr_rdata when the synchronized done rises"
+reason = "loaded at a service, before done rises, and held until the next service, through reg_rst_n too; read into csr_rdata only when the synchronized done rises"
 
 [[inserted]]
 hold = { scan_en = 0 }
