@@ -25,6 +25,7 @@ RESET_SKEW_PORT ?= rtl/register_port.sv
 reset_skew_out := $(CHECKS_OUT)/reset_skew
 
 reset-skew:
+	rm -rf $(reset_skew_out) $(CHECKS_OUT)/reset_skew.log
 	mkdir -p $(reset_skew_out)
 	iverilog -g2012 -s reset_skew_tb -o $(reset_skew_out)/bench.vvp rtl/decoder_pkg.sv rtl/synchronizer.sv \
 	  rtl/reset_synchronizer.sv rtl/erasure_counters.sv $(RESET_SKEW_PORT) tb/reset_skew_tb.sv

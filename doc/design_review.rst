@@ -318,3 +318,57 @@ run on the routed top for the review.
      - low
      - Both are stated in the interface's ERASE_MASK section.
      - Wording.
+
+Register port reset
+-------------------
+
+The change that registers the register port's two reset synchronizer outputs
+before they reach any clear (the specification's section on resets) was
+reviewed the same way, by a reader who had no part in it and was given the
+requirements, the plan, the RTL change, the interface's new text, the
+constraints and the reset skew bench. The cases were worked through the
+register port's RTL in scratch zero-delay simulations. No timing was run
+for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - With the host side's clear one reg_clk edge later, an ID read or a
+       clearing read of a counter whose ``csr_ack`` was due at edge ``r``,
+       with ``reg_rst_n`` falling 1.35 ns or more before ``r``, had
+       ``read_hold`` cleared on clk before ``r``. The port still ran at
+       ``r`` and raised ``csr_ack`` with ``csr_rdata`` 0, and a clearing
+       read lost its count. In the review's simulation 74 of 100 fall times
+       across the cycle before ``r`` gave an acknowledge with 0.
+     - high
+     - ``read_hold`` has no reset. ``csr_rdata``, which the reset clears,
+       takes it only after a service has loaded it. The interface's reset
+       table no longer lists it.
+     - ``make reset-skew``, whose ID and counter read cases place the fall
+       at 55 times across that cycle. The register port of commit 49e0842,
+       before this fix, fails it with 144 mismatches.
+   * - P2
+     - The reset skew bench placed every fall within 50 ps of an edge, and
+       on the mended port its skew model never acts, so it would have
+       passed the port of P1. It did not model the new register resolving
+       the asynchronous set one edge late.
+     - medium
+     - The falls sweep the whole clk and reg_clk cycle before the edge, and
+       a second pass holds each synchronizer's output at 0 until just after
+       the first edge within 60 ps of the fall. The specification says that
+       the skew model does not act on the mended port.
+     - ``make reset-skew`` (320 cases).
+   * - P3
+     - Under Both resets the text gave the one-edge-late register at the
+       start of a reset as the reason for the 5 reg_clk edges that a sender
+       waits after ``reg_rst_n`` rises, which the release does not pass.
+     - low
+     - The text gives the extra register on the release path as the reason.
+     - Wording.

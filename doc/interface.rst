@@ -285,14 +285,16 @@ Register port reset alone
 From the second edge of reg_clk after ``reg_rst_n`` falls, and while it is
 low, ``csr_ack`` and ``csr_rdata`` are 0 and no request is taken. At the
 first edge the port still runs as usual, so ``csr_ack`` can rise there for
-one cycle, with ``csr_rdata`` valid. A request raised during the reset and
-dropped before it ends has no effect. A request raised before ``reg_rst_n``
-falls may or may not have been served. If it is served, it is served once
-and exactly as the host gave it, even when the host's outputs change while
-the reset starts, because the address, data and direction are taken into
-registers on reg_clk when the request is accepted, and the reset does not
-clear them. Otherwise the datapath, THRESHOLD, ERASE_MASK and the counters
-are not touched, and the flags keep following ERASE_MASK and THRESHOLD.
+one cycle, with ``csr_rdata`` valid. In silicon the register behind the
+port's reset synchronizer can take the fall one edge late, and these edges
+are then one later. A request raised during the reset and dropped before it
+ends has no effect. A request raised before ``reg_rst_n`` falls may or may
+not have been served. If it is served, it is served once and exactly as the
+host gave it, even when the host's outputs change while the reset starts,
+because the address, data and direction are taken into registers on reg_clk
+when the request is accepted, and the reset does not clear them. Otherwise
+the datapath, THRESHOLD, ERASE_MASK and the counters are not touched, and
+the flags keep following ERASE_MASK and THRESHOLD.
 
 Let ``f0`` be the first edge of reg_clk that samples ``reg_rst_n`` high. The
 register port first samples ``csr_req`` at edge ``f0 + 3``. A request that
@@ -312,10 +314,9 @@ Each reset acts as described for it alone, in either order and with any
 overlap. The transit pipeline runs on.
 
 In simulation the synchronizers take exactly two edges. In silicon they can
-take one edge more, and so can the register that takes each synchronizer's
-output at the start of a reset. A sender should therefore wait at least 8
-clk edges after ``rst_n`` rises and 5 reg_clk edges after ``reg_rst_n``
-rises.
+take one edge more. The register port's release passes one register after
+its synchronizer, so a sender should wait at least 8 clk edges after
+``rst_n`` rises and 5 reg_clk edges after ``reg_rst_n`` rises.
 
 At power-up both resets must be applied, in either order, with both clocks
 running. Until ``reg_rst_n`` has been asserted the register port can hold any
@@ -407,7 +408,8 @@ from the one that samples ``csr_req`` to the rise of ``csr_ack``, and ``k``,
    * - ``reg_rst_n`` falls during a request that the host then drops
      - The request is served as given or not at all, and once at most.
        ``csr_ack`` rises for it only at the first reg_clk edge after the
-       fall, if at all, with ``csr_rdata`` valid. A clearing read served
+       fall (in silicon the first or second), if at all, with ``csr_rdata``
+       valid. A clearing read served
        before the reset and not acknowledged loses the count that it read.
      - ``reg_reset`` (``reg_reset_write`` in release 1.0.1's bench), and
        ``make reset-skew`` with skew on the port's clears

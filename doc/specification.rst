@@ -447,17 +447,24 @@ specification.
        bench)
    * - both together in each clk cycle of a write and of a read
      - ``test=both_resets``
-   * - reg_rst_n 5 to 50 ps before a clk edge while a served read or load
-       of a counter is held, and before the reg_clk edge that raises
-       ``csr_ack``, with each clear net reaching some of its registers 30 ps
-       late
+   * - reg_rst_n at 25 times across the clk cycle before an edge while a
+       served read or load of a counter is held, and at 55 times across the
+       reg_clk cycle before the edge that raises ``csr_ack`` on a counter or
+       ID read, with each clear net reaching some of its registers 30 ps
+       late, and again with the port's reset registers taking the fall one
+       edge late
      - ``make reset-skew`` (the register port and counters alone)
 
 The bench of the reset skew check (tb/reset_skew_tb.sv) is apart from the
 sign-off bench, because it reaches inside the register port. When a clear
 net rises less than 30 ps before an edge of its clock, it keeps the late
 registers on that net (the request synchronizer, and ``csr_ack``) from seeing
-the clear at that edge.
+the clear at that edge. In the present register port the clear nets change
+only at clock edges, so that model never acts, and the check shows that
+every service is single and every acknowledge carries its data at each fall
+time tried. A second pass holds each synchronizer's output at 0 until just
+after the first edge that follows the fall within 60 ps, as a register that
+samples the asynchronous set can resolve one edge late.
 
 Physical plan
 -------------
