@@ -431,8 +431,8 @@ from the one that samples ``csr_req`` to the rise of ``csr_ack``, and ``k``,
        acknowledges it once more, as described under the register port
        reset.
      - ``reg_reset``
-   * - a request raised as ``reg_rst_n`` rises or in the two reg_clk cycles
-       after ``f0``
+   * - a request raised as ``reg_rst_n`` rises or in the three reg_clk
+       cycles after ``f0``
      - It is sampled first at ``f0 + 3`` and served once, provided the core
        reset has ended.
      - ``reg_reset``

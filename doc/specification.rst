@@ -427,7 +427,7 @@ specification.
    * - input words from ``e0 + 1``, and a register request raised as rst_n
        rises or one reg_clk cycle later
      - ``test=core_reset``
-   * - a register request raised as reg_rst_n rises or in the two reg_clk
+   * - a register request raised as reg_rst_n rises or in the three reg_clk
        cycles after ``f0``
      - ``test=reg_reset``
    * - rst_n alone at minimum length, from a random start

@@ -120,6 +120,9 @@ module decoder_top_tb;
   bit ack_seen = 0;
   bit [31:0] rdata_seen = '0;
   int ack_rises = 0;
+  int cut_acks = 0;
+  string transfer_names[2] = '{"read", "write"};
+  int ack_rise_edge = 0;
 
   // Request as the core side may serve it
   bit request_live = 0;
@@ -200,18 +203,21 @@ module decoder_top_tb;
   int reg_reset_first = -1;
   int reg_reset_release = NEVER;
   int reg_check_start = NEVER;
+  int reg_reset_host_state = HOST_IDLE;
+  longint cut_reads[$];
 
+  // The port resets are registered once on their own clocks, so the clears act from the second edge after the
+  // fall, and the first edge after it still runs as usual on both sides.
   always @(negedge reg_rst_n) begin
     reg_reset_first = reg_edge_count + 1;
     reg_reset_release = NEVER;
-    if (reg_check_start == NEVER) reg_check_start = reg_reset_first;
+    if (reg_check_start == NEVER) reg_check_start = reg_reset_first + 1;
+    reg_reset_host_state = host_state;
     if (host_state != HOST_IDLE) host_aborted = 1;
-    // The core side may still serve what it has already synchronized
+    // The core side may still serve what it has already synchronized, up to the second clk edge after the fall
     if (request_live && !request_resolved && !request_aborted) begin
       request_aborted = 1;
-      // An ERASE_MASK request is served by the first clk edge after the fall or never
-      if (request_target == TARGET_ERASE_MASK) request_serve_limit = edge_time(edge_count + 1) + clk_period / 4;
-      else request_serve_limit = $realtime + 6 * clk_period;
+      request_serve_limit = edge_time(edge_count + 2) + clk_period / 4;
     end
   end
 
@@ -234,8 +240,8 @@ module decoder_top_tb;
     end
 
   function automatic bit reg_port_in_reset(int index);
-    return reg_reset_first >= 0 && index >= reg_reset_first
-           && (reg_reset_release == NEVER || index <= reg_reset_release + 1);
+    return reg_reset_first >= 0 && index > reg_reset_first
+           && (reg_reset_release == NEVER || index <= reg_reset_release + 2);
   endfunction
 
   // Expected outputs by edge
@@ -493,6 +499,18 @@ module decoder_top_tb;
       merge();
     endfunction
 
+    function bit has_read_value(longint data, realtime ack_time);
+      foreach (states[i])
+        if (states[i].has_read && states[i].serve_time < ack_time && 32'(states[i].read_value) == 32'(data)) return 1;
+      return 0;
+    endfunction
+
+    function void collect_reads(ref longint values[$]);
+      values.delete();
+      foreach (states[i])
+        if (states[i].has_read) values.push_back(states[i].read_value);
+    endfunction
+
     function string describe();
       string text = "";
       foreach (states[i]) begin
@@ -563,6 +581,7 @@ module decoder_top_tb;
   function automatic string target_name();
     if (request_target == TARGET_THRESHOLD) return "THRESHOLD";
     if (request_target == TARGET_ERASE_MASK) return "ERASE_MASK";
+    if (request_target == TARGET_ID) return "ID";
     if (request_target >= 0 && request_target < STREAMS) return $sformatf("ERASURES(%0d)", request_target);
     return $sformatf("address %02h", request_address);
   endfunction
@@ -596,8 +615,22 @@ module decoder_top_tb;
 
   function automatic void abandon_request();
     register_states states = target_states();
-    if (states != null) states.abandon();
+    if (states != null) begin
+      states.collect_reads(cut_reads);
+      states.abandon();
+    end
     request_live = 0;
+  endfunction
+
+  // Data that an acknowledge at the first edge after reg_rst_n falls may carry for the request that the reset cut
+  function automatic bit cut_data_allowed(bit [31:0] data);
+    register_states states = target_states();
+    if (request_write) return data == 0;
+    if (states == null) return data == ((request_target == TARGET_ID) ? id_value : 0);
+    if (request_live && request_aborted) return states.has_read_value(longint'(data), $realtime);
+    foreach (cut_reads[i])
+      if (32'(cut_reads[i]) == data) return 1;
+    return 0;
   endfunction
 
   // Input words
@@ -958,9 +991,12 @@ module decoder_top_tb;
       if (reg_port_in_reset(index)) begin
         if (csr_ack !== 1'b0 || csr_rdata !== '0)
           fail($sformatf("reg edge %0d csr_ack %0b csr_rdata %08h in register port reset", index, csr_ack, csr_rdata));
+      end else if (index == reg_reset_first && reg_reset_host_state != HOST_IDLE) begin
+        check_cut_edge(index);
       end else begin
         if (csr_ack === 1'b1 && !ack_seen) begin
           ack_rises++;
+          ack_rise_edge = index;
           if (host_state != HOST_WAIT_ACK)
             fail($sformatf("reg edge %0d csr_ack rose without a request", index));
           else if (index < host_sample_edge + 3 || index > ack_deadline())
@@ -993,11 +1029,36 @@ module decoder_top_tb;
     end
   end
 
-  // Sampling edge of the raised request: the next edge, but never before f0 + 2
+  // The first reg_clk edge after reg_rst_n falls still runs as usual, so it is judged against the handshake as
+  // it stood at the fall, whatever the host has done since
+  function automatic void check_cut_edge(int index);
+    if (csr_ack === 1'b1 && !ack_seen) begin
+      ack_rises++;
+      cut_acks++;
+      if (reg_reset_host_state != HOST_WAIT_ACK)
+        fail($sformatf("reg edge %0d csr_ack rose without a request", index));
+      else if (index < host_sample_edge + 3 || index > ack_deadline())
+        fail($sformatf("reg edge %0d csr_ack rose %0d edges after the request was sampled", index,
+                       index - host_sample_edge));
+      if (!cut_data_allowed(csr_rdata))
+        fail($sformatf("reg edge %0d csr_ack rose as reg_rst_n fell, csr_rdata %08h for the %s of %s", index,
+                       csr_rdata, transfer_names[request_write], target_name()));
+    end else if (csr_ack === 1'b0 && ack_seen) begin
+      if (reg_reset_host_state != HOST_WAIT_FALL)
+        fail($sformatf("reg edge %0d csr_ack fell while csr_req is high", index));
+      else if (index < host_low_edge + 3 || index > host_low_edge + 5)
+        fail($sformatf("reg edge %0d csr_ack fell %0d edges after csr_req low was sampled", index,
+                       index - host_low_edge));
+    end else if (csr_rdata !== rdata_seen) begin
+      fail($sformatf("reg edge %0d csr_rdata changed to %08h without csr_ack rising", index, csr_rdata));
+    end
+  endfunction
+
+  // Sampling edge of the raised request: the next edge, but never before f0 + 3
   function automatic void host_find_sample_edge();
     int next = reg_edge_count + 1;
     if (host_state != HOST_WAIT_ACK || request_sampled) return;
-    if (!reg_rst_n || reg_reset_release == NEVER || next < reg_reset_release + 2) return;
+    if (!reg_rst_n || reg_reset_release == NEVER || next < reg_reset_release + 3) return;
     host_sample_edge = next;
     request_sample_time = reg_edge_time(next);
     request_sampled = 1;
@@ -1131,10 +1192,10 @@ module decoder_top_tb;
     #(clk_period / 4);
   endtask
 
-  // Returns at the falling reg_clk edge after f0, so that the next access is sampled first at f0 + 2
+  // Returns at the falling reg_clk edge after f0 + 1, so that the next access is sampled first at f0 + 3
   task automatic wait_reg_ready();
     @(negedge reg_clk);
-    while (reg_reset_release == NEVER || reg_edge_count < reg_reset_release) @(negedge reg_clk);
+    while (reg_reset_release == NEVER || reg_edge_count < reg_reset_release + 1) @(negedge reg_clk);
   endtask
 
   task automatic drain();
@@ -1461,14 +1522,14 @@ module decoder_top_tb;
           csr_req = 0;
         end
       join
-      // First sampled edge after the reset: f0 + 2
+      // First sampled edge after the reset: f0 + 3
       wait_reg_ready();
       csr_read(ADDRESS_ERASURES + 4 * 5, value);
       csr_read(ADDRESS_THRESHOLD, value);
       wait_cycles(30);
     end
 
-    // Request raised inside the reset and held: sampled first at f0 + 2
+    // Request raised inside the reset and held: sampled first at f0 + 3
     fork
       reg_reset(REG_RESET_CYCLES);
       begin
@@ -1480,7 +1541,7 @@ module decoder_top_tb;
       end
     join
 
-    // Reset in each reg_clk cycle of a read, then a read at f0 + 2
+    // Reset in each reg_clk cycle of a read, then a read at f0 + 3
     for (int offset = 0; offset < 14; offset++) begin
       fork
         begin
@@ -1497,9 +1558,9 @@ module decoder_top_tb;
       wait_cycles(5);
     end
 
-    // Requests raised as reg_rst_n rises, or at the falling reg_clk edge after f0, at five phases of reg_clk.
-    // Either is sampled first at f0 + 2.
-    for (int round = 0; round < 10; round++) begin
+    // Requests raised as reg_rst_n rises, or at the falling reg_clk edge after f0, f0 + 1 or f0 + 2, at five
+    // phases of reg_clk. Each is sampled first at f0 + 3.
+    for (int round = 0; round < 20; round++) begin
       int kind = round % 3;
       int address = (kind == 1) ? ADDRESS_THRESHOLD : ADDRESS_ERASURES + 4 * ((5 * round) % STREAMS);
       wait_cycles(1 + round % 5);
@@ -1510,7 +1571,7 @@ module decoder_top_tb;
           @(posedge reg_rst_n);
           first_high = reg_edge_count + 1;
           if (round >= 5)
-            do @(negedge reg_clk); while (reg_edge_count < first_high);
+            do @(negedge reg_clk); while (reg_edge_count < first_high + round / 5 - 1);
           csr_transfer(kind != 0, address, (kind == 1) ? 32'(8 + round % 5) : 32'h0000_1000 * round, 0, value,
                        completed);
           if (!completed) fail($sformatf("request raised after a register port reset in round %0d not completed",
@@ -1521,7 +1582,7 @@ module decoder_top_tb;
     end
     csr_read(ADDRESS_THRESHOLD, value);
 
-    // A host outside reg_rst_n holds its request through the reset. The port takes it again at f0 + 2 as a new
+    // A host outside reg_rst_n holds its request through the reset. The port takes it again at f0 + 3 as a new
     // request, so it can be served twice, and it is acknowledged once.
     for (int round = 0; round < 6; round++) begin
       bit write = round % 2;
@@ -1550,7 +1611,6 @@ module decoder_top_tb;
 
   // Length of one read in clk cycles, with the given hold
   int transfer_cycles = 0;
-  string transfer_names[2] = '{"read", "write"};
 
   task automatic measure_transfer(int hold);
     bit [31:0] value;
@@ -2223,7 +2283,7 @@ module decoder_top_tb;
     host_shares_reset = 0;
     $display("ERASE_MASK writes cut by a register port reset: %0d served, %0d not served", served, kept);
 
-    // A host outside reg_rst_n holds the write through the reset, and the port takes it again at f0 + 2
+    // A host outside reg_rst_n holds the write through the reset, and the port takes it again at f0 + 3
     for (int round = 0; round < 4; round++) begin
       bit [31:0] data = {16'h3C3C, 16'h0C30 ^ 16'(round)};
       @(negedge reg_clk);
@@ -2255,6 +2315,107 @@ module decoder_top_tb;
     if (value != 15) fail($sformatf("THRESHOLD read %08h after a register port reset alone, expected 15", value));
     drain();
     for (int stream = 0; stream < STREAMS; stream += 3) csr_read(ADDRESS_ERASURES + 4 * stream, value);
+  endtask
+
+  // reg_rst_n falls the given time before a clk edge, and a host on the same reset drops csr_req with it
+  task automatic reg_reset_before_edge(realtime lead);
+    @(negedge clk);
+    #(clk_period / 2 - lead);
+    reg_rst_n = 0;
+    csr_req = 0;
+    #(REG_RESET_CYCLES * reg_period);
+    reg_rst_n = 1;
+  endtask
+
+  int edge_leads_ps[7] = '{5, 10, 20, 29, 35, 50, 400};
+  int ack_leads_ps[10] = '{5, 10, 20, 29, 35, 50, 400, 1500, 2500, 4500};
+
+  // reg_rst_n falls a few picoseconds before a clock edge, where the port's clears take the fall. A request
+  // already served is not served again, and an acknowledge at the first edge after the fall carries the read
+  // data.
+  task automatic run_reg_reset_edges();
+    bit [31:0] value;
+    bit completed;
+    int ack_offset;
+    longint reads_before;
+    longint flags_before;
+
+    // ERASURES(0) from 0 with no traffic, so that its reads from here on add up to its flags
+    csr_store(ADDRESS_THRESHOLD, 15);
+    drain();
+    csr_read(ADDRESS_ERASURES, value);
+    reads_before = reads_total[0];
+    flags_before = flags_seen[0];
+    valid_mode = VALID_ALL;
+    noise_mode = NOISE_GAUSSIAN;
+    noise_sigma_tenths = 50;
+    wait_cycles(latency_limit + 10);
+
+    // Clk side: an acknowledged read of ERASURES(0), held until reg_rst_n falls
+    foreach (edge_leads_ps[i]) begin
+      fork
+        csr_access(0, ADDRESS_ERASURES, '0, 8, value, completed);
+        begin
+          while (host_state != HOST_HOLD) @(negedge clk);
+          repeat (3) @(negedge clk);
+          reg_reset_before_edge(edge_leads_ps[i] / 1000.0);
+        end
+      join
+      wait_reg_ready();
+      csr_read(ADDRESS_ERASURES, value);
+      wait_cycles(5);
+    end
+
+    drain();
+    csr_read(ADDRESS_ERASURES, value);
+    if (reads_total[0] - reads_before != flags_seen[0] - flags_before)
+      fail($sformatf("ERASURES(0) reads add up to %0d, the ports showed %0d flags", reads_total[0] - reads_before,
+                     flags_seen[0] - flags_before));
+
+    // The same with a load of ERASURES(0)
+    valid_mode = VALID_ALL;
+    foreach (edge_leads_ps[i]) begin
+      fork
+        csr_access(1, ADDRESS_ERASURES, 32'h0010_0000 * (i + 1), 8, value, completed);
+        begin
+          while (host_state != HOST_HOLD) @(negedge clk);
+          repeat (3) @(negedge clk);
+          reg_reset_before_edge(edge_leads_ps[i] / 1000.0);
+        end
+      join
+      wait_reg_ready();
+      csr_read(ADDRESS_ERASURES, value);
+      wait_cycles(5);
+    end
+
+    // Reg_clk side: reads of ID and ERASURES(0), with reg_rst_n falling across the reg_clk cycle before the
+    // edge at which csr_ack rises
+    csr_read(ADDRESS_ID, value);
+    ack_offset = ack_rise_edge - host_sample_edge;
+    for (int round = 0; round < 2 * $size(ack_leads_ps); round++) begin
+      int address = (round % 2) ? ADDRESS_ERASURES : ADDRESS_ID;
+      int lead_ps = ack_leads_ps[round / 2];
+      int acks = cut_acks;
+      fork
+        csr_access(0, address, '0, 0, value, completed);
+        begin
+          while (host_state != HOST_WAIT_ACK || !request_sampled) @(negedge clk);
+          #(reg_edge_time(host_sample_edge + ack_offset) - lead_ps / 1000.0 - $realtime);
+          reg_rst_n = 0;
+          #(REG_RESET_CYCLES * reg_period);
+          reg_rst_n = 1;
+        end
+      join
+      if (cut_acks == acks)
+        fail($sformatf("read of %02h: csr_ack did not rise at the first edge after reg_rst_n fell %0d ps before it",
+                       address, lead_ps));
+      wait_reg_ready();
+      csr_read(address, value);
+    end
+    drain();
+    csr_read(ADDRESS_ERASURES, value);
+
+    $display("acknowledges at the first reg_clk edge after reg_rst_n fell: %0d", cut_acks);
   endtask
 
   // Watchdog
@@ -2299,6 +2460,7 @@ module decoder_top_tb;
       "reg_reset": begin
         run_reg_reset();
         run_reg_reset_write();
+        run_reg_reset_edges();
       end
       "core_reset_csr": run_core_reset_csr();
       "both_resets": run_both_resets();
