@@ -29,7 +29,7 @@ reset-skew:
 	mkdir -p $(reset_skew_out)
 	iverilog -g2012 -s reset_skew_tb -o $(reset_skew_out)/bench.vvp rtl/decoder_pkg.sv rtl/synchronizer.sv \
 	  rtl/reset_synchronizer.sv rtl/erasure_counters.sv $(RESET_SKEW_PORT) tb/reset_skew_tb.sv
-	cd $(reset_skew_out) && vvp -n bench.vvp > run.log 2>&1; cat $(reset_skew_out)/run.log > $(CHECKS_OUT)/reset_skew.log
+	vvp -n $(reset_skew_out)/bench.vvp > $(CHECKS_OUT)/reset_skew.log 2>&1 || { cat $(CHECKS_OUT)/reset_skew.log; exit 1; }
 	cat $(CHECKS_OUT)/reset_skew.log
 	grep -qx 'RESET SKEW PASS' $(CHECKS_OUT)/reset_skew.log
 	! grep -q 'MISMATCH\|RESET SKEW FAIL' $(CHECKS_OUT)/reset_skew.log
