@@ -17,20 +17,20 @@ decoder_tile,wire_length_um,147665
 decoder_top,bench_latency_cycles,28
 decoder_top,bench_survivor_steps,24
 decoder_top,bench_throughput_gbaud,121.6
-decoder_top,cell_area_um2,4358.87
+decoder_top,cell_area_um2,4401.69
 decoder_top,core_area_um2,142807
 decoder_top,die_area_um2,144790
-decoder_top,excepted_endpoints,2352
+decoder_top,excepted_endpoints,2416
 decoder_top,exceptions,7
-decoder_top,hold_slack_ns,0.00961
+decoder_top,hold_slack_ns,0.007593
 decoder_top,latency_at_planned_depth,24
 decoder_top,max_delays_ns,3
 decoder_top,period_ns,1
-decoder_top,power_mw,285.851
-decoder_top,setup_slack_ns,0.039058
-decoder_top,synth_cells,13264
-decoder_top,timed_endpoints,20873
-decoder_top,wire_length_um,943779
+decoder_top,power_mw,285.626
+decoder_top,setup_slack_ns,0.028158
+decoder_top,synth_cells,13362
+decoder_top,timed_endpoints,21043
+decoder_top,wire_length_um,953176
 decoder_top-eco1,bench_latency_cycles,28
 decoder_top-eco1,bench_survivor_steps,24
 decoder_top-eco1,bench_throughput_gbaud,121.6
