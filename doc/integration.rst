@@ -10,15 +10,13 @@ parent feeds it over supply pins on M9. Inside are the sixteen tiles in two
 rows and the spine between them, as the specification's physical plan
 describes.
 
-The views handed off are those of release 1.1, which is ECO 1 on release
-1.0.1's top. They come from the build of run 80, a ``make signoff`` in a
-clean checkout at commit 54d32b8, which rebuilt release 1.0.1's tile and top
-and ran the ECO on that top. Every figure below comes from that build: the
-ECO's hand-off folder (build/handoff-eco1), the sign-off reports of
-decoder_top-eco1 and decoder_tile, the ECO's own checks and its final
-databases. Two figures could not be had from it, and the text says so where
-they stand. The guide of release 1.0.1, with the figures of its own build
-(run 57), is this document at the tag release-1.0.1.
+The views handed off are those of release 1.2. They come from the build of
+run 81, a ``make signoff`` in a clean checkout (runs/25_release_1_2.rst).
+Every figure below comes from that build: its hand-off folder
+(build/handoff), the sign-off reports of decoder_top and decoder_tile, the
+own checks and the final databases. Two figures could not be had from it,
+and the text says so where they stand. The guides of releases 1.0.1 and 1.1
+are this document at the tags release-1.0.1 and release-1.1.
 
 Outline and placement
 ---------------------
@@ -34,7 +32,7 @@ obstructions           M1 to M7 over the whole outline, M8 on each mesh
                        strap, none on M9
 orientation            R0 as built, or mirrored (MX, MY, R180), which the
                        LEF allows with SYMMETRY X Y
-supply per copy        286 mW at TT in the bench workload (run 80), about
+supply per copy        286 mW at TT in the bench workload (run 81), about
                        0.41 A on each rail at 0.7 V
 =====================  =====================================================
 
@@ -43,7 +41,7 @@ on M9 between the supply pins. Both layers carry the mesh as pairs of 1.6 um
 straps, 1.6 um apart at a pitch of 10.8 um, which leaves 6.0 um free between
 one pair and the next. M8 holds 37 horizontal straps across the width (19 VSS
 and 18 VDD), and M9 the 132 vertical supply pins of the power section
-(hand-off LEF of run 80).
+(hand-off LEF of run 81).
 
 A quarter turn would put the west and east pins, which are on the
 horizontal layers M4 and M6, on horizontal edges, so it is not allowed. A
@@ -56,7 +54,7 @@ Pins
 
 Every signal pin sits on the outline. Spans are measured from the south
 edge for the west and east edges and from the west edge for the north edge
-(hand-off LEF of run 80).
+(hand-off LEF of run 81).
 
 =================================================  =====  ======  ==============
 ports                                              edge   layers  span (um)
@@ -89,30 +87,30 @@ at the north edge.
 The Liberty views carry each clock's insertion delay to the earliest and
 the latest register, at nominal delay and with the views' 60 ps transition
 at the clock pin. The views are written from flat timing, so for ``clk``
-the tiles' own registers count as they are (hand-off views of run 80):
+the tiles' own registers count as they are (hand-off views of run 81):
 
 ==========  ======  ============  ============  ============
 clock       edge    SS (ps)       TT (ps)       FF (ps)
 ==========  ======  ============  ============  ============
-clk         rise    456 to 573    347 to 439    284 to 359
-clk         fall    492 to 621    369 to 468    299 to 381
-reg_clk     rise    102 to 123    77 to 96      62 to 79
-reg_clk     fall    118 to 137    85 to 105     67 to 86
+clk         rise    459 to 578    350 to 441    287 to 361
+clk         fall    496 to 625    373 to 471    303 to 384
+reg_clk     rise    105 to 117    79 to 91      64 to 75
+reg_clk     fall    120 to 131    88 to 100     69 to 81
 ==========  ======  ============  ============  ============
 
 The port budgets below count from the mean arrival at the top's
-registers, without the tiles'. Sign-off measured it at 530 ps (SS), 402 ps
-(TT) and 328 ps (FF) for ``clk`` and 135, 98 and 78 ps for ``reg_clk``,
+registers, without the tiles'. Sign-off measured it at 536 ps (SS), 406 ps
+(TT) and 331 ps (FF) for ``clk`` and 128, 92 and 73 ps for ``reg_clk``,
 midway between early and late arrival with 5% OCV and the SDC's BUFx4
-driving each clock pin (run 80). The port registers of ``clk`` lie within
-27.9 ps of that mean at SS, against the specification's 50 ps, and those of
-``reg_clk`` within 14.4 ps. The worst clock slew at a register is 40.8 ps
-at TT, at ``registers.read_hold[26]_reg`` (run 80).
+driving each clock pin (run 81). The port registers of ``clk`` lie within
+23.4 ps of that mean at SS, against the specification's 50 ps, and those of
+``reg_clk`` within 6.0 ps. The worst clock slew at a register is 30.5 ps
+at TT, at ``column_in_symbols[144]_reg`` (run 81).
 
 The views' insertion delays are scalar values for a 60 ps edge and do not
 follow the edge that the parent delivers. A slower edge delays the whole
 tree, because the first buffer sees it. How much cannot be had from run
-80's build, whose reports time ``clk`` at the views' 60 ps only. It was
+81's build, whose reports time ``clk`` at the views' 60 ps only. It was
 measured once, on run 10's database, an earlier top with another clock
 tree, when the views were first written (commit 250cdfd), and no run record
 keeps that measurement. There the insertion delay of ``clk`` at SS grew by
@@ -124,9 +122,10 @@ budget.
 Resets
 ------
 
-Both resets are active low, assert asynchronously and are released through
-two-flop synchronizers. Every register behind them is reset synchronously,
-so both clocks must run while a reset is held.
+Both resets are active low. Each sets its two-flop synchronizer
+asynchronously and is released through it. Every register behind them is
+reset synchronously from a registered copy of the synchronizer's output, so
+both clocks must run while a reset is held.
 
 ===========  ==================  =========================================
 pin          minimum length      timing
@@ -143,7 +142,7 @@ alone leaves the other running, and the transit path has no reset.
 Power
 -----
 
-The block is fed over its M9 pins alone. In run 80 these are the mesh's
+The block is fed over its M9 pins alone. In run 81 these are the mesh's
 66 VDD and 66 VSS straps, each 1.6 um wide and 199.278 um long (y from
 1.071 to 200.349 um), in pairs at a pitch of 10.8 um. The VSS straps start
 at x = 4.28 + 10.8k um and the VDD straps at x = 7.48 + 10.8k um (left
@@ -159,14 +158,14 @@ supply to these pins is not part of it and is the parent's to budget.
 ==========  ==============  =====================  ==========
 level       share           measured (VDD, VSS)    run
 ==========  ==============  =====================  ==========
-tile        1%              0.202%, 0.175%         run 80
-top         2%              1.118%, 1.358%         run 80
+tile        1%              0.202%, 0.175%         run 81
+top         2%              1.187%, 1.315%         run 81
 ==========  ==============  =====================  ==========
 
-Each level lies within its share, and the sums (1.32% on VDD and 1.53% on
+Each level lies within its share, and the sums (1.39% on VDD and 1.49% on
 VSS) lie within the specification's 3%. The top's worst drop on both rails
-is found at clock buffers near the west end of the spine: on VDD at x =
-32.5 um, y = 119.6 um, on VSS at x = 21.0 um, y = 82.1 um (run 80).
+is found at clock cells near the west end of the spine: on VDD at x =
+22.3 um, y = 119.6 um, on VSS at x = 20.8 um, y = 119.3 um (run 81).
 
 Port budgets
 ------------
@@ -203,34 +202,31 @@ mode both clocks run at 10 ns (100 MHz) in phase, ``scan_en`` is high, and
 every chain shifts one bit at each rising edge of its clock. ``scan_en``
 also opens every clock gate. Chains may invert, because the kit's scan
 flip-flop has only an inverting output. Lengths and polarities are those
-that the ECO's scan shift check found on run 80, where all 36 chains shift.
+that the scan shift check found on run 81, where all 36 chains shift.
 
 ==========  ==========================  ============  =======  ============
 chains      flip-flops                  length        clock    polarity
 ==========  ==========================  ============  =======  ============
 2s          tile s, first chain         1,441         clk      inverting
 2s + 1      tile s, second chain        1,442         clk      straight
-32          the top's core flip-flops   1,162         clk      straight
-33          the top's core flip-flops   1,180         clk      straight
-34          the top's core flip-flops   1,164         clk      straight
-35          register port (reg_clk)     75            reg_clk  inverting
+32          the top's core flip-flops   1,169         clk      inverting
+33          the top's core flip-flops   1,169         clk      inverting
+34          the top's core flip-flops   1,169         clk      inverting
+35          register port (reg_clk)     76            reg_clk  straight
 ==========  ==========================  ============  =======  ============
 
 ``scan_en`` is timed on ``clk``. It may switch only while the clocks run at
 the shift period, and the flow gives its paths ten core cycles for setup
 (nine for hold). The Liberty views time it in a single cycle at 1 GHz,
-where it needs up to 544 ps of setup at SS (run 80), so the parent must
+where it needs up to 743 ps of setup at SS (run 81), so the parent must
 apply the same multicycle to ``scan_en`` or time it in shift mode only.
 
 Views
 -----
 
-``make eco1-handoff`` writes the views into build/handoff-eco1 from the
-databases in build/decoder_top-eco1 and build/decoder_tile, and checks each
-as it is written. It runs ``make handoff`` with ``HANDOFF_TOP`` and
-``HANDOFF_OUT`` set, which for release 1.0.1 writes build/handoff from
-build/decoder_top. ``make eco1-checks`` then holds the Liberty views to flat
-timing, among the ECO's other own checks.
+``make handoff`` writes the views into build/handoff from the databases in
+build/decoder_top and build/decoder_tile, and checks each as it is written.
+``make check-views`` then holds the Liberty views to flat timing.
 
 .. list-table::
    :header-rows: 1
@@ -277,13 +273,13 @@ The SDC files stand alone, in ps and fF. Each port budget names the
 register whose clock arrival was nearest the mean at all three corners as
 its reference pin, so the file fits this netlist alone. Sign-off picks that
 register at each corner, so the worst slacks with the written file differ
-from sign-off's by up to 4.0 ps in run 80 (setup at FF, +138.5 ps against
-+134.5 ps), and hold by up to 0.6 ps (TT, +15.3 ps against +15.9 ps).
+from sign-off's by up to 1.9 ps in run 81 (setup at FF, +149.0 ps against
++147.0 ps), and hold by up to 0.4 ps (FF, +8.0 ps against +7.6 ps).
 
-The views describe run 80's databases, whose sha256 sums stand in
-build/handoff-eco1/SHA256SUMS. Clean builds of the same flow route the top
-differently (runs 57, 60, 68, 69, 72, 73 and 80), and the ECO follows the top,
-so a rebuilt top needs views of its own.
+The views describe run 81's databases, whose sha256 sums stand in
+build/handoff/SHA256SUMS. Clean builds of the same flow route the top
+differently (runs 57, 60, 68, 69, 72, 73, 80 and 81), so a rebuilt top needs
+views of its own.
 
 Liberty views
 ~~~~~~~~~~~~~
@@ -308,7 +304,7 @@ insertion delays above. ``VDD`` and ``VSS`` appear as pins without arcs.
 
 The parent's derates apply to the clock-to-output arcs as to any cell arc,
 but the setup and hold arcs carry no OCV. How much sign-off's 5% at SS adds
-to the setup and hold requirement of an input cannot be had from run 80's
+to the setup and hold requirement of an input cannot be had from run 81's
 build, whose views are written without OCV and whose reports give slacks,
 not requirements. It was measured once, on run 10's database at commit
 250cdfd, with no run record to keep it, and both grew by up to 38 ps on
@@ -316,24 +312,23 @@ not requirements. It was measured once, on run 10's database at commit
 that much hold margin at the ``in_*`` and ``tx_in_*`` pins beyond what the
 views show.
 
-The view check (``make check-views``, run on the ECO's views by ``make
-eco1-checks``) compares every arc with flat timing of both levels'
-netlists and SPEF, in the views' own terms: nominal delays, the views' 60 ps
-transition on every input, 4 fF on every output, and each output's pin
-capacitance added to its load as the reader does. An arc may differ by at
-most 8 ps, the hold uncertainty of both clocks, so that a view error alone
-can't make a hold check at the pins fail. On the hand-off views of run 80
-it passes, with 0 of 5,857 arcs outside 8 ps at either corner:
+The view check (``make check-views``) compares every arc with flat timing of
+both levels' netlists and SPEF, in the views' own terms: nominal delays, the
+views' 60 ps transition on every input, 4 fF on every output, and each
+output's pin capacitance added to its load as the reader does. An arc may
+differ by at most 8 ps, the hold uncertainty of both clocks, so that a view
+error alone can't make a hold check at the pins fail. On the hand-off views
+of run 81 it passes, with 0 of 5,857 arcs outside 8 ps at either corner:
 
 ================================  ==================  ==================
 ports                             view less flat, SS  view less flat, FF
 ================================  ==================  ==================
 in_*, csr_*, tx_in_* (inputs)     0.0 ps              0.0 ps
-out_*, csr_ack, csr_rdata         -1.3 to -0.1 ps     -1.2 to -0.1 ps
-tx_out_*                          -0.3 to -0.2 ps     -0.4 to -0.2 ps
+out_*, csr_ack, csr_rdata         -1.5 to -0.2 ps     -1.4 to -0.2 ps
+tx_out_*                          -0.3 to -0.2 ps     -0.3 to -0.2 ps
 rst_n, reg_rst_n, scan_en         0.0 ps              0.0 ps
 scan_in                           0.0 ps              0.0 ps
-scan_out                          -0.3 to -0.2 ps     -0.3 to -0.2 ps
+scan_out                          -0.4 to -0.2 ps     -0.4 to -0.2 ps
 clock insertion                   0.0 ps              0.0 ps
 ================================  ==================  ==================
 
@@ -345,55 +340,56 @@ reference register. Runs 35, 45, 47 and 54 give those failures
 Flat timing
 -----------
 
-Flat timing (``make flat-timing``, run on the ECO's top by ``make
-eco1-checks``) times both levels' netlists and SPEF in one session
-with the project's SDC, in func and shift at SS and FF. Its port budgets
-count from the reference pins that a session of the top with the tiles'
-views chooses, as in sign-off. With the tiles' netlists read, their 46,128
-registers would otherwise join the mean arrival and move the reference. On
-run 80, at commit 54d32b8, all four sessions pass:
+Flat timing (``make flat-timing``) times both levels' netlists and SPEF in
+one session with the project's SDC, in func and shift at SS and FF. Its port
+budgets count from the reference pins that a session of the top with the
+tiles' views chooses, as in sign-off. With the tiles' netlists read, their
+46,128 registers would otherwise join the mean arrival and move the
+reference. On run 81 all four sessions pass:
 
 ==========  ==============  ==============
 session     setup (ps)      hold (ps)
 ==========  ==============  ==============
-func SS     +32.0           +20.2
-func FF     +133.9          +5.4
-shift SS    +788.7          +20.2
-shift FF    +894.6          +5.4
+func SS     +27.3           +19.7
+func FF     +146.3          +6.3
+shift SS    +789.0          +19.7
+shift FF    +912.7          +6.3
 ==========  ==============  ==============
 
 The add-compare-select loop has +167.9 ps in all sixteen tiles (the loop
-report of the ECO's own checks). The worst hold path at FF crosses a tile
-boundary: ``stream[0].tile/out_data[9]_reg`` to the spine's
-``column_out_data[9]_reg``, +5.4 ps, where sign-off, which times the tiles
-through their views, reads +9.6 ps at its worst endpoint. Across the tile
-boundaries hold is at least +5.4 ps at FF and +20.2 ps at SS.
+report of run 81). The worst hold path at FF crosses a tile boundary:
+``stream[8].tile/out_data[9]_reg`` to the spine's
+``column_out_data[121]_reg``, +6.3 ps, where sign-off, which times the
+tiles through their views, reads +7.6 ps at its worst endpoint, a scan
+path in the spine.
 
-Changes from release 1.0.1
---------------------------
+Changes from release 1.1
+------------------------
 
-ECO 1 changes only the top's own logic. Its outline, pins, power pins and
-tile placement are release 1.0.1's, which the ECO's sign-off run holds by
-its [frozen] table, so a parent that integrated release 1.0.1 places this
-block unchanged. At the ports it sees ERASE_MASK at 0x08 and ID version 2,
-as the interface gives them. The ECO's 32 new flip-flops lengthen chains 32
-to 34, which hold 1,158 flip-flops each in release 1.0.1, and the clock,
-power and timing figures above are those of the top after ECO 1.
+Release 1.2 is a new layout of the top from the same floorplan scripts. Its
+outline, pins and power pins are those of releases 1.0.1 and 1.1 (the
+hand-off LEF of run 81), and the tile is the same file, so a parent that
+integrated release 1.1 places this block unchanged. At the ports the
+register port takes ``reg_rst_n`` one reg_clk edge later each way, as the
+interface's section on the register port reset gives it. ID is unchanged.
+The chains now hold 1,169 flip-flops each in chains 32 to 34 and 76 in
+chain 35, and the clock, power and timing figures above are those of the
+new top.
 
 What was not run
 ----------------
 
 - LVS of the top traced the GDS's metal to the pins of each tile and did
   not look inside, as the kit has no LVS deck. The tile's inside was checked
-  by the tile's own sign-off run in run 80, on the same GDS file.
+  by the tile's own sign-off run in run 81, on the same GDS file.
 - The top's IR drop was solved with each tile as its abstract, its power
-  (15.40 mW, the tile's sign-off run in run 80) drawn at the instance. The
+  (15.38 mW, the tile's sign-off run in run 81) drawn at the instance. The
   tile's own drop comes from its own run. The two are added, not solved as
   one grid.
-- DRC of the top after ECO 1 ran on 303 of the die's 1,512 windows of
-  10 um, and that of the tile on 36 of its 56 windows (run 80). The top's 286,414
-  markers in the 17 rules that stock blocks break too were not judged.
-- The power of run 80 comes from a workload simulation without cell delays,
+- DRC of the top ran on 303 of the die's 1,512 windows of 10 um, and that
+  of the tile on 36 of its 56 windows (run 81). The top's 284,369 markers in
+  the 17 rules that stock blocks break too were not judged.
+- The power of run 81 comes from a workload simulation without cell delays,
   so glitch power is left out.
 - Sign-off timed the top through the tile's Liberty views. Flat timing and
   the view check are the project's own scripts.
@@ -406,6 +402,6 @@ What was not run
   folder holds the flat view.
 - The growth of ``clk``'s insertion delay with the input transition and the
   growth of the input arcs under OCV were measured on run 10's database
-  only, and no run record keeps them. Run 80's build does not give them.
+  only, and no run record keeps them. Run 81's build does not give them.
 - No view has been read into a parent design. The abstract was read back
   into OpenROAD, and the SDC into OpenSTA, alone.

@@ -634,9 +634,8 @@ ECO 1: erasure mask
 
 Release 1.1 added ERASE_MASK (see the interface's register table) to the
 routed top of release 1.0.1 as a functional ECO. Release 1.2 holds the mask
-in the sources and lays it out with the rest of the top, because the
-register port's reset registers needed a new layout of the top in any case,
-so make builds no ECO. The ECO's patch, scripts, make targets and sign-off
+in the sources and lays it out with the rest of the top, so make builds no
+ECO. The ECO's patch, scripts, make targets and sign-off
 configuration stay in eco/ and signoff/ and run at the tag release-1.1, where
 the sources are release 1.0.1's.
 

@@ -263,6 +263,22 @@ does not give or, for run 60, that its build did not keep.
                   setup +33.2, hold +9.6,
                   area 4,419; every step
                   passed: release 1.1
+81  all levels    make signoff, clean       +28.2  0       +7.6   0         0       4,402     25_release_1_2.rst
+                  checkout beside the
+                  project's (169cb21, then
+                  241c030): tile SIGNOFF
+                  PASS; the top fails the
+                  record only (excepted
+                  endpoints); reset-skew's
+                  recipe fails
+82  decoder_tile  sign-off run with         +58.8  0       +8.1   0         0       3,001     25_release_1_2.rst
+                  --release on run 81:
+                  SIGNOFF PASS
+83  decoder_top   sign-off run with         +28.2  0       +7.6   0         0       4,402     25_release_1_2.rst
+                  --record on run 81
+84  decoder_top   sign-off run with         +28.2  0       +7.6   0         0       4,402     25_release_1_2.rst
+                  --release on run 81:
+                  SIGNOFF PASS (30 checks)
 ==  ============  ========================  =====  ======  =====  ========  ======  ========  ==============================
 
 History
@@ -276,7 +292,9 @@ same function, because the four-state simulation failed on its variable
 indices. At 840644b the erasure counters take column 6's copy of
 the pipeline reset instead of sharing column 7's with the output port,
 because that 900-load net missed setup by 24.5 ps at global route. The
-function is unchanged and the top's bench passes. A later RTL change needs a
+function is unchanged and the top's bench passes. For release 1.2 ECO 1's
+patch (ERASE_MASK) went into the sources at 49e0842, and the register port's
+reset registers came with 49e0842 and 169cb21. A later RTL change needs a
 reason from a report, a review or a failing test, stated in its commit.
 
 Release 1.0 is commit be2f7eb (tag ``release-1.0``) on the build of run 49,
@@ -336,6 +354,21 @@ decoder_tile, decoder_top and decoder_top-eco1 with the lock compared, every
 own check passing on the base and on the ECO, and the stage hashes written
 (24_release_1_1.rst). Release 1.1 is commit 54d32b8 (tag ``release-1.1``)
 on the build of run 80.
+
+Release 1.2 mends the register port's reset. In releases 1.0.1 and 1.1
+the port's reset synchronizers drove the synchronous clears directly, so
+with skew on those nets a served request could be served twice, or
+``csr_ack`` could rise over a cleared ``csr_rdata``. Commits 49e0842 and
+169cb21 register each synchronizer's output before it reaches any clear and
+take ``read_hold``'s reset away, which the new layout of the top needed, so
+ECO 1's patch went into the sources and the mask is laid out with the rest.
+Run 81, a clean ``make signoff``, built the tile as in release 1.0.1 and a
+seventh placement of the top. The top's sign-off run failed only the record,
+whose count of excepted endpoints the mask moves, and the new own check
+``reset-skew`` failed on a path in its recipe (0b12e82). The top's figures
+were recorded again (run 83), and both levels' ``--release`` runs passed
+on run 81's build (runs 82 and 84, 25_release_1_2.rst). Release 1.2 is
+commit b808892 (tag ``release-1.2``) on the build of run 81.
 
 Runs and commits
 ~~~~~~~~~~~~~~~~
@@ -398,6 +431,12 @@ runs       commits and databases                                        record
            run 77, in run 73's checkout
 79         ECO 1 on run 77's top at 43555a6, in run 73's checkout       23
 80         ``make signoff`` in a clean checkout at 54d32b8              24
+81         ``make signoff`` in a clean checkout at 169cb21, moved to    25
+           241c030 during the top's detailed route
+82, 83     the tile's ``--release`` and the top's ``--record`` runs on  25
+           run 81, at 241c030
+84         the top's ``--release`` run and ``make reset-skew`` on run   25
+           81, at b808892
 =========  ===========================================================  ======
 
 Open items
@@ -412,20 +451,23 @@ Open items
   73 and 80 a third one turned (21_release_1_1.rst to 24_release_1_1.rst);
   run 56's two matching placements were alike by chance. Every later stage
   differs, so the top's figures move between clean builds (runs 57, 60, 69,
-  72 and 80: setup +29.4, +31.0, +33.6, +24.6 and +32.6 ps). The placement
-  stage is left as it is.
+  72 and 80: setup +29.4, +31.0, +33.6, +24.6 and +32.6 ps). Run 81's top
+  has another netlist, with the mask, and its own placement (+28.2 ps). The
+  placement stage is left as it is.
 - The ECO stage's marker session (``ECO_MARKERS``, 43555a6 and e0a51be)
   ran in run 77 on a saved route and in run 80's clean build, both times
   for one marker at stream[5].tile's west edge. The strips block two M3
   pitches along the whole tile edge, so other nets on those tracks are
   routed again too, and the session's first pass reroutes the whole die
-  (about 16 minutes).
+  (about 16 minutes). Run 81's ECO stage met no marker.
 - The setup figure that the record holds to 20 ps is set by where the ECO's
   repair of the transit output paths stops: +39.1, +13.0, +29.4, +31.0,
-  +24.6, +21.3 and +32.6 ps in runs 49, 55, 57, 60, 72, 78 and 80. A
-  flow change that moves the top's placement or route can fail the record
-  while every limit is met.
-- Hold at FF is thin at the spine-to-tile boundary in flat timing: +4.6 ps
+  +24.6, +21.3, +32.6 and +28.2 ps in runs 49, 55, 57, 60, 72, 78, 80 and
+  81. A flow change that moves the top's placement or route can fail the
+  record while every limit is met. Run 83 recorded run 81's figures.
+- Hold at FF is thin at the spine-to-tile boundary in flat timing (+6.3 ps
+  from ``stream[8].tile/out_data[9]_reg`` to ``column_out_data[121]_reg`` in
+  run 81): +4.6 ps
   from ``stream[0].tile/out_data[9]_reg`` to ``column_out_data[9]_reg`` in
   run 57 (+6.6 ps on the same path in run 49), where sign-off, which reads
   the tiles through their views, gives +9.6 ps at its worst endpoint. Run 60
@@ -481,7 +523,7 @@ Open items
   counters lost 122.7 ps on run 69's top (21_release_1_1.rst). With the
   rule it passed on run 72's top (22_release_1_1_build.rst). It was not run
   on run 57's top, so runs 63 to 67 stand for the edit without it.
-- The sixteen ERASE_MASK registers join registers.threshold[0]'s clock
+- In ECO 1 the sixteen ERASE_MASK registers join registers.threshold[0]'s clock
   leaf, which grows from 19 to 35 sinks (34 in run 72, where the clock slew
   at TT rose from 35.6 to 42.7 ps at ``registers.read_hold[2]_reg``). On
   run 69's top the leaf arrived 11.6 to 12.3 ps later, and the counters'
@@ -502,3 +544,18 @@ Open items
   simulation (65,536 states). A change whose effect needs a rarer state than
   about one in 10,000 could be missed or a net wrongly reused. Sign-off's
   equivalence check would then fail; it passed for ECO 1.
+- The reset skew check runs the register port and the erasure counters
+  alone, not the whole top, and its skew model does not act on the mended
+  port, whose clear nets change only at clock edges. The sign-off bench
+  stays at the ports, and runs clk and reg_clk at one ratio and phase
+  (1 ns, 5 ns, 0.3 ns apart).
+- The register behind each of the port's reset synchronizers samples an
+  asynchronous set, as spine_reset does for the core reset. The interface
+  allows one edge more in silicon; the metastability of that register was
+  not analysed beyond this.
+- ID reads 0x5644_0218 in releases 1.1 and 1.2 alike, so a host cannot tell
+  from ID whether its register port has the reset fault of release 1.1.
+- ECO 1's patch, edit scripts, make targets and sign-off configuration
+  (eco/, signoff/decoder_top-eco1*.toml) stay in the tree for release 1.1
+  and run at 54d32b8. The patch no longer applies to the sources, so they
+  are not part of the build or CI.
