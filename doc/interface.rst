@@ -270,14 +270,17 @@ after it, and ignores ``in_valid`` at all earlier edges. That first word
 leaves at edge ``e0 + 15 + D + h``, decoded from path metrics of zero.
 
 A register request that the core side has not served when the core reset
-starts waits until the core reset has ended and is then served exactly once,
-at edge ``e0 + 5`` or later. ``csr_ack`` then rises at the third reg_clk
-edge after the clk edge that serves it (one edge later in silicon). An
-acknowledge given before the core reset stays high until the host drops
-``csr_req``, and ``csr_rdata`` stays stable under it. The core reset starts
-no request and withdraws no acknowledge. A request served before edge
-``k+3`` stands, except that the reset then clears the THRESHOLD, ERASE_MASK
-or counter that it wrote.
+starts, or that the register port first samples while ``rst_n`` is low,
+waits until the core reset has ended and is then served exactly once, at
+edge ``e0 + 5``, so ``csr_ack`` rises at the third reg_clk edge after that
+edge (one edge later in silicon). A request first sampled after ``rst_n``
+rises is served as outside a reset, but not before edge ``e0 + 5``: its
+``csr_ack`` comes at the later of the Handshake table's edges and the third
+reg_clk edge after ``e0 + 5``. An acknowledge given before the core reset
+stays high until the host drops ``csr_req``, and ``csr_rdata`` stays stable
+under it. The core reset starts no request and withdraws no acknowledge. A
+request served before edge ``k+3`` stands, except that the reset then clears
+the THRESHOLD, ERASE_MASK or counter that it wrote.
 
 Register port reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -384,14 +387,14 @@ from the one that samples ``csr_req`` to the rise of ``csr_ack``, and ``k``,
    * - a request and the start of a core reset
      - A request served at ``k + 2`` or earlier stands, and the reset clears
        at ``k + 3`` the THRESHOLD, ERASE_MASK or counter that it wrote. A
-       request not yet served waits and is served once, at ``e0 + 5`` or
-       later. An acknowledge already given stays high until ``csr_req``
+       request not yet served waits and is served once, as Core reset alone
+       gives. An acknowledge already given stays high until ``csr_req``
        falls, with ``csr_rdata`` unchanged.
      - ``core_reset_csr``, ``mask``
    * - an ERASE_MASK write in the first cycle that the core serves after a
        core reset
-     - ERASE_MASK reads 0 from ``k + 3`` until the write is served, once, at
-       ``e0 + 5`` or later. The write then stands. A write that waited
+     - ERASE_MASK reads 0 from ``k + 3`` until the write is served, once, as
+       Core reset alone gives. The write then stands. A write that waited
        through the reset is served before the first word accepted after the
        reset reaches the column register, so every such word takes the new
        mask.
@@ -400,7 +403,7 @@ from the one that samples ``csr_req`` to the rise of ``csr_ack``, and ``k``,
        reset
      - The input port ignores ``in_valid`` up to ``e0 + 4`` and takes the
        word at ``e0 + 5``. A request raised as ``rst_n`` rises, or in the
-       next reg_clk cycle, is served once, at ``e0 + 5`` or later.
+       next reg_clk cycle, is served once, as Core reset alone gives.
      - ``core_reset``
    * - a request raised and dropped while ``reg_rst_n`` is low
      - Nothing is served, and ``csr_ack`` and ``csr_rdata`` stay 0.
