@@ -74,14 +74,21 @@ puts $handle "(``$loop_registers`` in each tile). Both levels' final netlists an
 puts $handle "timed flat in one sta session, mode func at SS with the project's SDC, so"
 puts $handle "each instance sees the clock that the top's tree gives it."
 puts $handle ""
-set widths {24 16}
+# The first column is as wide as the longest input name, and 24 at least
+set inputs {}
+set name_width 24
+foreach file_name [list $top_netlist $top_spef $tile_netlist $tile_spef] {
+  set name [file tail [file dirname $file_name]]/[file tail $file_name]
+  set name_width [expr {max($name_width, [string length $name])}]
+  lappend inputs $name [string range [lindex [exec sha256sum $file_name] 0] 0 15]
+}
+set widths [list $name_width 16]
 set rule [join [lmap width $widths { string repeat = $width }] "  "]
 puts $handle $rule
 puts $handle [table_line $widths {input "sha256, first 16"}]
 puts $handle $rule
-foreach file_name [list $top_netlist $top_spef $tile_netlist $tile_spef] {
-  set digest [lindex [exec sha256sum $file_name] 0]
-  puts $handle [table_line $widths [list [file tail [file dirname $file_name]]/[file tail $file_name] [string range $digest 0 15]]]
+foreach {name digest} $inputs {
+  puts $handle [table_line $widths [list $name $digest]]
 }
 puts $handle $rule
 puts $handle ""
