@@ -279,6 +279,19 @@ does not give or, for run 60, that its build did not keep.
 84  decoder_top   sign-off run with         +28.2  0       +7.6   0         0       4,402     25_release_1_2.rst
                   --release on run 81:
                   SIGNOFF PASS (30 checks)
+85  all levels    make signoff, clean       +25.4  0       +8.0   0         0       4,408     26_clean_build_1_2.rst
+                  checkout beside the
+                  project's (b2c985e,
+                  release 1.2's layout
+                  inputs): tile and top
+                  SIGNOFF PASS, own checks
+                  pass; every step passed
+86  decoder_tile  sign-off run with         +58.8  0       +8.1   0         0       3,001     26_clean_build_1_2.rst
+                  --release on run 85:
+                  SIGNOFF PASS
+87  decoder_top   sign-off run with         +25.4  0       +8.0   0         0       4,408     26_clean_build_1_2.rst
+                  --release on run 85:
+                  SIGNOFF PASS (30 checks)
 ==  ============  ========================  =====  ======  =====  ========  ======  ========  ==============================
 
 History
@@ -370,6 +383,12 @@ were recorded again (run 83), and both levels' ``--release`` runs passed
 on run 81's build (runs 82 and 84, 25_release_1_2.rst). Release 1.2 is
 commit b808892 (tag ``release-1.2``) on the build of run 81.
 
+Run 85, a clean ``make signoff`` at b2c985e, whose layout, sign-off and
+check inputs are release 1.2's, ended with ``signoff: every step passed``
+on an eighth placement of the top: SIGNOFF PASS at both levels with the
+lock and run 81's record, and every own check passing
+(26_clean_build_1_2.rst). Release 1.2 stays on run 81's build.
+
 Runs and commits
 ~~~~~~~~~~~~~~~~
 
@@ -437,6 +456,9 @@ runs       commits and databases                                        record
            run 81, at 241c030
 84         the top's ``--release`` run and ``make reset-skew`` on run   25
            81, at b808892
+85         ``make signoff`` in a clean checkout at b2c985e              26
+86, 87     the tile's and the top's ``--release`` runs on run 85, at    26
+           b2c985e
 =========  ===========================================================  ======
 
 Open items
@@ -452,22 +474,25 @@ Open items
   run 56's two matching placements were alike by chance. Every later stage
   differs, so the top's figures move between clean builds (runs 57, 60, 69,
   72 and 80: setup +29.4, +31.0, +33.6, +24.6 and +32.6 ps). Run 81's top
-  has another netlist, with the mask, and its own placement (+28.2 ps). The
-  placement stage is left as it is.
+  has another netlist, with the mask, and its own placement (+28.2 ps), and
+  run 85's, from the same synthesis, floorplan and grid, has another
+  (6,622 instances mirrored against 6,620; +25.4 ps). The placement stage
+  is left as it is.
 - The ECO stage's marker session (``ECO_MARKERS``, 43555a6 and e0a51be)
   ran in run 77 on a saved route and in run 80's clean build, both times
   for one marker at stream[5].tile's west edge. The strips block two M3
   pitches along the whole tile edge, so other nets on those tracks are
   routed again too, and the session's first pass reroutes the whole die
-  (about 16 minutes). Run 81's ECO stage met no marker.
+  (about 16 minutes). The ECO stages of runs 81 and 85 met no marker.
 - The setup figure that the record holds to 20 ps is set by where the ECO's
   repair of the transit output paths stops: +39.1, +13.0, +29.4, +31.0,
-  +24.6, +21.3, +32.6 and +28.2 ps in runs 49, 55, 57, 60, 72, 78, 80 and
-  81. A flow change that moves the top's placement or route can fail the
+  +24.6, +21.3, +32.6, +28.2 and +25.4 ps in runs 49, 55, 57, 60, 72, 78,
+  80, 81 and 85. A flow change that moves the top's placement or route can fail the
   record while every limit is met. Run 83 recorded run 81's figures.
 - Hold at FF is thin at the spine-to-tile boundary in flat timing (+6.3 ps
   from ``stream[8].tile/out_data[9]_reg`` to ``column_out_data[121]_reg`` in
-  run 81): +4.6 ps
+  run 81, +6.4 ps from ``stream[5].tile/out_data[9]_reg`` to
+  ``column_out_data[79]_reg`` in run 85): +4.6 ps
   from ``stream[0].tile/out_data[9]_reg`` to ``column_out_data[9]_reg`` in
   run 57 (+6.6 ps on the same path in run 49), where sign-off, which reads
   the tiles through their views, gives +9.6 ps at its worst endpoint. Run 60
