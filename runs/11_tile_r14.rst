@@ -43,7 +43,7 @@ to three rounds while misses remain (ECO_ROUNDS). The second round::
     eco: after  SS  setup     66.7 ps  hold     26.3 ps  slew 0  capacitance 0  fanout 0
     eco: after  FF  setup    312.7 ps  hold      7.4 ps  slew 0  capacitance 0  fanout 0
 
-The second round ran by hand on a copy of the first round's result, with
+The second round ran as a command of its own on a copy of the first round's result, with
 the committed eco.tcl; make runs it the same way.
 
 Sign-off of the first round's database

@@ -259,7 +259,7 @@ What was run and what was not
 Everything above ran in run 81's own checkout and build folder. ``make
 signoff`` made the layout, its sign-off runs, views and checks, with the
 checkout moved from 169cb21 to 241c030 during the top's route, as above.
-Runs 82 to 84, ``make reset-skew`` and the picture ran by hand afterwards,
+Runs 82 to 84, ``make reset-skew`` and the picture ran afterwards as commands of their own,
 at the commits named. ``make signoff`` did not pass every step in run 81,
 because of the record and the reset-skew recipe, and no clean build has run
 at b808892. The sign-off bench and the reset skew bench both ran on the RTL

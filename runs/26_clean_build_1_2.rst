@@ -154,8 +154,8 @@ What was run and what was not
 
 Everything above ran in run 85's own checkout and build folder at b2c985e.
 ``make signoff`` made the layout, its sign-off runs, hand-off views and
-checks, and the stage hashes. Runs 86 and 87 and the picture ran by hand
-afterwards at the same commit. No figure was recorded again, so
+checks, and the stage hashes. Runs 86 and 87 and the picture ran
+afterwards as commands of their own, at the same commit. No figure was recorded again, so
 runs/signoff.csv keeps run 81's. Release 1.2 stays commit b808892 on run
 81's build, and its hand-off views and the integration notes stay those of
 run 81. Run 85 shows that one ``make signoff`` of release 1.2's sources
