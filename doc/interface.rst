@@ -269,18 +269,41 @@ it high. The input port accepts the word at edge ``e0 + 5`` and every edge
 after it, and ignores ``in_valid`` at all earlier edges. That first word
 leaves at edge ``e0 + 15 + D + h``, decoded from path metrics of zero.
 
-A register request that the core side has not served when the core reset
-starts, or that the register port first samples while ``rst_n`` is low,
-waits until the core reset has ended and is then served exactly once, at
-edge ``e0 + 5``, so ``csr_ack`` rises at the third reg_clk edge after that
-edge (one edge later in silicon). A request first sampled after ``rst_n``
-rises is served as outside a reset, but not before edge ``e0 + 5``: its
-``csr_ack`` comes at the later of the Handshake table's edges and the third
-reg_clk edge after ``e0 + 5``. An acknowledge given before the core reset
+The core side serves each register request at one clk edge, its service
+edge. Outside a reset that is the second clk edge after the first clk edge
+that follows the reg_clk edge that samples ``csr_req`` high, and ``csr_ack``
+rises at the third reg_clk edge after the service edge (in silicon either
+synchronizer can take one edge more). Through a core reset the core side
+still serves at edges up to ``k + 2`` and serves nothing from ``k + 3`` to
+``e0 + 4``:
+
+- A request whose service edge falls at ``k + 2`` or earlier is served there,
+  as outside a reset. That includes a request that the register port first
+  samples after ``rst_n`` falls, if the first clk edge after the sampling
+  reg_clk edge is ``k`` or earlier.
+- A request whose service edge would fall from ``k + 3`` to ``e0 + 4`` waits
+  until the core reset has ended and is then served exactly once, at edge
+  ``e0 + 5``, so ``csr_ack`` rises at the third reg_clk edge after that edge
+  (one edge later in silicon). That is every request that the register port
+  first samples after edge ``k`` while ``rst_n`` is low, and every request
+  first sampled in the first clk cycles after ``rst_n`` rises whose service
+  edge would come before ``e0 + 5``.
+- A request whose service edge falls at ``e0 + 5`` or later is served as
+  outside a reset.
+
+In silicon a request whose service edge is ``k + 2`` can be taken one edge
+late, and it then waits as well. An acknowledge given before the core reset
 stays high until the host drops ``csr_req``, and ``csr_rdata`` stays stable
 under it. The core reset starts no request and withdraws no acknowledge. A
-request served before edge ``k+3`` stands, except that the reset then clears
-the THRESHOLD, ERASE_MASK or counter that it wrote.
+request served at ``k + 2`` or earlier stands, except that the reset then
+clears at ``k + 3`` the THRESHOLD, ERASE_MASK or counter that it wrote.
+
+For example, at 1.0 GHz and 200 MHz, let clk edge ``k`` be 800 ps after a
+reg_clk edge at which ``rst_n`` is already low and which first samples a
+read of ERASURES(3). The read is served at ``k + 2``, with the count as it
+stood there, and ``csr_ack`` rises three reg_clk edges after the sampling
+edge. The reset clears the counter at ``k + 3``. Had that reg_clk edge come
+200 ps after edge ``k``, the read would have been served at ``e0 + 5``.
 
 Register port reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -412,7 +412,10 @@ start every register begins with a random value. ``test=core_reset`` and
 ``test=reg_reset`` apply their own reset first and alone, while the other
 domain has not been reset yet, and the other reset after it. The table gives
 the bench run for each reset case, with ``e0`` and ``f0`` as in the interface
-specification.
+specification. In every run the bench requires each ``csr_ack`` rise that no
+register port reset has cut off at the one reg_clk edge that the request's
+service edge gives (interface specification, Core reset alone), within the
+Handshake table's 3 to 5 edges, and prints how many acknowledges it held so.
 
 .. list-table::
    :header-rows: 1
@@ -438,6 +441,14 @@ specification.
      - ``test=both_resets``
    * - rst_n in each clk cycle of a read and of a write
      - ``test=core_reset_csr``
+   * - rst_n falling half way between the reg_clk edge that samples a read
+       or a write and the clk edge before it (first sampled while rst_n is
+       low and before edge ``k``: service edge ``k + 2``), one clk cycle
+       earlier (first sampled after edge ``k``: ``e0 + 5``) and one clk
+       cycle later (sampled before the fall)
+     - ``test=core_reset_csr``, which fails unless some request first
+       sampled while rst_n is low has service edge ``k + 2`` and some
+       ``e0 + 5``
    * - reg_rst_n in each reg_clk cycle of a read, and during a request that
        the host holds through it
      - ``test=reg_reset``

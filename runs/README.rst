@@ -292,6 +292,20 @@ does not give or, for run 60, that its build did not keep.
 87  decoder_top   sign-off run with         +25.4  0       +8.0   0         0       4,408     26_clean_build_1_2.rst
                   --release on run 85:
                   SIGNOFF PASS (30 checks)
+88  decoder_top   make ci-function with     --     --      --     --        --      --        27_service_edge_bench.rst
+                  the exact acknowledge
+                  edge: every step passes
+89  decoder_top   bench on a copy whose     --     --      --     --        --      --        27_service_edge_bench.rst
+                  register port holds
+                  services back from k + 2:
+                  fails
+90  decoder_top   bench on a copy whose     --     --      --     --        --      --        27_service_edge_bench.rst
+                  register port serves
+                  through the core reset:
+                  fails
+91  decoder_top   bench binary at 14        --     --      --     --        --      --        27_service_edge_bench.rst
+                  reg_clk phases: 80 of 84
+                  runs pass
 ==  ============  ========================  =====  ======  =====  ========  ======  ========  ==============================
 
 History
@@ -389,6 +403,13 @@ on an eighth placement of the top: SIGNOFF PASS at both levels with the
 lock and run 81's record, and every own check passing
 (26_clean_build_1_2.rst). Release 1.2 stays on run 81's build.
 
+The interface specification's Core reset alone wrongly put every request
+first sampled while ``rst_n`` is low at ``e0 + 5``. One sampled before clk
+edge ``k`` is served at ``k + 2``. The text now gives each request a
+service edge, and the bench holds every acknowledge that no register port
+reset cuts off to the reg_clk edge that the service edge gives (runs 88 to
+91, 27_service_edge_bench.rst). The RTL is unchanged.
+
 Runs and commits
 ~~~~~~~~~~~~~~~~
 
@@ -459,6 +480,8 @@ runs       commits and databases                                        record
 85         ``make signoff`` in a clean checkout at b2c985e              26
 86, 87     the tile's and the top's ``--release`` runs on run 85, at    26
            b2c985e
+88 to 91   the top's bench with the exact acknowledge edge, on the      27
+           working tree and on scratch copies of it
 =========  ===========================================================  ======
 
 Open items
@@ -574,6 +597,15 @@ Open items
   port, whose clear nets change only at clock edges. The sign-off bench
   stays at the ports, and runs clk and reg_clk at one ratio and phase
   (1 ns, 5 ns, 0.3 ns apart).
+- The bench binary run at other reg_clk phases (run 91) fails
+  ``test=both_resets`` at 0.25 and 0.75 ns and ``test=mask`` and
+  ``test=reg_reset`` at 0.75 ns. The bench from before the exact
+  acknowledge edge fails the same runs. At 0.25 ns the simulator did not
+  wake the bench's processes at one rising edge of clk. The 0.75 ns
+  failures were not traced.
+- The bench does not model the silicon cases of Core reset alone, a
+  request taken one edge late by its synchronizer or by the register behind
+  the core reset synchronizer. It holds the RTL's edges only.
 - The register behind each of the port's reset synchronizers samples an
   asynchronous set, as spine_reset does for the core reset. The interface
   allows one edge more in silicon; the metastability of that register was

@@ -181,13 +181,20 @@ module decoder_top_tb;
   int core_reset_release = NEVER;
   int check_start = NEVER;
 
+  realtime core_reset_fall_time = 0;
+  realtime core_reset_rise_time = 0;
+
   always @(negedge rst_n) begin
     core_reset_first = edge_count + 1;
     core_reset_release = NEVER;
+    core_reset_fall_time = $realtime;
     if (check_start == NEVER) check_start = core_reset_first + 3;
   end
 
-  always @(posedge rst_n) core_reset_release = edge_count + 1;
+  always @(posedge rst_n) begin
+    core_reset_release = edge_count + 1;
+    core_reset_rise_time = $realtime;
+  end
 
   function automatic bit core_blocked(int index);
     return core_reset_first >= 0 && index >= core_reset_first + 3
@@ -982,6 +989,48 @@ module decoder_top_tb;
     return deadline;
   endfunction
 
+  // Service edge of the live request, as Core reset alone gives: the second clk edge after the first one that
+  // follows the sampling reg_clk edge, or e0 + 5 where that falls from k + 3 to e0 + 4. NEVER while the core
+  // reset that holds it back has not ended.
+  function automatic int service_edge();
+    int service = edge_after(request_sample_time) + 2;
+    if (core_reset_first >= 0 && service >= core_reset_first + 3
+        && (core_reset_release == NEVER || service <= core_reset_release + 4))
+      service = core_reset_release == NEVER ? NEVER : core_reset_release + 5;
+    return service;
+  endfunction
+
+  // csr_ack rises at the third reg_clk edge after the service edge. The bench holds every request to that edge
+  // that no register port reset has cut off. The core side's model may already have resolved the request when
+  // these checks run, a clk edge after the reg_clk edge, so request_live is not asked for.
+  function automatic bit exact_ack_known();
+    return request_sampled && !request_aborted && !host_aborted;
+  endfunction
+
+  function automatic int exact_ack_edge();
+    int service = service_edge();
+    return service == NEVER ? NEVER : reg_edge_after(edge_time(service)) + 2;
+  endfunction
+
+  function automatic string service_text();
+    return $sformatf("sampled at reg edge %0d, service edge %0d, core reset k %0d e0 %0d", host_sample_edge,
+                     service_edge(), core_reset_first, core_reset_release);
+  endfunction
+
+  int exact_acks = 0;
+
+  // Requests first sampled while rst_n is low, by their service edge
+  int sampled_in_reset_early = 0;
+  int sampled_in_reset_waited = 0;
+
+  function automatic void count_sampled_in_reset();
+    int service = service_edge();
+    if (core_reset_first < 0 || request_sample_time <= core_reset_fall_time) return;
+    if (core_reset_release != NEVER && request_sample_time >= core_reset_rise_time) return;
+    if (service <= core_reset_first + 2) sampled_in_reset_early++;
+    else if (service == core_reset_release + 5) sampled_in_reset_waited++;
+  endfunction
+
   // Checks one time unit after each reg_clk edge
   always @(posedge reg_clk) begin
     int index;
@@ -1002,6 +1051,12 @@ module decoder_top_tb;
           else if (index < host_sample_edge + 3 || index > ack_deadline())
             fail($sformatf("reg edge %0d csr_ack rose %0d edges after the request was sampled", index,
                            index - host_sample_edge));
+          else if (exact_ack_known() && index != exact_ack_edge())
+            fail($sformatf("reg edge %0d csr_ack rose, expected at reg edge %0d: %s", index, exact_ack_edge(),
+                           service_text()));
+          else if (exact_ack_known())
+            exact_acks++;
+          if (host_state == HOST_WAIT_ACK && exact_ack_known()) count_sampled_in_reset();
           if (host_state == HOST_WAIT_ACK) begin
             host_rdata = csr_rdata;
             host_state = HOST_HOLD;
@@ -1019,6 +1074,8 @@ module decoder_top_tb;
           if (host_state == HOST_WAIT_ACK && !csr_ack && index > ack_deadline())
             fail($sformatf("reg edge %0d no csr_ack %0d edges after the request was sampled", index,
                            index - host_sample_edge));
+          if (host_state == HOST_WAIT_ACK && !csr_ack && exact_ack_known() && index == exact_ack_edge())
+            fail($sformatf("reg edge %0d no csr_ack: %s", index, service_text()));
           if (host_state == HOST_WAIT_FALL && csr_ack && index > host_low_edge + 5)
             fail($sformatf("reg edge %0d csr_ack still high %0d edges after csr_req fell", index,
                            index - host_low_edge));
@@ -1149,6 +1206,16 @@ module decoder_top_tb;
   task automatic core_reset(int cycles);
     @(negedge clk);
     #(clk_period / 4);
+    core_reset_now(cycles);
+  endtask
+
+  // rst_n falls at moment, then as core_reset
+  task automatic core_reset_at(int cycles, realtime moment);
+    if (moment > $realtime) #(moment - $realtime);
+    core_reset_now(cycles);
+  endtask
+
+  task automatic core_reset_now(int cycles);
     rst_n = 0;
     repeat (cycles) @(negedge clk);
     #(clk_period / 4);
@@ -1629,27 +1696,44 @@ module decoder_top_tb;
     noise_mode = NOISE_GAUSSIAN;
     noise_sigma_tenths = 50;
     measure_transfer(3);
-    for (int write = 0; write < 2; write++) begin
-      string kind = transfer_names[write];
-      $display("core reset at each of %0d clk cycles of a %s", transfer_cycles, kind);
-      for (int offset = 0; offset < transfer_cycles; offset++) begin
-        int address = (offset % 3 == 2) ? ADDRESS_THRESHOLD : ADDRESS_ERASURES + 4 * (offset % STREAMS);
-        csr_store(ADDRESS_THRESHOLD, 15);
-        wait_cycles(8);
-        fork
-          csr_access(write, address, (offset % 3 == 2) ? 32'h7 : 32'h0002_0000 + offset, 3, value, completed);
-          begin
-            while (host_state != HOST_WAIT_ACK) @(negedge clk);
-            wait_cycles(offset);
-            core_reset(CORE_RESET_CYCLES);
-          end
-        join
-        if (!completed) fail($sformatf("%s with a core reset at offset %0d was not completed", kind, offset));
-        wait_core_ready();
-        // A write served before the reset took hold was cleared by it
-        if (write) csr_read(address, value);
+    // The timed rounds let rst_n fall near the reg_clk edge that samples the request, whatever the phase of the
+    // clocks: at offset 1 half way between that edge and the clk edge before it, so that the request is first
+    // sampled while rst_n is low and before edge k, and a clk cycle earlier at offset 0 (sampled after edge k)
+    // or later at offset 2 (sampled before the fall).
+    for (int timed = 0; timed < 2; timed++)
+      for (int write = 0; write < 2; write++) begin
+        string kind = transfer_names[write];
+        int offsets = timed ? 3 : transfer_cycles;
+        $display("core reset at each of %0d clk cycles of a %s%s", offsets, kind,
+                 timed ? ", timed from the edge that samples it" : "");
+        for (int offset = 0; offset < offsets; offset++) begin
+          int address = (offset % 3 == 2) ? ADDRESS_THRESHOLD : ADDRESS_ERASURES + 4 * (offset % STREAMS);
+          csr_store(ADDRESS_THRESHOLD, 15);
+          wait_cycles(8);
+          fork
+            csr_access(write, address, (offset % 3 == 2) ? 32'h7 : 32'h0002_0000 + offset, 3, value, completed);
+            begin
+              while (host_state != HOST_WAIT_ACK || !request_sampled) @(negedge clk);
+              if (timed) begin
+                realtime sample = request_sample_time;
+                realtime previous = edge_time(edge_after(sample) - 1);
+                core_reset_at(CORE_RESET_CYCLES, (previous + sample) / 2 + (offset - 1) * clk_period);
+              end else begin
+                wait_cycles(offset);
+                core_reset(CORE_RESET_CYCLES);
+              end
+            end
+          join
+          if (!completed) fail($sformatf("%s with a core reset at offset %0d was not completed", kind, offset));
+          wait_core_ready();
+          // A write served before the reset took hold was cleared by it
+          if (write) csr_read(address, value);
+        end
       end
-    end
+    $display("requests first sampled while rst_n was low: %0d with service edge k + 2 or earlier, %0d e0 + 5",
+             sampled_in_reset_early, sampled_in_reset_waited);
+    if (sampled_in_reset_early == 0 || sampled_in_reset_waited == 0)
+      fail("no request first sampled while rst_n was low had service edge k + 2, or none e0 + 5");
     wait_cycles(latency);
     for (int stream = 0; stream < STREAMS; stream += 5) csr_read(ADDRESS_ERASURES + 4 * stream, value);
     drain();
@@ -2477,8 +2561,8 @@ module decoder_top_tb;
     if (flight.size() != 0) fail($sformatf("%0d valid words never left", flight.size()));
     if (model.bound_violations() != 0) fail($sformatf("model saw %0d modulo bound violations", model.bound_violations()));
     if (request_live) fail("register request still open at the end");
-    $display("test %s: %0d valid words in, %0d out, %0d cycles, %0d register acknowledges", test_name,
-             words_in, words_out, edge_count, ack_rises);
+    $display("test %s: %0d valid words in, %0d out, %0d cycles, %0d register acknowledges, %0d at their exact edge",
+             test_name, words_in, words_out, edge_count, ack_rises, exact_acks);
     if (errors != 0) begin
       $display("BENCH FAIL %0d mismatches in test %s", errors, test_name);
     end else begin
