@@ -91,6 +91,9 @@ the bench with a display on every change of clk, in ``test=both_resets``,
 shows clk falling at 205.0 ns and again at 206.0 ns with no change between.
 The processes that wait on clk did not wake at its rising edge at 205.5 ns,
 so the bench's edge count falls one behind the design's and words seem to
-leave a cycle early. The cause inside the simulator was not found, and the 0.75 ns
-failures were not traced. The sign-off bench runs at 0.3 ns only, as
-before.
+leave a cycle early. The cause inside the simulator was not found. At 0.75 ns the
+bench's own checks, which run 1 ns after each rising reg_clk edge, can fall at
+the same instants as the reset tasks' edges (a quarter cycle after a falling
+clk edge), so they race with them. Adding one display process to a scratch
+copy moved the first mismatch of ``test=reg_reset`` from 1,104.25 ns to
+2,379.25 ns. The sign-off bench runs at 0.3 ns only, as before.

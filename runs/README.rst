@@ -601,8 +601,8 @@ Open items
   ``test=both_resets`` at 0.25 and 0.75 ns and ``test=mask`` and
   ``test=reg_reset`` at 0.75 ns. The bench from before the exact
   acknowledge edge fails the same runs. At 0.25 ns the simulator did not
-  wake the bench's processes at one rising edge of clk. The 0.75 ns
-  failures were not traced.
+  wake the bench's processes at one rising edge of clk. At 0.75 ns the
+  bench's checks, 1 ns after each reg_clk edge, race with its reset edges.
 - The bench does not model the silicon cases of Core reset alone, a
   request taken one edge late by its synchronizer or by the register behind
   the core reset synchronizer. It holds the RTL's edges only.

@@ -142,8 +142,9 @@ recorded.
   more that the interface allows in silicon.
 - The sign-off bench runs reg_clk at one phase (0.3 ns). Run at 14 phases,
   four runs fail at 0.25 and 0.75 ns, as they did before the bench held
-  acknowledges to their exact edge; at 0.25 ns the simulator passed over one
-  rising edge of clk (run 91).
+  acknowledges to their exact edge: at 0.25 ns the simulator passed over one
+  rising edge of clk, and at 0.75 ns the bench's checks race with its reset
+  edges (run 91).
 - ID reads the same in releases 1.1 and 1.2, so a host cannot tell from ID
   whether its register port has the reset fault.
 - The flow's own Liberty view of the top fails the view check and is not
