@@ -297,8 +297,8 @@ does not give or, for run 60, that its build did not keep.
                   edge: every step passes
 89  decoder_top   bench on a copy whose     --     --      --     --        --      --        27_service_edge_bench.rst
                   register port holds
-                  services back from k + 2:
-                  fails
+                  services back from
+                  k + 2: fails
 90  decoder_top   bench on a copy whose     --     --      --     --        --      --        27_service_edge_bench.rst
                   register port serves
                   through the core reset:
@@ -306,6 +306,18 @@ does not give or, for run 60, that its build did not keep.
 91  decoder_top   bench binary at 14        --     --      --     --        --      --        27_service_edge_bench.rst
                   reg_clk phases: 80 of 84
                   runs pass
+92  all levels    make signoff, clean       +25.4  0       +8.0   0         0       4,408     28_clean_build_exact_ack.rst
+                  checkout beside the
+                  project's (dba4ec0):
+                  every stage file has run
+                  85's content; every step
+                  passed
+93  decoder_tile  sign-off run with         +58.8  0       +8.1   0         0       3,001     28_clean_build_exact_ack.rst
+                  --release on run 92:
+                  SIGNOFF PASS
+94  decoder_top   sign-off run with         +25.4  0       +8.0   0         0       4,408     28_clean_build_exact_ack.rst
+                  --release on run 92:
+                  SIGNOFF PASS (30 checks)
 ==  ============  ========================  =====  ======  =====  ========  ======  ========  ==============================
 
 History
@@ -408,7 +420,10 @@ first sampled while ``rst_n`` is low at ``e0 + 5``. One sampled before clk
 edge ``k`` is served at ``k + 2``. The text now gives each request a
 service edge, and the bench holds every acknowledge that no register port
 reset cuts off to the reg_clk edge that the service edge gives (runs 88 to
-91, 27_service_edge_bench.rst). The RTL is unchanged.
+91, 27_service_edge_bench.rst). The RTL is unchanged. Run 92, a clean
+``make signoff`` at dba4ec0, passed every step, and for once its top
+repeated run 85's placement, so every stage file has run 85's content; its
+``--release`` runs 93 and 94 pass (28_clean_build_exact_ack.rst).
 
 Runs and commits
 ~~~~~~~~~~~~~~~~
@@ -482,6 +497,9 @@ runs       commits and databases                                        record
            b2c985e
 88 to 91   the top's bench with the exact acknowledge edge, on the      27
            working tree and on scratch copies of it
+92         ``make signoff`` in a clean checkout at dba4ec0              28
+93, 94     the tile's and the top's ``--release`` runs on run 92, at    28
+           dba4ec0
 =========  ===========================================================  ======
 
 Open items
@@ -499,8 +517,9 @@ Open items
   72 and 80: setup +29.4, +31.0, +33.6, +24.6 and +32.6 ps). Run 81's top
   has another netlist, with the mask, and its own placement (+28.2 ps), and
   run 85's, from the same synthesis, floorplan and grid, has another
-  (6,622 instances mirrored against 6,620; +25.4 ps). The placement stage
-  is left as it is.
+  (6,622 instances mirrored against 6,620; +25.4 ps). Run 92 repeated run
+  85's placement and so its whole layout, by chance as in run 56. The
+  placement stage is left as it is.
 - The ECO stage's marker session (``ECO_MARKERS``, 43555a6 and e0a51be)
   ran in run 77 on a saved route and in run 80's clean build, both times
   for one marker at stream[5].tile's west edge. The strips block two M3

@@ -24,7 +24,7 @@ on either side of the spine.
 |---|---|---|---|
 | 1.0.1 | 9510277 (tag `release-1.0.1`) | run 57, `make signoff` in a clean checkout | SIGNOFF PASS at both levels, every own check passed; `--release` passes (runs 58, 59) |
 | 1.1 (ECO 1) | 54d32b8 (tag `release-1.1`) | run 80, `make signoff` in a clean checkout | SIGNOFF PASS for decoder_tile, decoder_top and decoder_top-eco1, every own check passed |
-| 1.2 | b808892 (tag `release-1.2`) | run 81, `make signoff` in a clean checkout, with the `--record` and `--release` runs 82 to 84 on its build | `--release` gives SIGNOFF PASS for decoder_tile (28 checks) and decoder_top (30, lock and record included); every own check passed. Run 81's own `make signoff` failed two steps, the top's record (recorded again in run 83) and the reset-skew recipe (0b12e82), so no one `make signoff` passed every step there. Run 85, a clean `make signoff` at b2c985e, whose layout, sign-off and check inputs are release 1.2's, passed every step on another layout of the top, and its `--release` runs 86 and 87 pass (runs/26_clean_build_1_2.rst); release 1.2 stays on run 81's build |
+| 1.2 | b808892 (tag `release-1.2`) | run 81, `make signoff` in a clean checkout, with the `--record` and `--release` runs 82 to 84 on its build | `--release` gives SIGNOFF PASS for decoder_tile (28 checks) and decoder_top (30, lock and record included); every own check passed. Run 81's own `make signoff` failed two steps, the top's record (recorded again in run 83) and the reset-skew recipe (0b12e82), so no one `make signoff` passed every step there. Run 85, a clean `make signoff` at b2c985e, whose layout, sign-off and check inputs are release 1.2's, passed every step on another layout of the top, and its `--release` runs 86 and 87 pass (runs/26_clean_build_1_2.rst). Run 92 at dba4ec0, whose bench holds each acknowledge to its exact edge, passed every step with run 85's layout, and its `--release` runs 93 and 94 pass (runs/28_clean_build_exact_ack.rst); release 1.2 stays on run 81's build |
 
 Releases 1.0.1 and 1.1 have a fault in the register port's reset. Their
 port reset synchronizers drive the synchronous clears directly, so with
@@ -94,9 +94,9 @@ at both levels.
 
 `make signoff` rebuilds everything from a clean checkout: both levels to
 GDS and their sign-off runs, the hand-off views, the own checks and the
-stage hashes. It took 2 h 55 min (run 85) and 3 h 18 min (run 81) on 15
-cores with thread counts pinned, since a stage repeats exactly only at the
-same count. The top's detailed route holds up to 30 GB (run 72), so run one
+stage hashes. It took 2 h 55 min (run 85), 3 h 18 min (run 81) and 3 h 37
+min (run 92) on 15 cores with thread counts pinned, since a stage repeats
+exactly only at the same count. The top's detailed route holds up to 30 GB (run 72), so run one
 at a time. Single stages run as
 
     make synth floorplan pdn place cts grt route eco finish gds views LEVEL=decoder_tile
@@ -125,10 +125,11 @@ recorded.
 
 ## Open items
 
-- Release 1.2's top is a new placement, as every clean build's is: the
-  detailed placer's mirroring step turns near-tie flip-flops either way from
-  one session to the next (run 85 gave yet another). Each build is signed
-  off on its own; the placement stage is left as it is.
+- Release 1.2's top is a new placement: the detailed placer's mirroring
+  step turns near-tie flip-flops either way from one session to the next,
+  so clean builds mostly differ (run 85 gave yet another, which run 92
+  happened to repeat). Each build is signed off on its own; the placement
+  stage is left as it is.
 - The top's setup figure, which the record holds to 20 ps, is set by where
   the ECO stage's repair of the transit outputs stops (+21.3 to +33.6 ps on
   the tops of runs 57 to 85). Run 83 recorded run 81's figures, since the
